@@ -1,0 +1,338 @@
+======================
+Jeju-TXP interface
+======================
+
+This note gives what is seen at the ports of ``txp`` and in its registers,
+fully enough to verify the block from. The rules behind the values are in
+the specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - west
+     - video clock, 7.212 ns
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - reset of the ``pix_clk`` domain, active low
+   * - ``src_prev_data``
+     - in
+     - 40
+     - ``pix_clk``
+     - west
+     - previous source frame pair
+   * - ``src_prev_valid``, ``src_prev_sof``, ``src_prev_sol``
+     - in
+     - 1
+     - ``pix_clk``
+     - west
+     - markers, equal to the next stream's
+   * - ``src_next_data``
+     - in
+     - 40
+     - ``pix_clk``
+     - west
+     - next source frame pair
+   * - ``src_next_valid``, ``src_next_sof``, ``src_next_sol``
+     - in
+     - 1
+     - ``pix_clk``
+     - west
+     - markers that set the stream timing
+   * - ``interp_data``
+     - in
+     - 40
+     - ``pix_clk``
+     - notch
+     - interpolated pair, 64 clocks after the source pairs
+   * - ``interp_valid``, ``interp_sof``, ``interp_sol``
+     - in
+     - 1
+     - ``pix_clk``
+     - notch
+     - interpolated markers
+   * - ``out_data``
+     - out
+     - 40
+     - ``pix_clk``
+     - east
+     - protected pair, 6 clocks after the interpolated pair
+   * - ``out_valid``, ``out_sof``, ``out_sol``
+     - out
+     - 1
+     - ``pix_clk``
+     - east
+     - interpolated markers delayed 6 clocks
+   * - ``me_clk``
+     - in
+     - 1
+     -
+     - south
+     - link clock, 8.0 ns
+   * - ``me_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the ``me_clk`` domain, active low
+   * - ``vec_in_data``
+     - in
+     - 32
+     - ``me_clk``
+     - south
+     - inbound link word
+   * - ``vec_in_valid``
+     - in
+     - 1
+     - ``me_clk``
+     - south
+     - inbound word offered
+   * - ``vec_in_ready``
+     - out
+     - 1
+     - ``me_clk``
+     - south
+     - inbound word taken when valid and ready are high at a rising edge
+   * - ``vec_out_data``
+     - out
+     - 32
+     - ``me_clk``
+     - south
+     - outbound link word
+   * - ``vec_out_valid``
+     - out
+     - 1
+     - ``me_clk``
+     - south
+     - outbound word offered
+   * - ``vec_out_ready``
+     - in
+     - 1
+     - ``me_clk``
+     - south
+     - outbound word taken when valid and ready are high at a rising edge
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - west
+     - bypasses the reset synchronizers, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - west
+     - scan chain outputs, low until the chains are stitched
+
+No video stream has back-pressure. The parameter ``SCROLL_CANDIDATES`` (1 or
+2, default 2) changes no port.
+
+Link words
+==========
+
+Every link word carries a tag in bits 31:30.
+
+.. list-table:: Inbound words (``vec_in_data``)
+   :header-rows: 1
+
+   * - Tag
+     - Word
+     - Fields
+   * - 00
+     - vector
+     - 29:23 block row, 22:16 block column, 15:8 ``vx`` (signed pixels per
+       source frame), 7:0 ``vy`` (signed)
+   * - 01
+     - packet header
+     - 3:0 ``N``, the number of data words (1 to 7); other bits ignored
+   * - 10
+     - packet data
+     - 29:24 register address, 23:0 value
+   * - 11
+     - reserved
+     - ends a packet in progress and sets ``CONFIG_ERROR``
+
+.. list-table:: Outbound words (``vec_out_data``)
+   :header-rows: 1
+
+   * - Tag
+     - Word
+     - Fields
+   * - 10
+     - locked vector
+     - 29:23 block row, 22:16 block column, 15:8 vector (0 for class 1),
+       7:0 the block's new history byte (class, count, average)
+   * - 11
+     - status
+     - 29 ``CONFIG_ERROR``, 28 ``ALIGN_ERROR``, 27:16 zero, 15:0 ``DROPS``
+
+Registers
+=========
+
+Registers are written only by configuration packets and are not readable.
+Bits outside the listed fields are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Field
+     - Default
+     - Function
+   * - 0
+     - ``HEIGHT``
+     - 10:0
+     - ``HEIGHT``
+     - 1080
+     - active lines, 1 to 1,080 (other values make the packet malformed)
+   * - 1
+     - ``THRESHOLD``
+     - 7:0
+     - ``SAD_T``
+     - 32
+     - SAD threshold, in 1/16 of a scaled luma step per pixel
+   * -
+     -
+     - 17:8
+     - ``EDGE_T``
+     - 64
+     - luma step for a stroke edge
+   * - 2
+     - ``CONTROL``
+     - 2:0
+     - ``LOCK_COUNT``
+     - 3
+     - stability count needed to lock
+   * -
+     -
+     - 5:3
+     - ``DENS_T``
+     - 2
+     - density average needed to lock and to count as text-like
+   * -
+     -
+     - 6
+     - ``ENABLE``
+     - 1
+     - keys protected blocks; 0 passes every pair through
+   * -
+     -
+     - 7
+     - ``CADENCE``
+     - 0
+     - 1 takes new source pairs from ``NEW_PAIR``
+   * - 3
+     - ``FRAME``
+     - 5:0
+     - ``PHASE``
+     - 0
+     - interpolation phase in 1/64 of a source frame
+   * -
+     -
+     - 6
+     - ``NEW_PAIR``
+     - 0
+     - this frame is a new source pair (with ``CADENCE = 1``)
+   * - 4
+     - ``SCROLL``
+     - 15:0
+     - ``MIN_BIN``
+     - 8
+     - least histogram count for a candidate
+   * -
+     -
+     - 16
+     - ``CLEAR_STATUS``
+     - 0
+     - clears the status fields when the packet is committed; not kept
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - History port: classifier read and write, blend class-row load and
+       scroll lookup in one clock
+     - served by the fixed 4-clock schedule, one slot each; no request is
+       lost
+   * - Scroll lookup of a block while its row is being updated
+     - the order is free: the lookup sees the old or the new byte
+   * - Scroll lookup of an unwritten row
+     - reads zero, so the block is not text-like
+   * - Histogram: the same bin on consecutive vectors
+     - each vector counts once, through the bypass
+   * - Histogram: a vector during the pick or the clear
+     - waits in the inbound FIFO and counts toward the next pick
+   * - Gather bank read near the write address
+     - cannot happen: the reach keeps every read at least two clocks after
+       the write of its word and before the word's next write
+   * - Gather offset outside the reach or outside the line
+     - that source is not used; with neither source usable the pair is
+       not keyed
+   * - Partial statistics: first line of a row
+     - overwrites the word; later lines add to it
+   * - Inbound FIFO full
+     - ``vec_in_ready`` is low; no word is lost
+   * - Inbound FIFO empty
+     - the pix side waits; nothing is read
+   * - Outbound FIFO full
+     - a locked vector is dropped and counted in ``DROPS``; the status word
+       waits and is replaced by the next one
+   * - Outbound FIFO empty
+     - ``vec_out_valid`` is low
+   * - Status word and locked vector in one clock
+     - the status word goes first
+   * - Packet words around a ``sof``
+     - a packet is committed at its last word and becomes active at the
+       next ``sof``; a frame never runs with part of a packet
+   * - Packet in active video
+     - applied as in blanking; the vectors behind it are not stalled
+   * - Vector or header inside a packet
+     - the packet is dropped with ``CONFIG_ERROR``; the word is then
+       handled as usual
+   * - Two complete packets before one ``sof``
+     - both are committed in order, and the later value of a field wins
+   * - ``CLEAR_STATUS`` and a new error in one clock
+     - the new error is kept
+   * - ``pix_rst_n`` during a transfer
+     - the link closes; words in both FIFOs and a partial packet are lost;
+       the last inbound word accepted before ``vec_in_ready`` fell may be
+       lost
+   * - ``me_rst_n`` during a transfer
+     - as above, without ``CONFIG_ERROR``; all ``pix_clk`` state is kept
+   * - Access in the first cycle after a reset
+     - ``vec_in_ready`` and ``vec_out_valid`` stay low until the link has
+       reopened; video pairs are ignored for 3 clocks after
+       ``pix_rst_n`` rises

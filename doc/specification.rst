@@ -1,0 +1,727 @@
+===============================
+Jeju-TXP specification
+===============================
+
+Jeju-TXP is the text and overlay protection stage of a 1080p120 frame-rate
+converter. It scores every 16x16 block of the two source frames for temporal
+stability and stroke-edge density, keeps a class for each block across source
+frames, and keys the pixels of protected blocks, gathered again from both
+source frames at whole-pixel offsets, over the interpolated stream. Tickers,
+logos and menus then stay sharp in the interpolated frames.
+
+The block is one flat level, ``txp``, in IHP SG13G2. It runs at 138.65 MHz
+(``pix_clk``) with a 125 MHz vector link (``me_clk``), holds 15 SRAM macros
+and about 31,000 placed cells. The ports, registers and link words are
+specified in the interface note. This document is the plan from which the RTL,
+the reference model and the testbench are written. Every number that
+verification needs is given here once.
+
+Overview
+========
+
+Two 4:2:2 10-bit pixels (a pair) arrive on each clock of the active part of a
+line. A line carries 960 pairs within a line period of 1,040 clocks. The
+previous and next source streams arrive from the frame reader 64 clocks
+ahead of the interpolated stream of the same pixels, so the block has 64
+clocks to gather the source pixels that it keys over each interpolated pair.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Source input and timing
+     - ``txp_source``
+     - registers both source streams at the west edge, counts frames,
+       lines and pairs, and carries the streams east through flight
+       registers
+   * - Reference windows with gather
+     - ``txp_window``
+     - writes the eight two-port banks, reads candidate luma for the
+       statistics and gathered pixels for the blend
+   * - Statistics
+     - ``txp_stats``
+     - per pair, the zero-offset and candidate luma SADs and the
+       stroke-edge count, accumulated per block in the partial-statistics
+       memories
+   * - Classifier with history
+     - ``txp_classify``
+     - on the last line of a block row, updates each block's class,
+       stability count and density average, writes history, loads class
+       rows for the blend and emits locked vectors
+   * - Scroll estimator
+     - ``txp_scroll``
+     - histograms the horizontal vectors of text-like blocks and picks the
+       scroll candidates
+   * - Blend
+     - ``txp_blend``
+     - keys gathered pixels of protected blocks over the interpolated pair
+       with a two-pixel ramp at region edges
+   * - Configuration decoder
+     - ``txp_config``
+     - decodes configuration packets into shadow registers that take
+       effect at the next start of frame, and builds the status word
+   * - Vector link
+     - ``txp_link``
+     - the ``me_clk`` side of both link directions and the two
+       asynchronous FIFOs
+
+Wrappers hold every kit or special cell: ``txp_sram_sp`` and ``txp_sram_tp``
+for the macros, ``txp_clock_gate`` (sg13g2_slgcp_1 with its test enable on
+``scan_en``), ``txp_sync`` (two-flop synchronizer) and ``txp_reset_sync``.
+
+The sizing parameter is ``SCROLL_CANDIDATES`` (1 or 2, default 2). It sets
+the number of scroll candidates that the statistics score and the classifier
+can lock to. Throughput and the memory list are the same at either value.
+
+Frame geometry
+==============
+
+Pixel ``x`` runs from 0 to 1919 and line ``y`` from 0 to ``HEIGHT - 1``,
+where ``HEIGHT`` is the active-height register (1,080 by default). A pair
+carries pixels ``x`` and ``x + 1`` with ``x`` even. Blocks are 16 pixels wide
+and 16 lines high. Block column ``c = x / 16`` runs from 0 to 119, and block
+row ``r = y / 16`` from 0 to ``(HEIGHT - 1) / 16`` (67 at 1,080 lines).
+
+A block row ends on its 16th line or on the frame's last active line, so the
+last row of a 1,080-line frame has 8 lines. We write ``L`` for the number of
+lines of a row (``L = min(16, HEIGHT - 16 r)``). Row 0 has no upper
+neighbour and column 0 no left neighbour.
+
+The block counts lines and pairs from the markers of the next source stream.
+``sof`` marks the first pair of line 0 and ``sol`` the first pair of every
+line. The 960 pairs of a line are consecutive. Lines at or beyond ``HEIGHT``
+are not scored, and their interpolated pairs pass through unprotected.
+
+Timing rules for the streams:
+
+- The line period is at least 1,000 clocks (1,040 in the panel timing).
+- Vertical blanking, from the last pair of the last active line to the next
+  ``sof``, is at least 2,000 clocks.
+- The previous stream's ``valid``, ``sof`` and ``sol`` must equal the next
+  stream's on every clock. A mismatch sets the sticky ``ALIGN_ERROR`` status
+  bit and changes nothing else.
+- The interpolated pair for pixel ``x`` arrives exactly 64 clocks after the
+  source pairs for ``x``. The tolerance is zero. An interpolated line whose
+  ``sol`` does not come exactly 64 clocks after a source ``sol`` (or whose
+  ``sof`` does not come 64 clocks after a source ``sof``) sets
+  ``ALIGN_ERROR`` and passes through unprotected to its end.
+
+Pixel format
+------------
+
+A pair is 40 bits: the even pixel in the low 20 bits, luma below chroma in
+each pixel. Even pixels carry Cb and odd pixels carry Cr.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Y of pixel ``x``
+   * - 19:10
+     - Cb of pixel ``x``
+   * - 29:20
+     - Y of pixel ``x + 1``
+   * - 39:30
+     - Cr of pixel ``x + 1``
+
+In this document ``Yp(x)`` and ``Yn(x)`` are the lumas of the previous and
+next source frames at pixel ``x`` of the current line.
+
+Statistics
+==========
+
+The statistics of a block are summed over all its pixels on every line of
+its row. The first line of a row overwrites the partial statistics of each
+block column instead of adding to them, so nothing from an earlier row, an
+earlier frame or an uninitialised memory is carried in.
+
+Zero-offset SAD
+  ``SAD0 = sum of (|Yn(x) - Yp(x)| >> 2)`` over the block's pixels.
+  The sum has 16 bits and never overflows (at most 256 x 255).
+
+Candidate SAD
+  For each valid scroll candidate ``k`` with vector ``v[k]`` (pixels per
+  source frame, -128 to +127), ``SADk = sum of (|Yn(x) - Yp(x - v[k])| >> 2)``
+  over the block's pixels with ``0 <= x - v[k] <= 1919``. Pixels whose
+  partner lies outside the line are left out of the sum, and the threshold
+  is scaled to the number of pixels that remain (see Classification). Every
+  vector from -128 to +127 is scored exactly, at every position.
+
+Stroke-edge count
+  On the next frame's luma, ``e(x) = +1`` if ``Yn(x) - Yn(x - 1) > EDGE_T``,
+  ``-1`` if ``Yn(x) - Yn(x - 1) < -EDGE_T``, and 0 otherwise, with
+  ``e(0) = 0``. Pixel ``x`` is an event when ``e(x) != 0`` and at least one
+  of ``e(x - 1)``, ``e(x - 2)``, ``e(x - 3)`` (those with index 1 or more)
+  equals ``-e(x)``. ``DENS`` counts the events of the block (0 to 256,
+  9 bits). The window reaches back into the block to the left.
+
+Why the streams are used this way: the zero-offset SAD and the stroke-edge
+count are taken straight from the registered streams, so no gather bank port
+is shared with the statistics. The candidate SADs compare the next frame's
+luma, carried in a register delay line of about 70 clocks, with the previous
+frame's luma read from the four candidate banks at ``x - v[k]``. The delay
+puts ``x + 128`` safely in the window before pixel ``x`` is scored, so both
+signs of vector are in reach. The two kinds of statistic fall in different
+block columns at any moment, so each has its own partial-statistics memory
+and each memory takes one read-modify-write in every 8 clocks.
+
+.. list-table:: Partial-statistics words (address = block column)
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - partial statistics 0
+     - 15:0
+     - ``SAD0``
+   * -
+     - 24:16
+     - ``DENS``
+   * -
+     - 47:25
+     - zero
+   * - partial statistics 1
+     - 15:0
+     - ``SAD1`` (slot 1)
+   * -
+     - 31:16
+     - ``SAD2`` (slot 2, zero when ``SCROLL_CANDIDATES`` is 1)
+   * -
+     - 47:32
+     - zero
+
+Classification
+==============
+
+Each block keeps one history byte:
+
+.. list-table:: History byte
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:6
+     - ``class``
+     - 0 none, 1 zero vector, 2 candidate slot 1, 3 candidate slot 2
+   * - 5:3
+     - ``count``
+     - stability count, 0 to 7
+   * - 2:0
+     - ``avg``
+     - density average, 0 to 7
+
+A byte is *locked* when ``class != 0``, ``count >= LOCK_COUNT`` and
+``avg >= DENS_T``. A block is *text-like* when its row has been written since
+reset and ``avg >= DENS_T``.
+
+The class names a candidate slot, not a vector. The classes written in a
+frame are computed against the statistics candidate set of that frame
+(see Scroll estimator).
+
+Update of one block
+-------------------
+
+On the last line of row ``r`` of a frame that is a new source pair, once the
+block's statistics are complete, the block's byte is updated from its
+statistics, its old byte (zero if row ``r`` has not been written since reset),
+and the new bytes of its left and upper neighbours. Let ``n0 = 16 L`` and, for
+slot ``k``, ``w[k]`` the number of pixels ``x`` of the block column with
+``0 <= x - v[k] <= 1919``.
+
+1. Stability tests:
+
+   - ``stable0 = 16 SAD0 <= SAD_T n0`` (that is, ``SAD0 <= SAD_T L``)
+   - ``stable[k] = slot k valid and w[k] > 0 and 16 SADk <= SAD_T L w[k]``
+
+2. Match: 1 (zero) if ``stable0``, else 2 if ``stable[1]``, else 3 if
+   ``stable[2]``, else 0. The zero vector comes first because a static
+   region also matches every candidate whose content repeats.
+3. Density of this frame: ``d = min(7, DENS / L)``, integer division.
+4. Density average: ``avg' = (avg + d + (d > avg ? 1 : 0)) >> 1``. It follows
+   a steady ``d`` exactly and decays to 0.
+5. Class and count:
+
+   - ``match != 0`` and ``match == class`` and the slot (for a match of 2 or
+     3) has not changed its vector since the last update: ``class' = match``,
+     ``count' = min(7, count + 1)``.
+   - ``match != 0`` otherwise: ``class' = match``, ``count' = 1``.
+   - ``match == 0``: ``count' = count >> 1``, and ``class' = 0`` if
+     ``count'`` is 0, else ``class``.
+
+6. Neighbour spread, the only step in the loop with the left neighbour. Let
+   ``left`` be the final new byte of block ``c - 1`` of the same row (zero
+   for column 0) and ``up`` the byte of block ``c`` in row ``r - 1`` as held
+   in history now, that is, written earlier in this frame (zero for row 0 or
+   an unwritten row). If ``class' != 0``, ``avg' >= 1``, the new byte is not
+   locked, and either neighbour is locked with ``class`` equal to
+   ``class'``, then ``count' = max(count', LOCK_COUNT)`` and
+   ``avg' = max(avg', DENS_T)``.
+7. The final byte is written to history and the row is marked written.
+
+A frame that repeats its source pair (see Source cadence) updates nothing.
+
+Locked vectors
+--------------
+
+After each block's final decision in a new-pair frame, a locked block sends a
+locked-vector word on the outbound link (format in the interface note), in
+the order of the decisions. Its vector is 0 for class 1 and the slot's vector
+for class 2 or 3. The classifier cannot stall, so a locked vector that meets
+a full outbound FIFO, or a closed link, is dropped and counted in ``DROPS``.
+
+Timing of the update
+--------------------
+
+Each block's update, history read included, finishes within its own 8
+clocks on the row's last line. One 64-bit history word holds 8 blocks, so
+one read of the row's old word, one read of the upper row's word and one
+write serve 8 blocks. Only step 6 is in the loop with the left neighbour,
+and its decision is ready 8 clocks after the left one's.
+
+The history port is shared by a fixed schedule of 4 clocks: classifier read,
+classifier write, blend class-row load and scroll lookup, one slot each. No
+requester waits more than 4 clocks.
+
+History addressing
+------------------
+
+History word ``a = 15 r + c / 8`` (0 to 1,019) holds blocks ``8 (c / 8)`` to
+``8 (c / 8) + 7`` of row ``r``, block ``c mod 8`` in bits
+``8 (c mod 8) + 7`` to ``8 (c mod 8)``. Bank ``a[9:8]`` is history memory 0
+to 3, at address ``a[7:0]``.
+
+A 68-bit register, cleared by ``pix_rst_n``, marks the rows written since
+reset. History contents are undefined after power-up and after scan, and an
+unwritten row reads as an all-zero word (unprotected, zero count, zero
+average).
+
+Scroll estimator
+================
+
+Vectors from the motion estimator arrive on the inbound link (one word per
+block, format in the interface note). For a vector with ``vy = 0`` whose
+block is text-like, the histogram bin ``vx + 128`` is incremented,
+saturating at 65,535. Vectors with a row above 67 or a column above 119 are
+ignored. The 256 bins are 16 bits each, four to a word of the 64x64 memory
+(bin ``b`` at address ``b / 4``, bits ``16 (b mod 4) + 15`` to
+``16 (b mod 4)``). The read-modify-write has a bypass, so repeated bins on
+consecutive vectors all count.
+
+Pick
+----
+
+After the last block row of a new-pair frame has been classified, the
+estimator picks the candidates:
+
+1. Bins with a count of at least ``MIN_BIN`` are eligible, except bin 128
+   (``vx = 0``), because every block already has the zero lock.
+2. The eligible bins are ranked by count, highest first, and ties go to the
+   lower bin index. The first ``SCROLL_CANDIDATES`` are picked.
+3. A picked vector that is already held in a valid slot keeps that slot.
+   The other picked vectors fill the remaining slots in slot order. A slot
+   that gets no vector is invalid.
+4. A slot has *changed* when it is valid and was invalid or held another
+   vector before the pick.
+5. The histogram is cleared (64 clocks).
+
+Candidate sets
+--------------
+
+Two register sets hold the candidates. The *statistics set* scores the SADs
+and is the one that new classes are computed against. The *blend set* is the
+one that the current frame's classes were computed against, so each frame
+gathers with the vectors that its classes name. At the ``sof`` after a pick,
+the blend set takes the old statistics set and the statistics set takes the
+picked vectors and changed flags. Without a pick, both stay. After
+``pix_rst_n`` every slot of both sets is invalid.
+
+The pick, the clear and the status word finish within 512 clocks after the
+last pair of the last active line. Vectors that the pix side takes from the
+inbound FIFO before the pick starts count in it. Vectors taken while the
+classifier updates a block row may see that row's bytes before or after the
+update. The histogram is also cleared in the 64 clocks after ``pix_rst_n``
+is released, and vectors wait in the FIFO during a clear.
+
+Source cadence
+==============
+
+The source streams run in step with the 120 Hz output, so a 24 Hz or 60 Hz
+source pair is streamed several times. With ``CADENCE = 0`` (default) every
+frame is a new source pair. With ``CADENCE = 1``, a frame is a new pair only
+when a configuration packet that became active at its ``sof`` carries
+``NEW_PAIR = 1``. A frame without its own packet is a repeat.
+
+A repeated frame writes no history, sends no locked vectors and makes no
+pick. Its statistics are computed and discarded. The histogram keeps
+counting across repeated frames until the next pick.
+
+Gather
+======
+
+For output pair ``x`` of a protected block, each source frame is gathered at
+a whole-pixel offset from the class's vector ``v`` (0 for class 1) and the
+frame's interpolation phase ``PHASE`` (0 to 63, in 1/64 of a source frame):
+
+- previous offset ``p = -((PHASE v + 32) >>> 6)``, that is, minus the phase
+  times the vector rounded half up (``>>>`` is an arithmetic shift),
+- next offset ``q = p + v``.
+
+For ``v = -8``: ``PHASE = 32`` gives ``p = 4``, ``q = -4``, and ``PHASE = 0``
+gives ``p = 0``, ``q = -8``. The full vector stays in use for the SADs.
+
+The gathered pair from a source at offset ``o`` takes pixels ``a = x + o``
+and ``b = x + o + 1``. Luma follows the pixel offset, and chroma keeps its
+sample phase: the Cb output comes from whichever of ``a`` and ``b`` is even
+(the even-bank word) and the Cr output from the odd one.
+
+.. list-table:: Gathered pair at offset ``o``
+   :header-rows: 1
+
+   * - ``o``
+     - Low pixel (Y, Cb)
+     - High pixel (Y, Cr)
+   * - even
+     - ``Y(a)``, ``Cb(a)``
+     - ``Y(b)``, ``Cr(b)``
+   * - odd
+     - ``Y(a)``, ``Cb(b)``
+     - ``Y(b)``, ``Cr(a)``
+
+A source is *usable* for the pair when its offset lies in the reach,
+``-368 <= o <= 96``, and both ``a`` and ``b`` lie in 0 to 1919. Positions
+outside the line are outside the reach, so a full-width ticker never keys
+pixels of another part of the window at the line ends.
+
+The gathered pixel ``g`` is the mean of both sources, rounded half up per
+component (``(P + N + 1) >> 1``), when both are usable, the one source that
+is usable otherwise. When neither is usable, the pair is not keyed.
+
+Reach derivation
+----------------
+
+The windows hold 512 pixels (256 words per bank). Pixel ``x`` is written
+into its bank at most 4 clocks after its pair reaches the port. The gather
+read for the interpolated pair at ``x`` is issued from the source timing 63
+clocks after the source pair for ``x`` arrives, and a read may not address a
+word written in the same or the previous clock, because a two-port read near
+the write address is undefined in the macro model. Pixel ``x + o`` is then
+safe when ``o / 2 + 4 <= 63 - 2``, which gives ``o <= 114``, and it is not
+yet overwritten by pixel ``x + o + 512`` while ``o > -392``. The reach keeps
+9 clocks forward and 12 clocks backward of margin for extra pipeline stages:
+``-368 <= o <= 96``. Offsets from +96 to +128 are tested at the edge.
+
+Blend
+=====
+
+The blend uses the class rows of the current frame, the blend candidate set,
+and the frame's ``PHASE`` and ``ENABLE``. A block is *protected* when its
+history byte is locked and, for class 2 or 3, its slot is valid in the blend
+set. With ``ENABLE = 0`` nothing is protected.
+
+A protected block's class comes from the previous new source pair, because a
+block row's statistics are complete only after its last line, after its
+pixels have left.
+
+The blend holds the classes of four block rows, loaded from history through
+the classifier. Rows 0 and 1 are loaded in the vertical blanking before the
+frame, once the last row of the frame before has been classified, and row
+``R + 2`` is loaded early in the first line of source row ``R``. Every row is
+therefore loaded as it stood at the frame's ``sof``. Whether a byte is locked
+is decided when it is loaded, so rows 0 and 1 are judged with the
+``LOCK_COUNT`` and ``DENS_T`` that were active before the ``sof``, and the
+other rows with those of the frame itself.
+
+Key with ramp
+-------------
+
+For pixel ``(x, y)`` of a protected block ``(r, c)``, the distance ``d`` to
+the nearest unprotected neighbour block is the smallest of:
+
+- ``x - 16 c + 1`` if ``c > 0`` and block ``(r, c - 1)`` is unprotected,
+- ``16 c + 16 - x`` if ``c < 119`` and block ``(r, c + 1)`` is unprotected,
+- ``y - 16 r + 1`` if ``r > 0`` and block ``(r - 1, c)`` is unprotected,
+- ``e - y + 1`` if row ``r + 1`` exists and block ``(r + 1, c)`` is
+  unprotected, where ``e`` is the last line of row ``r``,
+
+and is unbounded otherwise. The picture's own edges make no ramp.
+
+The key weight ``k`` (in quarters) is 1 for ``d = 1``, 3 for ``d = 2``, and 4
+otherwise. It is 0 for pixels of unprotected blocks, for pairs that no source
+can serve, and for lines that pass through. Each pixel's 10-bit luma and
+chroma are blended with its own weight:
+
+``out = (k g + (4 - k) i + 2) >> 2``
+
+where ``i`` is the interpolated component. With ``k = 4`` the gathered pixel
+is keyed hard, and with ``k = 0`` the interpolated pixel passes unchanged.
+
+Latency
+-------
+
+The protected pair leaves exactly 6 clocks after its interpolated pair
+arrives (limit 10). ``out_valid``, ``out_sof`` and ``out_sol`` are the
+interpolated markers delayed by the same 6 clocks. Gather reads are issued
+from the source timing ahead of the interpolated pair, so no SRAM read is on
+the path from the interpolated input to the output.
+
+Configuration
+=============
+
+Configuration packets ride the inbound link in vertical blanking, tagged so
+that they can be told from vectors at any time. A packet is a header and
+``N`` data words. Each data word writes one register of the staging set,
+which starts as a copy of the shadow set at the header. When the packet is
+complete and well formed, the staging set is committed to the shadow set.
+The shadow set becomes active at the next ``sof`` of the source streams.
+
+A malformed or truncated packet is dropped whole and sets the sticky
+``CONFIG_ERROR`` bit. A packet is malformed when the header's ``N`` is 0 or
+above 7, a data word names an address above 4, ``HEIGHT`` is written with 0
+or more than 1,080, or a data word or reserved word arrives without a header.
+A packet is truncated when any word other than a data word arrives before its
+``N`` data words. The word that ends it is then handled as usual. A packet
+outside blanking is applied the same way and never stalls the vectors behind
+it. A packet across a ``sof`` is committed when its last word arrives and
+takes effect at the following ``sof``, so a frame never runs with part of a
+packet.
+
+The register map is in the interface note.
+
+Status
+======
+
+Once per frame, within 512 clocks after the last pair of the last active
+line, the status word is offered to the outbound FIFO. It carries
+``CONFIG_ERROR``, ``ALIGN_ERROR`` and ``DROPS`` (locked vectors dropped,
+saturating at 65,535). If the FIFO is full, the status word waits, and a
+waiting status word is replaced by the next one. The status word has
+priority over locked vectors. The three fields are sticky until
+``pix_rst_n`` or a committed packet with ``CLEAR_STATUS = 1``.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``pix_clk``
+     - 7.212 ns
+     - video, statistics, classifier, scroll estimator, configuration,
+       blend, pix side of the link FIFOs
+   * - ``me_clk``
+     - 8.0 ns
+     - me side of the link and its FIFOs, asynchronous to ``pix_clk``
+
+The domains cross only through the two asynchronous FIFOs of the link (Gray
+pointers through two-flop synchronizers) and the reset synchronizers.
+Configuration reaches ``pix_clk`` through the inbound FIFO.
+
+Modes are ``func`` (``test_mode = scan_en = 0``) and ``shift``
+(``test_mode = scan_en = 1``, both clock ports driven by one 25 MHz tester
+clock). In ``shift`` the reset synchronizers are bypassed by ``test_mode``.
+
+Resets
+------
+
+``pix_rst_n`` and ``me_rst_n`` are active low, asserted asynchronously in
+their own domain and released through a two-flop reset synchronizer. Both
+clocks run during a reset. The minimum length of either reset is 16
+``me_clk`` cycles (128 ns, about 18 ``pix_clk`` cycles), which covers the
+close-and-clear handshake of the link below with margin.
+
+The link FIFOs must be cleared on both sides together, and a side must never
+see the other side's Gray pointer jump. The link is therefore closed and
+cleared in this order when either reset is asserted:
+
+1. Each domain synchronizes both raw resets with synchronous assertion (two
+   flops) into a *close* request. A closed side stops taking and giving
+   words: ``vec_in_ready`` and ``vec_out_valid`` are low, and the pix side
+   neither pushes nor pops.
+2. A side clears its FIFO pointers only once it is closed and sees the
+   other side closed (synchronized). No live logic in the other domain can
+   see a pointer change.
+3. The link opens again when both sides are no longer closed, and each side
+   sees the other side open.
+
+The FIFO pointers have no asynchronous reset for this reason. Logic that is
+not part of the link is reset asynchronously by its own domain's reset only.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+     - Lost in flight
+   * - ``pix_rst_n``
+     - all ``pix_clk`` logic: stream timing, statistics, row-written
+       flags, both candidate sets, histogram (cleared in the 64 clocks after
+       release), configuration (to defaults), status fields, blend pipeline
+     - history and statistics memory contents (unread until rewritten)
+     - pairs in the pipeline, both FIFOs' words, a partial packet
+   * - ``me_rst_n``
+     - the ``me_clk`` side of the link
+     - all ``pix_clk`` state (configuration, history, candidates, status)
+     - both FIFOs' words and a partial packet (dropped without an error)
+
+No port accepts a transfer while the logic behind it is in reset. During
+``pix_rst_n`` and for 3 clocks after its release, video inputs are ignored and
+``out_valid`` is low. From then on the output follows the interpolated
+stream, unprotected until rows are written. The stream timing starts at the
+next source ``sof``. While the link is closed, ``vec_in_ready`` and
+``vec_out_valid`` are low.
+
+Start-up
+--------
+
+After ``pix_rst_n``, no row is written and no slot is valid, so every pair
+passes straight through and no output is unknown, even with every memory at
+an unknown value. Statistics of a row begin with an overwrite, the histogram
+is cleared before its first use, and gathered pixels that are not keyed are
+selected away, never multiplied by zero.
+
+Pipeline and sizes
+==================
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Pairs per line
+     - 960 in 1,040 clocks
+     - 1,920 pixels, two a clock
+   * - Blocks
+     - 8,160 (120 x 68)
+     - 1,920 / 16 and 1,080 / 16 rounded up
+   * - History
+     - 1,020 words of 64 bits
+     - 15 words a row, 68 rows, in 4 x 256 words
+   * - Window
+     - 512 pixels
+     - 256 words of even and 256 of odd pixels per bank pair
+   * - Source lead
+     - 64 clocks (128 pixels)
+     - frame reader timing
+   * - Gather reach
+     - -368 to +96 pixels
+     - see Reach derivation
+   * - Candidate range
+     - -128 to +127 pixels
+     - 8-bit vectors, next luma delayed about 70 clocks
+   * - Latency
+     - 6 clocks (limit 10)
+     - input register, two blend stages, output register, with 2 spare
+   * - Class update
+     - 8 clocks a block
+     - one block column per 8 pairs
+
+Timing budgets
+--------------
+
+The period is 7.212 ns. The setup uncertainty (0.2 ns), 5% OCV and the setup
+of a scan flop (0.32 to 0.40 ns for sg13g2_sdfrbpq_1) leave about 6.3 ns for
+clock-to-output, logic and wire on a register-to-register path at
+slow_1p08V_125C.
+
+- SRAM read: clock to ``DOUT`` is 5.07 to 5.57 ns at slow, about 5.85 ns
+  derated, which leaves about 1.0 ns for wire, skew and setup. Every ``DOUT``
+  bit goes straight into a register, with no logic and one load.
+- SRAM input hold: 0.85 ns on address and 1.03 to 1.11 ns on data and mask
+  at slow, 0.34 to 0.41 ns at fast. The wrappers register every macro input.
+  The choice between delay padding and launching from registers on an
+  inverted clock branch is made from the placed hold counts and recorded in
+  the runs.
+- Ports: inputs with 3.6 or 3.2 ns of outside delay go straight into a
+  register, and outputs with 2.9 ns come straight from a register, so about
+  3 ns remain for the wire to the pin.
+- Long wires: a buffered crossing of the 2.65 mm width costs about 2.5 ns
+  derated, so a crossing with little logic fits in one cycle. Flight
+  registers are added only where placed timing shows a need, and each one
+  costs 2 pixels of window reach.
+- The previous-frame stream feeds six banks. It is registered once per bank
+  group near the banks, not driven as one net.
+
+Floorplan
+=========
+
+The outline is an L about 1.6:1, with the northeast corner notched by 35% of
+the width and 40% of the height around the interpolator. Utilization is the
+area of standard cells and macros over the L-shaped core, 46% at the
+floorplan from the first synthesis. At about 0.55 mm2 of cells and 1.18 mm2
+of macros the core is about 2,650 x 1,650 um, with the notch from
+x = 1,720 um and y = 990 um. The floorplan script computes the outline from
+the synthesized areas, and the runs record the figures.
+
+- Pins: source streams, ``pix_clk``, ``pix_rst_n`` and the test ports on the
+  west edge; the interpolated stream on the notch's south-facing edge near
+  its inner corner; the protected stream on the east edge just below the
+  notch; the link, ``me_clk`` and ``me_rst_n`` on the south edge. No west or
+  east pin lies in the southern 8% of the height.
+- South band: the southern 7% of the height plus a halo holds standard cells
+  only (link logic and FIFOs), so that a later cut of that strip, rounded up
+  to whole rows, moves no macro.
+- Macro rows, south to north, each with its pin edge toward a logic channel
+  of at least 100 um:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Row
+       - Macros, west to east
+       - Pins face
+     * - 1, above the south band
+       - four candidate banks, partial statistics 0
+       - north (statistics channel)
+     * - 2
+       - two next gather banks, partial statistics 1
+       - north (gather channel) and south (statistics channel)
+     * - 3
+       - two previous gather banks, scroll histogram
+       - south (gather channel)
+     * - 4 and 5, west of the notch
+       - history 0 and 1, history 2 and 3
+       - toward the classifier channel between them
+
+- Crossing gap: no signal can cross an SRAM north to south, so rows 1 to 3
+  leave a gap of at least 100 um at one shared x, lined up with the east
+  mouth of the classifier channel. It carries the link, configuration,
+  candidate, partial-statistics and class-row traffic, and the link logic
+  sits in it above the south link pins.
+- Blend zone: the area below the notch's south edge and above row 3, plus
+  the strip east of rows 1 to 3, holds the interpolated input registers, the
+  blend and the output registers, and no macro. Row 3's top stays below
+  about 850 um.
+- Power grid: Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+  straps. Every SRAM gets Metal5 straps across its Metal4 supply pins. Only
+  the TopMetal1 segments above the 8% line are supply pins, so the supply
+  pins keep their shapes when the south strip is cut. TopMetal2 is left to
+  the top level. Static drop stays within 3% per rail.
+- Routing: signals on Metal1 to Metal5.
+
+Clock trees
+-----------
+
+One tree for each clock, with leaf clusters of 8 at most (the kit's fanout
+limit). The clock gates sit on idle-capable groups: statistics, classifier,
+scroll estimator, configuration and the blend pipeline in blanking. SRAMs
+are balanced against their capture registers, and port registers sit within
+300 ps of the mean clock arrival at every corner.
+
+Test
+----
+
+Full scan in 8 chains, stitched by location after the first global
+placement, each within 5% of the mean length. The ``me_clk`` flops sit at
+the end of one chain behind a lockup latch. No chain ends on a
+synchronizer's first stage. Scan ports stand in the RTL, with the scan
+outputs tied low until the chains are stitched.
