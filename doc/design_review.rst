@@ -1,0 +1,202 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, budgets across
+boundaries and corners, clocks, power and the design's own hazards. The
+findings below are those that could be shown with a failing case. A second reading of the plan added
+the cases at the end. Each row gives the fix that the specification now
+carries, or the reason for none, and the test or run that covers it. Run
+names are the testbench's ``+test`` arguments and the layout runs in
+``runs/``.
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A full-width ticker with every block protected needs the centre luma
+       of the next frame from a gather bank port that already serves the
+       blend.
+     - serious
+     - Zero-offset SAD and density come from the registered streams, the
+       next luma reaches the candidate SADs through a delay line of about
+       70 clocks, and each partial-statistics memory takes one
+       read-modify-write in 8 clocks.
+     - ``ticker`` (full-band case, statistics against the model with
+       candidates of -100 and +100) and the RTL assertion of one read
+       address per bank port per clock
+   * - 2
+     - The last block row of a 1,080-line frame has 8 lines and never saw a
+       16th line, so a bottom ticker was never protected.
+     - serious
+     - Active-height register, a row ends on its 16th line or the last
+       active line, thresholds scaled by the row's line count.
+     - ``logo`` (40-line frames, static text in the last 8 lines)
+   * - 3
+     - Two crawls of nearly equal count swap rank, and the next frame
+       gathers each band at the other's speed.
+     - serious
+     - A re-picked vector keeps its slot, and the blend uses the candidate
+       set that its classes were computed against.
+     - ``ticker`` (two crawls with the rank alternating every frame)
+   * - 4
+     - A reset of one domain alone cleared one side of a link FIFO, so the
+       other side replayed stale words or saw the FIFO full.
+     - serious
+     - Both resets close the link on both sides and clear both FIFOs in
+       order; the link opens only when both domains are out of reset.
+     - ``reset_alone``, ``reset_min``
+   * - 5
+     - History and histogram start unknown after power-up and scan, so the
+       first class-row load keys unknown pixels.
+     - serious
+     - 68-bit row-written register, histogram clear after reset and after
+       each pick, first line of a row overwrites its partial statistics.
+     - four-state reset simulation; gate-level runs from random memory
+       contents in sign-off
+   * - 6
+     - Full-height TopMetal1 supply pins change shape when the south strip
+       is cut.
+     - serious
+     - Only TopMetal1 segments above the 8% line are supply pins, and every
+       assumed feed point lies above it.
+     - floorplan check; the reduced layout's pin comparison (not built yet)
+   * - 7
+     - A reduced outline built from the pre-scan netlist re-stitches scan
+       in another order and fails its frozen logic check.
+     - serious
+     - The reduced outline starts from the base's scan-stitched netlist.
+     - not built yet; the scan-stitched netlist is kept as a build product
+   * - 8
+     - A configuration packet across ``sof`` ran one frame half-written.
+     - serious
+     - Tagged words, a packet staged and committed only when complete,
+       activation at the next ``sof``, a malformed packet dropped whole
+       with a sticky error.
+     - ``config`` (``sof`` between each pair of words, mid-frame packet,
+       truncated packet followed by vectors)
+   * - 9
+     - No signal can cross an SRAM row north to south.
+     - serious
+     - Rows 1 to 3 leave a crossing gap of at least 100 um at one shared
+       x, and the floorplan counts the nets that cross each row against
+       the gap's tracks.
+     - crossing count at floorplan; overflow at the first global route
+   * - 10
+     - The forward reach of the window was overstated.
+     - minor
+     - Reach derived from the pipeline depths (-368 to +96), the other
+       frame serves alone outside it.
+     - ``ticker`` (offsets from +96 to +128)
+   * - 11
+     - SRAM data and mask pins need 1.03 to 1.11 ns of hold at slow.
+     - minor
+     - Padding or an inverted launch branch, chosen from the placed hold
+       counts.
+     - hold report after the trial placement (``runs/``)
+   * - 12
+     - Flight registers every 0.8 mm were about four times too many.
+     - minor
+     - Flight registers only where placed timing shows a need.
+     - crossing paths at placement (``runs/``)
+   * - 13
+     - A 7% cut that is not rounded up to whole rows gives the motion
+       estimator less than 7%.
+     - minor
+     - The cut is rounded up to whole rows.
+     - outline check of the reduced layout (not built yet)
+   * - 14
+     - The setup budget left out the scan flop's setup.
+     - minor
+     - About 6.3 ns remain for logic and wire.
+     - specification, Timing budgets
+   * - 15
+     - The blend zone did not contain the notch's inner corner.
+     - minor
+     - The blend zone is the area below the notch above row 3 plus the east
+       strip, and row 3's top stays below about 850 um.
+     - specification, Floorplan; floorplan check
+   * - 16
+     - The reduced outline has another aspect ratio and notch share.
+     - minor
+     - It carries its own outline targets.
+     - not built yet
+   * - 17
+     - Read literally, row 0 took row 67 as its upper neighbour.
+     - minor
+     - Row 0 has no upper neighbour and column 0 no left neighbour.
+     - specification, Classification; model
+   * - 18
+     - The outbound FIFO must drop when ``vec_out_ready`` stays low.
+     - minor
+     - Locked vectors are dropped when the FIFO is full and counted in the
+       status word.
+     - ``backpressure``
+
+Cases of the second reading
+===========================
+
+Every case held for the plan as first written. The specification was
+changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The gather used the full vector in every output frame, so a ticker
+       at -8 landed 4 pixels off in the halfway frame.
+     - serious
+     - ``PHASE`` in each frame's configuration, previous offset
+       ``-round(PHASE v)`` and next offset ``p + v``, the full vector kept
+       for the SADs.
+     - ``ticker`` (``PHASE`` 0 and 32)
+   * - S2
+     - An odd gather offset put Cr into the Cb position.
+     - serious
+     - Luma follows the pixel offset, Cb comes from the even-bank word and
+       Cr from the odd-bank word.
+     - ``ticker`` (coloured text at odd offsets in each source)
+   * - S3
+     - A 24 Hz pair streamed five times was counted five times in the
+       stability count.
+     - serious
+     - ``CADENCE`` and ``NEW_PAIR``: a repeated pair writes no history,
+       sends no locked vectors and makes no pick.
+     - ``cadence`` (24 Hz and 60 Hz)
+   * - S4
+     - One domain's reset cleared the other's link registers
+       asynchronously while that side was live.
+     - serious
+     - Each domain synchronizes both resets with synchronous assertion,
+       closes its side first, and clears its pointers only once both sides
+       are closed.
+     - ``reset_min`` (assertion in each cycle of a transfer)
+   * - S5
+     - A large static menu filled the zero bin and took the only
+       candidate.
+     - serious
+     - The zero bin is excluded from the pick, and a slot without a
+       nonzero bin is invalid.
+     - ``menu`` (menu of 400 blocks with a ticker of 240)
+   * - S6
+     - Offsets across a line end read unrelated pixels from the window.
+     - serious
+     - Positions outside 0 to 1919 are outside the reach, left out of the
+       candidate SADs, and the threshold is scaled to the pixels left.
+     - ``ticker`` (full-width tickers in both directions)
