@@ -1,0 +1,475 @@
+// Reference windows of both source frames with the gather and candidate reads.
+module txp_window #(
+  parameter int SCROLL_CANDIDATES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // source stream, one clock after the ports
+  input  logic        stream_valid,
+  input  logic [7:0]  stream_address,
+  input  logic [39:0] stream_prev_data,
+  input  logic [39:0] stream_next_data,
+
+  // frame settings
+  input  logic [5:0]  cfg_phase,
+  input  logic [15:0] blend_vectors,
+  input  logic [15:0] stat_vectors,
+  input  logic [1:0]  stat_valid,
+
+  // gather for the blend
+  input  logic        gather_valid,
+  input  logic [9:0]  gather_pair,
+  input  logic [1:0]  gather_class,
+  output logic [39:0] gathered_data,
+  output logic        gathered_ok,
+
+  // candidate luma for the statistics
+  input  logic        candidate_valid,
+  input  logic [9:0]  candidate_pair,
+  output logic [39:0] candidate_luma,    // {slot 2 high, slot 2 low, slot 1 high, slot 1 low}
+  output logic [3:0]  candidate_ok
+);
+
+  localparam int SLOTS = 2;
+
+  // WRITE REGISTERS
+  // Each bank group has its own copy of the stream, placed at its banks, so
+  // that the previous frame does not reach six banks as one net.
+  logic        prev_write;
+  logic [7:0]  prev_write_address;
+  logic [39:0] prev_write_data;
+  logic        next_write;
+  logic [7:0]  next_write_address;
+  logic [39:0] next_write_data;
+  logic        candidate_write;
+  logic [7:0]  candidate_write_address;
+  logic [19:0] candidate_write_luma;    // {odd pixel, even pixel}
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_write              <= 1'b0;
+      prev_write_address      <= '0;
+      prev_write_data         <= '0;
+      next_write              <= 1'b0;
+      next_write_address      <= '0;
+      next_write_data         <= '0;
+      candidate_write         <= 1'b0;
+      candidate_write_address <= '0;
+      candidate_write_luma    <= '0;
+    end else begin
+      prev_write              <= stream_valid;
+      prev_write_address      <= stream_address;
+      prev_write_data         <= stream_prev_data;
+      next_write              <= stream_valid;
+      next_write_address      <= stream_address;
+      next_write_data         <= stream_next_data;
+      candidate_write         <= stream_valid;
+      candidate_write_address <= stream_address;
+      candidate_write_luma    <= {stream_prev_data[29:20], stream_prev_data[9:0]};
+    end
+  end
+
+  // SLOT OFFSETS
+  // The blend set and the phase hold for a whole frame, so the offsets of
+  // each slot are computed once and kept in registers.
+  logic signed [7:0] slot_prev_offset [SLOTS];
+  logic signed [7:0] slot_next_offset [SLOTS];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_offset
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      logic signed [7:0]  vector;
+      logic signed [14:0] product;       // PHASE v + 32
+      logic signed [8:0]  scaled;
+
+      assign vector = blend_vectors[8*slot +: 8];
+      assign scaled = 9'(product >>> 6);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          product                <= '0;
+          slot_prev_offset[slot] <= '0;
+          slot_next_offset[slot] <= '0;
+        end else begin
+          product                <= $signed({1'b0, cfg_phase}) * vector + 15'sd32;
+          slot_prev_offset[slot] <= 8'(-scaled);
+          slot_next_offset[slot] <= 8'(9'(vector) - scaled);
+        end
+      end
+    end else begin : g_unused
+      assign slot_prev_offset[slot] = '0;
+      assign slot_next_offset[slot] = '0;
+    end
+  end
+
+  // GATHER REQUEST
+  logic              request_valid;
+  logic [9:0]        request_pair;
+  logic signed [7:0] request_offset [2];    // previous, next
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid     <= 1'b0;
+      request_pair      <= '0;
+      request_offset[0] <= '0;
+      request_offset[1] <= '0;
+    end else begin
+      request_valid <= gather_valid;
+      request_pair  <= gather_pair;
+      case (gather_class)
+        2'd2: begin
+          request_offset[0] <= slot_prev_offset[0];
+          request_offset[1] <= slot_next_offset[0];
+        end
+        2'd3: begin
+          request_offset[0] <= slot_prev_offset[1];
+          request_offset[1] <= slot_next_offset[1];
+        end
+        default: begin
+          request_offset[0] <= '0;
+          request_offset[1] <= '0;
+        end
+      endcase
+    end
+  end
+
+  // GATHER ADDRESSES
+  // Pixel a = x + o lies in the bank of its own parity and pixel a + 1 in the
+  // other one. Offsets above +96 are refused because their words may have
+  // been written one or two clocks earlier. The 8-bit offsets never reach
+  // the lower bound of the reach (-368).
+  logic       gather_read [2];
+  logic [7:0] gather_even_address [2];
+  logic [7:0] gather_odd_address [2];
+  logic       gather_swap [2];
+  logic       gather_usable_1 [2];
+  logic       gather_swap_1 [2];
+  logic       gather_usable_2 [2];
+  logic       gather_swap_2 [2];
+
+  for (genvar source = 0; source < 2; source++) begin : g_gather_address
+    logic signed [11:0] low_position;
+    logic [8:0]         high_position;
+    logic               usable;
+
+    assign low_position  = $signed({1'b0, request_pair, 1'b0}) + 12'(request_offset[source]);
+    assign high_position = {request_pair[7:0], 1'b1} + 9'(request_offset[source]);
+    assign usable        = request_valid && request_offset[source] <= 8'sd96 && low_position >= 12'sd0 && low_position <= 12'sd1918;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gather_read[source]         <= 1'b0;
+        gather_even_address[source] <= '0;
+        gather_odd_address[source]  <= '0;
+        gather_swap[source]         <= 1'b0;
+      end else begin
+        gather_read[source]         <= usable;
+        gather_even_address[source] <= low_position[0] ? high_position[8:1] : low_position[8:1];
+        gather_odd_address[source]  <= low_position[0] ? low_position[8:1] : high_position[8:1];
+        gather_swap[source]         <= low_position[0];
+      end
+    end
+
+    // One pixel per bank port
+    always_comb begin
+      assert (!usable || low_position[0] != high_position[0]);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gather_usable_1[source] <= 1'b0;
+        gather_swap_1[source]   <= 1'b0;
+        gather_usable_2[source] <= 1'b0;
+        gather_swap_2[source]   <= 1'b0;
+      end else begin
+        gather_usable_1[source] <= gather_read[source];
+        gather_swap_1[source]   <= gather_swap[source];
+        gather_usable_2[source] <= gather_usable_1[source];
+        gather_swap_2[source]   <= gather_swap_1[source];
+      end
+    end
+  end
+
+  // CANDIDATE ADDRESSES
+  logic       candidate_read_even [SLOTS];
+  logic       candidate_read_odd [SLOTS];
+  logic [7:0] candidate_even_address [SLOTS];
+  logic [7:0] candidate_odd_address [SLOTS];
+  logic [1:0] candidate_ok_1 [SLOTS];
+  logic       candidate_swap_1 [SLOTS];
+  logic [1:0] candidate_ok_2 [SLOTS];
+  logic       candidate_swap_2 [SLOTS];
+  logic [1:0] candidate_ok_3 [SLOTS];
+  logic       candidate_swap_3 [SLOTS];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate_address
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      logic signed [7:0]  vector;
+      logic signed [11:0] low_position;    // x - v
+      logic signed [11:0] high_position;   // x + 1 - v
+      logic               low_ok;
+      logic               high_ok;
+
+      assign vector        = stat_vectors[8*slot +: 8];
+      assign low_position  = $signed({1'b0, candidate_pair, 1'b0}) - 12'(vector);
+      assign high_position = $signed({1'b0, candidate_pair, 1'b1}) - 12'(vector);
+      assign low_ok        = candidate_valid && stat_valid[slot] && low_position >= 12'sd0 && low_position <= 12'sd1919;
+      assign high_ok       = candidate_valid && stat_valid[slot] && high_position >= 12'sd0 && high_position <= 12'sd1919;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          candidate_read_even[slot]    <= 1'b0;
+          candidate_read_odd[slot]     <= 1'b0;
+          candidate_even_address[slot] <= '0;
+          candidate_odd_address[slot]  <= '0;
+          candidate_ok_1[slot]         <= '0;
+          candidate_swap_1[slot]       <= 1'b0;
+        end else begin
+          candidate_read_even[slot]    <= low_position[0] ? high_ok : low_ok;
+          candidate_read_odd[slot]     <= low_position[0] ? low_ok : high_ok;
+          candidate_even_address[slot] <= low_position[0] ? high_position[8:1] : low_position[8:1];
+          candidate_odd_address[slot]  <= low_position[0] ? low_position[8:1] : high_position[8:1];
+          candidate_ok_1[slot]         <= {high_ok, low_ok};
+          candidate_swap_1[slot]       <= low_position[0];
+        end
+      end
+
+      // One pixel per bank port
+      always_comb begin
+        assert (!(low_ok && high_ok) || low_position[0] != high_position[0]);
+      end
+    end else begin : g_unused
+      assign candidate_read_even[slot]    = 1'b0;
+      assign candidate_read_odd[slot]     = 1'b0;
+      assign candidate_even_address[slot] = '0;
+      assign candidate_odd_address[slot]  = '0;
+      assign candidate_ok_1[slot]         = '0;
+      assign candidate_swap_1[slot]       = 1'b0;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        candidate_ok_2[slot]   <= '0;
+        candidate_swap_2[slot] <= 1'b0;
+        candidate_ok_3[slot]   <= '0;
+        candidate_swap_3[slot] <= 1'b0;
+      end else begin
+        candidate_ok_2[slot]   <= candidate_ok_1[slot];
+        candidate_swap_2[slot] <= candidate_swap_1[slot];
+        candidate_ok_3[slot]   <= candidate_ok_2[slot];
+        candidate_swap_3[slot] <= candidate_swap_2[slot];
+      end
+    end
+  end
+
+  // BANKS
+  // Port A writes and port B reads. Words hold {chroma, luma} of one pixel
+  // in their low 20 bits (gather) or the luma in their low 10 bits
+  // (candidates).
+  logic [31:0] prev_even_word;
+  logic [31:0] prev_odd_word;
+  logic [31:0] next_even_word;
+  logic [31:0] next_odd_word;
+  logic [15:0] candidate_even_word [SLOTS];
+  logic [15:0] candidate_odd_word [SLOTS];
+  logic        candidate_bank_write;
+  logic        candidate_1_bank_write;
+
+  assign candidate_bank_write   = candidate_write;
+  assign candidate_1_bank_write = SCROLL_CANDIDATES > 1 ? candidate_write : 1'b0;
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(32)) u_prev_gather_even (
+    .clk           (clk),
+    .write         (prev_write),
+    .write_address (prev_write_address),
+    .write_data    ({12'd0, prev_write_data[19:0]}),
+    .read          (gather_read[0]),
+    .read_address  (gather_even_address[0]),
+    .read_data     (prev_even_word)
+  );
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(32)) u_prev_gather_odd (
+    .clk           (clk),
+    .write         (prev_write),
+    .write_address (prev_write_address),
+    .write_data    ({12'd0, prev_write_data[39:20]}),
+    .read          (gather_read[0]),
+    .read_address  (gather_odd_address[0]),
+    .read_data     (prev_odd_word)
+  );
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(32)) u_next_gather_even (
+    .clk           (clk),
+    .write         (next_write),
+    .write_address (next_write_address),
+    .write_data    ({12'd0, next_write_data[19:0]}),
+    .read          (gather_read[1]),
+    .read_address  (gather_even_address[1]),
+    .read_data     (next_even_word)
+  );
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(32)) u_next_gather_odd (
+    .clk           (clk),
+    .write         (next_write),
+    .write_address (next_write_address),
+    .write_data    ({12'd0, next_write_data[39:20]}),
+    .read          (gather_read[1]),
+    .read_address  (gather_odd_address[1]),
+    .read_data     (next_odd_word)
+  );
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_0_even (
+    .clk           (clk),
+    .write         (candidate_bank_write),
+    .write_address (candidate_write_address),
+    .write_data    ({6'd0, candidate_write_luma[9:0]}),
+    .read          (candidate_read_even[0]),
+    .read_address  (candidate_even_address[0]),
+    .read_data     (candidate_even_word[0])
+  );
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_0_odd (
+    .clk           (clk),
+    .write         (candidate_bank_write),
+    .write_address (candidate_write_address),
+    .write_data    ({6'd0, candidate_write_luma[19:10]}),
+    .read          (candidate_read_odd[0]),
+    .read_address  (candidate_odd_address[0]),
+    .read_data     (candidate_odd_word[0])
+  );
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_1_even (
+    .clk           (clk),
+    .write         (candidate_1_bank_write),
+    .write_address (candidate_write_address),
+    .write_data    ({6'd0, candidate_write_luma[9:0]}),
+    .read          (candidate_read_even[1]),
+    .read_address  (candidate_even_address[1]),
+    .read_data     (candidate_even_word[1])
+  );
+
+  txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_1_odd (
+    .clk           (clk),
+    .write         (candidate_1_bank_write),
+    .write_address (candidate_write_address),
+    .write_data    ({6'd0, candidate_write_luma[19:10]}),
+    .read          (candidate_read_odd[1]),
+    .read_address  (candidate_odd_address[1]),
+    .read_data     (candidate_odd_word[1])
+  );
+
+  // READ COLLISION CHECKS
+  // A two-port read of a word written in the same or the previous clock is
+  // undefined in the macro model.
+  always_ff @(posedge clk) begin
+    if (gather_read[0]) begin
+      assert (!(prev_write && gather_even_address[0] == prev_write_address));
+      assert (!(prev_write && gather_odd_address[0] == prev_write_address));
+      assert (!($past(prev_write) && gather_even_address[0] == $past(prev_write_address)));
+      assert (!($past(prev_write) && gather_odd_address[0] == $past(prev_write_address)));
+    end
+    if (gather_read[1]) begin
+      assert (!(next_write && gather_even_address[1] == next_write_address));
+      assert (!(next_write && gather_odd_address[1] == next_write_address));
+      assert (!($past(next_write) && gather_even_address[1] == $past(next_write_address)));
+      assert (!($past(next_write) && gather_odd_address[1] == $past(next_write_address)));
+    end
+  end
+
+  for (genvar slot = 0; slot < SCROLL_CANDIDATES; slot++) begin : g_candidate_check
+    always_ff @(posedge clk) begin
+      if (candidate_read_even[slot]) begin
+        assert (!(candidate_write && candidate_even_address[slot] == candidate_write_address));
+        assert (!($past(candidate_write) && candidate_even_address[slot] == $past(candidate_write_address)));
+      end
+      if (candidate_read_odd[slot]) begin
+        assert (!(candidate_write && candidate_odd_address[slot] == candidate_write_address));
+        assert (!($past(candidate_write) && candidate_odd_address[slot] == $past(candidate_write_address)));
+      end
+    end
+  end
+
+  // READ REGISTERS
+  // Every read bit is taken straight into a register at the macro pins.
+  logic [19:0] prev_even_pixel;
+  logic [19:0] prev_odd_pixel;
+  logic [19:0] next_even_pixel;
+  logic [19:0] next_odd_pixel;
+  logic [9:0]  candidate_even_luma [SLOTS];
+  logic [9:0]  candidate_odd_luma [SLOTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_even_pixel <= '0;
+      prev_odd_pixel  <= '0;
+      next_even_pixel <= '0;
+      next_odd_pixel  <= '0;
+    end else begin
+      prev_even_pixel <= prev_even_word[19:0];
+      prev_odd_pixel  <= prev_odd_word[19:0];
+      next_even_pixel <= next_even_word[19:0];
+      next_odd_pixel  <= next_odd_word[19:0];
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate_read
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          candidate_even_luma[slot] <= '0;
+          candidate_odd_luma[slot]  <= '0;
+        end else begin
+          candidate_even_luma[slot] <= candidate_even_word[slot][9:0];
+          candidate_odd_luma[slot]  <= candidate_odd_word[slot][9:0];
+        end
+      end
+    end else begin : g_unused
+      assign candidate_even_luma[slot] = '0;
+      assign candidate_odd_luma[slot]  = '0;
+    end
+
+    assign candidate_luma[20*slot +: 10]      = candidate_swap_3[slot] ? candidate_odd_luma[slot] : candidate_even_luma[slot];
+    assign candidate_luma[20*slot + 10 +: 10] = candidate_swap_3[slot] ? candidate_even_luma[slot] : candidate_odd_luma[slot];
+    assign candidate_ok[2*slot +: 2]          = candidate_ok_3[slot];
+  end
+
+  // GATHERED PAIR
+  // Luma follows the pixel offset and chroma keeps its sample phase: Cb
+  // always comes from the even word and Cr from the odd word. Sources that
+  // are not usable are selected away, so unwritten words never leave here.
+  logic [39:0] prev_pair;
+  logic [39:0] next_pair;
+  logic [39:0] mean_pair;
+
+  assign prev_pair[9:0]   = gather_swap_2[0] ? prev_odd_pixel[9:0] : prev_even_pixel[9:0];
+  assign prev_pair[19:10] = prev_even_pixel[19:10];
+  assign prev_pair[29:20] = gather_swap_2[0] ? prev_even_pixel[9:0] : prev_odd_pixel[9:0];
+  assign prev_pair[39:30] = prev_odd_pixel[19:10];
+  assign next_pair[9:0]   = gather_swap_2[1] ? next_odd_pixel[9:0] : next_even_pixel[9:0];
+  assign next_pair[19:10] = next_even_pixel[19:10];
+  assign next_pair[29:20] = gather_swap_2[1] ? next_even_pixel[9:0] : next_odd_pixel[9:0];
+  assign next_pair[39:30] = next_odd_pixel[19:10];
+
+  for (genvar component = 0; component < 4; component++) begin : g_mean
+    assign mean_pair[10*component +: 10] = 10'((11'(prev_pair[10*component +: 10]) + 11'(next_pair[10*component +: 10]) + 11'd1) >> 1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gathered_data <= '0;
+      gathered_ok   <= 1'b0;
+    end else begin
+      gathered_ok <= gather_usable_2[0] || gather_usable_2[1];
+      if (gather_usable_2[0] && gather_usable_2[1]) begin
+        gathered_data <= mean_pair;
+      end else if (gather_usable_2[0]) begin
+        gathered_data <= prev_pair;
+      end else if (gather_usable_2[1]) begin
+        gathered_data <= next_pair;
+      end else begin
+        gathered_data <= '0;
+      end
+    end
+  end
+
+endmodule
