@@ -79,7 +79,9 @@ package txp_model_pkg;
     bit line_stored [LINES];
 
     function new(int scroll_candidates = 2);
-      candidates = scroll_candidates;
+      if (scroll_candidates < 1 || scroll_candidates > 2)
+        $error("txp_model: SCROLL_CANDIDATES must be 1 or 2, not %0d", scroll_candidates);
+      candidates = scroll_candidates < 2 ? 1 : 2;
       prev_store = new[LINES * PAIRS];
       next_store = new[LINES * PAIRS];
       foreach (history[r, c])
@@ -143,10 +145,12 @@ package txp_model_pkg;
         line_stored[y] = 0;
     endfunction
 
-    // The link alone is reset, so only a partial packet is lost, without an error.
+    // The link alone is reset. A partial packet is lost without an error, and the
+    // outbound words still expected are lost with the FIFO that holds them.
     function void link_clear();
       packet_open = 0;
       packet_left = 0;
+      outbound.delete();
     endfunction
 
     // HELPERS
@@ -216,6 +220,8 @@ package txp_model_pkg;
       raise_config_error();
     endfunction
 
+    // A bad data word ends its packet at once. The rest of its data words then
+    // count as words without a header, which gives the same error and no commit.
     function void packet_data(logic [5:0] address, logic [23:0] value);
       case (address)
         6'd0: begin
@@ -303,13 +309,16 @@ package txp_model_pkg;
         pick_pending = 0;
       end
 
+      // NEW_PAIR is read from the set that became active, so a packet that does
+      // not write FRAME still carries the bit from the shadow set it was staged from.
       frame_new_pair = !active.cadence || (activated && active.new_pair);
       frame_height = active.height;
       frame_open = 1;
       foreach (line_stored[y])
         line_stored[y] = 0;
 
-      // class rows as they stood at the sof
+      // Class rows as they stood at the sof. Slot validity comes from this frame's
+      // blend set for every row, rows 0 and 1 included.
       for (int r = 0; r < ROWS; r++) begin
         for (int c = 0; c < COLUMNS; c++) begin
           if (r < 2) begin
@@ -544,6 +553,8 @@ package txp_model_pkg;
         end
       end
 
+      // An unfilled slot reads as vector 0, which a locked word of a class still
+      // naming that slot then carries.
       for (int k = 0; k < 2; k++) begin
         filled[k] = 0;
         pick_valid[k] = 0;
@@ -582,6 +593,10 @@ package txp_model_pkg;
     endfunction
 
     // GATHER
+    function int previous_offset_of(int vector, int phase);
+      return -((phase * vector + 32) >>> 6);
+    endfunction
+
     function int source_pixel(bit from_next, int line, int position, int field);
       bit [39:0] pair;
       pair = from_next ? next_store[line * PAIRS + position / 2] : prev_store[line * PAIRS + position / 2];
@@ -661,7 +676,7 @@ package txp_model_pkg;
       end
 
       vector = protect_byte[r][c][7:6] == 1 ? 0 : blend_vector[protect_byte[r][c][7:6] - 2];
-      previous_offset = -((int'(active.phase) * vector + 32) >>> 6);
+      previous_offset = previous_offset_of(vector, active.phase);
       next_offset = previous_offset + vector;
       previous_usable = gather(0, line, x, previous_offset, previous_value);
       next_usable = gather(1, line, x, next_offset, next_value);
@@ -698,6 +713,8 @@ package txp_model_pkg;
       return outbound.pop_front();
     endfunction
 
+    // Only DROPS follows. The dropped words stay in the expected queue for the
+    // testbench to pop, since it alone knows which ones were lost.
     function void drop_locked(int count);
       drops += count;
       if (drops > 65535)
@@ -739,6 +756,26 @@ package txp_model_pkg;
 
     function int blend_slot_vector(int slot);
       return blend_vector[slot - 1];
+    endfunction
+
+    function int block_sad_zero(int c);
+      return sad_zero[c];
+    endfunction
+
+    function int block_density(int c);
+      return density[c];
+    endfunction
+
+    function int block_sad_candidate(int slot, int c);
+      return sad_candidate[slot - 1][c];
+    endfunction
+
+    function bit picked_slot_valid(int slot);
+      return pick_pending && pick_valid[slot - 1];
+    endfunction
+
+    function int picked_slot_vector(int slot);
+      return pick_vector[slot - 1];
     endfunction
 
     function bit block_protected(int r, int c);
