@@ -1,0 +1,521 @@
+// Block statistics: zero-offset and candidate luma SADs and the stroke-edge count.
+module txp_stats #(
+  parameter int SCROLL_CANDIDATES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // source stream, one clock after the ports
+  input  logic        stream_valid,
+  input  logic [9:0]  stream_pair,
+  input  logic [19:0] stream_prev_luma,    // {odd pixel, even pixel}
+  input  logic [19:0] stream_next_luma,
+
+  // line timing
+  input  logic [9:0]  line_clock,
+  input  logic        line_active,
+  input  logic [6:0]  line_row,
+  input  logic [3:0]  line_in_row,
+  input  logic        line_row_last,
+  input  logic [4:0]  line_row_lines,
+
+  input  logic [9:0]  cfg_edge_t,
+
+  // candidate luma from the windows
+  output logic        candidate_valid,
+  output logic [9:0]  candidate_pair,
+  input  logic [39:0] candidate_luma,
+  input  logic [3:0]  candidate_ok,
+
+  // final statistics of a block row
+  output logic        blk_valid,
+  output logic [6:0]  blk_row,
+  output logic [6:0]  blk_col,
+  output logic [4:0]  blk_lines,
+  output logic [15:0] blk_sad0,
+  output logic [8:0]  blk_dens,
+  output logic [15:0] blk_sad1,
+  output logic [15:0] blk_sad2
+);
+
+  localparam int SLOTS = 2;
+
+  // The candidate pipeline starts 68 clocks after the source pair reached
+  // the ports, so the pair 64 to the right has been written two clocks
+  // before its read.
+  localparam logic [9:0] LATE_START = 10'd65;
+  localparam int         DELAY      = 69;
+
+  // INPUT REGISTERS
+  logic        early_valid;
+  logic [9:0]  early_pair;
+  logic [19:0] early_prev;
+  logic [19:0] early_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+      early_pair  <= '0;
+      early_prev  <= '0;
+      early_next  <= '0;
+    end else begin
+      early_valid <= stream_valid;
+      early_pair  <= stream_pair;
+      early_prev  <= stream_prev_luma;
+      early_next  <= stream_next_luma;
+    end
+  end
+
+  // PIXEL TERMS
+  // Edge signs are held as {negative, positive}, low pixel in bits 1:0.
+  logic       terms_valid;
+  logic [9:0] terms_pair;
+  logic [7:0] terms_sad_low;
+  logic [7:0] terms_sad_high;
+  logic [3:0] terms_edge;
+  logic [9:0] terms_next_high;
+
+  logic [7:0] sad_low;
+  logic [7:0] sad_high;
+  logic [1:0] edge_low;
+  logic [1:0] edge_high;
+
+  function automatic logic [7:0] scaled_difference(input logic [9:0] first, input logic [9:0] second);
+    return 8'((first > second ? first - second : second - first) >> 2);
+  endfunction
+
+  function automatic logic [1:0] edge_sign(input logic [9:0] current, input logic [9:0] previous, input logic [9:0] threshold);
+    logic [10:0] rise;
+    logic [10:0] fall;
+    rise = {1'b0, current} - {1'b0, previous};
+    fall = {1'b0, previous} - {1'b0, current};
+    return {!fall[10] && fall[9:0] > threshold, !rise[10] && rise[9:0] > threshold};
+  endfunction
+
+  assign sad_low   = scaled_difference(early_next[9:0], early_prev[9:0]);
+  assign sad_high  = scaled_difference(early_next[19:10], early_prev[19:10]);
+  assign edge_low  = early_pair == 10'd0 ? 2'b00 : edge_sign(early_next[9:0], terms_next_high, cfg_edge_t);
+  assign edge_high = edge_sign(early_next[19:10], early_next[9:0], cfg_edge_t);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      terms_valid     <= 1'b0;
+      terms_pair      <= '0;
+      terms_sad_low   <= '0;
+      terms_sad_high  <= '0;
+      terms_edge      <= '0;
+      terms_next_high <= '0;
+    end else begin
+      terms_valid     <= early_valid;
+      terms_pair      <= early_pair;
+      terms_sad_low   <= sad_low;
+      terms_sad_high  <= sad_high;
+      terms_edge      <= {edge_high, edge_low};
+      terms_next_high <= early_next[19:10];
+    end
+  end
+
+  // STROKE EVENTS
+  // A sign counts when one of the three signs before it is the opposite;
+  // the history is cleared at the first pair of a line.
+  logic       pair_valid;
+  logic [9:0] pair_index;
+  logic [8:0] pair_sad;
+  logic [1:0] pair_events;
+  logic [3:0] pair_edge;
+  logic [1:0] pair_before_high;
+
+  logic [3:0] history_edge;
+  logic [1:0] history_before_high;
+  logic       event_low;
+  logic       event_high;
+
+  function automatic logic opposite(input logic [1:0] sign, input logic [1:0] other);
+    return (sign[0] && other[1]) || (sign[1] && other[0]);
+  endfunction
+
+  assign history_edge        = terms_pair == 10'd0 ? 4'd0 : pair_edge;
+  assign history_before_high = terms_pair == 10'd0 ? 2'd0 : pair_before_high;
+  assign event_low           = opposite(terms_edge[1:0], history_edge[3:2]) || opposite(terms_edge[1:0], history_edge[1:0]) || opposite(terms_edge[1:0], history_before_high);
+  assign event_high          = opposite(terms_edge[3:2], terms_edge[1:0]) || opposite(terms_edge[3:2], history_edge[3:2]) || opposite(terms_edge[3:2], history_edge[1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid       <= 1'b0;
+      pair_index       <= '0;
+      pair_sad         <= '0;
+      pair_events      <= '0;
+      pair_edge        <= '0;
+      pair_before_high <= '0;
+    end else begin
+      pair_valid       <= terms_valid;
+      pair_index       <= terms_pair;
+      pair_sad         <= {1'b0, terms_sad_low} + {1'b0, terms_sad_high};
+      pair_events      <= {1'b0, event_low} + {1'b0, event_high};
+      pair_edge        <= terms_edge;
+      pair_before_high <= history_edge[3:2];
+    end
+  end
+
+  // LINE SUMS OF A BLOCK
+  logic        block_done;
+  logic [6:0]  block_column;
+  logic [11:0] block_sad;
+  logic [4:0]  block_dens;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_done   <= 1'b0;
+      block_column <= '0;
+      block_sad    <= '0;
+      block_dens   <= '0;
+    end else begin
+      block_done   <= pair_valid && pair_index[2:0] == 3'd7;
+      block_column <= pair_index[9:3];
+      if (pair_index[2:0] == 3'd0) begin
+        block_sad  <= {3'd0, pair_sad};
+        block_dens <= {3'd0, pair_events};
+      end else begin
+        block_sad  <= block_sad + {3'd0, pair_sad};
+        block_dens <= block_dens + {3'd0, pair_events};
+      end
+    end
+  end
+
+  // CANDIDATE TIMING
+  // The candidate pipeline runs on its own count because a line may end
+  // after the next one has started. The row fields are kept for that line.
+  logic       late_first;
+  logic       late_last;
+  logic [6:0] late_row;
+  logic [4:0] late_lines;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_pair  <= '0;
+      late_first      <= 1'b0;
+      late_last       <= 1'b0;
+      late_row        <= '0;
+      late_lines      <= '0;
+    end else begin
+      if (line_clock == LATE_START && line_active) begin
+        candidate_valid <= 1'b1;
+        candidate_pair  <= '0;
+        late_first      <= line_in_row == 4'd0;
+        late_last       <= line_row_last;
+        late_row        <= line_row;
+        late_lines      <= line_row_lines;
+      end else if (candidate_valid) begin
+        candidate_valid <= candidate_pair != 10'd959;
+        candidate_pair  <= candidate_pair + 10'd1;
+      end
+    end
+  end
+
+  logic       read_valid;
+  logic [9:0] read_pair;
+  logic       read_valid_1;
+  logic [9:0] read_pair_1;
+  logic       late_valid;
+  logic [9:0] late_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      read_pair    <= '0;
+      read_valid_1 <= 1'b0;
+      read_pair_1  <= '0;
+      late_valid   <= 1'b0;
+      late_pair    <= '0;
+    end else begin
+      read_valid   <= candidate_valid;
+      read_pair    <= candidate_pair;
+      read_valid_1 <= read_valid;
+      read_pair_1  <= read_pair;
+      late_valid   <= read_valid_1;
+      late_pair    <= read_pair_1;
+    end
+  end
+
+  // NEXT LUMA DELAY LINE
+  // The clock of the delay line stops in vertical blanking, once the last
+  // pair of the frame has reached the candidate pipeline.
+  logic        delay_enable;
+  logic        delay_clk;
+  logic [19:0] delay_line [DELAY];
+
+  assign delay_enable = early_valid || candidate_valid || read_valid || read_valid_1;
+
+  txp_clock_gate u_delay_gate (
+    .clk       (clk),
+    .enable    (delay_enable),
+    .scan_en   (scan_en),
+    .gated_clk (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < DELAY; stage++) begin
+        delay_line[stage] <= '0;
+      end
+    end else begin
+      delay_line[0] <= early_next;
+      for (int stage = 1; stage < DELAY; stage++) begin
+        delay_line[stage] <= delay_line[stage - 1];
+      end
+    end
+  end
+
+  // CANDIDATE TERMS
+  // Pixels whose partner lies outside the line, or whose slot is invalid,
+  // are selected away before any register.
+  logic       late_terms_valid;
+  logic [9:0] late_terms_pair;
+  logic [7:0] late_terms [2*SLOTS];
+  logic       late_pair_valid;
+  logic [9:0] late_pair_index;
+  logic [8:0] late_pair_sad [SLOTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_terms_valid <= 1'b0;
+      late_terms_pair  <= '0;
+      late_pair_valid  <= 1'b0;
+      late_pair_index  <= '0;
+    end else begin
+      late_terms_valid <= late_valid;
+      late_terms_pair  <= late_pair;
+      late_pair_valid  <= late_terms_valid;
+      late_pair_index  <= late_terms_pair;
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_terms
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      for (genvar pixel = 0; pixel < 2; pixel++) begin : g_pixel
+        logic [7:0] term;
+
+        assign term = candidate_ok[2*slot + pixel] ? scaled_difference(delay_line[DELAY-1][10*pixel +: 10], candidate_luma[20*slot + 10*pixel +: 10]) : 8'd0;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            late_terms[2*slot + pixel] <= '0;
+          end else begin
+            late_terms[2*slot + pixel] <= term;
+          end
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          late_pair_sad[slot] <= '0;
+        end else begin
+          late_pair_sad[slot] <= {1'b0, late_terms[2*slot]} + {1'b0, late_terms[2*slot + 1]};
+        end
+      end
+    end else begin : g_unused
+      assign late_terms[2*slot]     = '0;
+      assign late_terms[2*slot + 1] = '0;
+      assign late_pair_sad[slot]    = '0;
+    end
+  end
+
+  // CANDIDATE LINE SUMS OF A BLOCK
+  logic        late_block_done;
+  logic [6:0]  late_block_column;
+  logic [11:0] late_block_sad [SLOTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_block_done   <= 1'b0;
+      late_block_column <= '0;
+    end else begin
+      late_block_done   <= late_pair_valid && late_pair_index[2:0] == 3'd7;
+      late_block_column <= late_pair_index[9:3];
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_sum
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          late_block_sad[slot] <= '0;
+        end else if (late_pair_index[2:0] == 3'd0) begin
+          late_block_sad[slot] <= {3'd0, late_pair_sad[slot]};
+        end else begin
+          late_block_sad[slot] <= late_block_sad[slot] + {3'd0, late_pair_sad[slot]};
+        end
+      end
+    end else begin : g_unused
+      assign late_block_sad[slot] = '0;
+    end
+  end
+
+  // PARTIAL STATISTICS 0
+  // SAD0 and DENS per block column. The zero-offset sums read and write at
+  // pairs 7 and 10 of a block's 8-clock window, and on a row's last line the
+  // candidate pipeline reads the final word at pair 8 of a later window. A
+  // line period under 1,024 clocks can put that read on the write of the
+  // next line's first block, so the read goes first and the write waits one
+  // clock.
+  logic        early_read;
+  logic        early_write;
+  logic        final_read;
+  logic        write_pending;
+  logic [6:0]  write_column;
+  logic        zero_select;
+  logic        zero_write;
+  logic [7:0]  zero_address;
+  logic [24:0] zero_data;
+  logic [47:0] zero_word;
+  logic [24:0] zero_read;
+
+  assign early_read  = early_valid && early_pair[2:0] == 3'd7 && line_active && line_in_row != 4'd0;
+  assign early_write = block_done && line_active;
+  assign final_read  = late_valid && late_pair[2:0] == 3'd7 && late_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_column  <= '0;
+      zero_data     <= '0;
+      zero_select   <= 1'b0;
+      zero_write    <= 1'b0;
+      zero_address  <= '0;
+    end else begin
+      if (early_write) begin
+        write_column <= block_column;
+        zero_data    <= line_in_row == 4'd0 ? {4'd0, block_dens, 4'd0, block_sad} : {zero_read[24:16] + {4'd0, block_dens}, zero_read[15:0] + {4'd0, block_sad}};
+      end
+      write_pending <= (early_write || write_pending) && final_read;
+      if (final_read) begin
+        zero_select  <= 1'b1;
+        zero_write   <= 1'b0;
+        zero_address <= {1'b0, late_pair[9:3]};
+      end else if (early_write) begin
+        zero_select  <= 1'b1;
+        zero_write   <= 1'b1;
+        zero_address <= {1'b0, block_column};
+      end else if (write_pending) begin
+        zero_select  <= 1'b1;
+        zero_write   <= 1'b1;
+        zero_address <= {1'b0, write_column};
+      end else if (early_read) begin
+        zero_select  <= 1'b1;
+        zero_write   <= 1'b0;
+        zero_address <= {1'b0, early_pair[9:3]};
+      end else begin
+        zero_select  <= 1'b0;
+        zero_write   <= 1'b0;
+      end
+    end
+  end
+
+  // Port conflicts
+  always_comb begin
+    assert (!(early_read && (final_read || early_write || write_pending)));
+    assert (!(early_write && write_pending));
+  end
+
+  txp_sram_sp #(.WORDS(256), .WIDTH(48)) u_partial_0 (
+    .clk        (clk),
+    .select     (zero_select),
+    .write      (zero_write),
+    .address    (zero_address),
+    .write_data ({23'd0, zero_data}),
+    .read_data  (zero_word)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_read <= '0;
+    end else begin
+      zero_read <= zero_word[24:0];
+    end
+  end
+
+  // PARTIAL STATISTICS 1
+  // SAD1 and SAD2 per block column, one read-modify-write per block.
+  logic        slot_select;
+  logic        slot_write;
+  logic [7:0]  slot_address;
+  logic [15:0] slot_data [SLOTS];
+  logic [47:0] slot_word;
+  logic [15:0] slot_read [SLOTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_select  <= 1'b0;
+      slot_write   <= 1'b0;
+      slot_address <= '0;
+    end else begin
+      if (late_block_done) begin
+        slot_select  <= 1'b1;
+        slot_write   <= 1'b1;
+        slot_address <= {1'b0, late_block_column};
+      end else if (late_valid && late_pair[2:0] == 3'd7 && !late_first) begin
+        slot_select  <= 1'b1;
+        slot_write   <= 1'b0;
+        slot_address <= {1'b0, late_pair[9:3]};
+      end else begin
+        slot_select  <= 1'b0;
+        slot_write   <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_word
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_data[slot] <= '0;
+          slot_read[slot] <= '0;
+        end else begin
+          if (late_block_done) begin
+            slot_data[slot] <= late_first ? {4'd0, late_block_sad[slot]} : slot_read[slot] + {4'd0, late_block_sad[slot]};
+          end
+          slot_read[slot] <= slot_word[16*slot +: 16];
+        end
+      end
+    end else begin : g_unused
+      assign slot_data[slot] = '0;
+      assign slot_read[slot] = '0;
+    end
+  end
+
+  txp_sram_sp #(.WORDS(256), .WIDTH(48)) u_partial_1 (
+    .clk        (clk),
+    .select     (slot_select),
+    .write      (slot_write),
+    .address    (slot_address),
+    .write_data ({16'd0, slot_data[1], slot_data[0]}),
+    .read_data  (slot_word)
+  );
+
+  // BLOCK OUTPUT
+  // On a row's last line each block leaves with its final sums, SAD1 and
+  // SAD2 straight from the write register of partial statistics 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_valid <= 1'b0;
+      blk_col   <= '0;
+      blk_sad0  <= '0;
+      blk_dens  <= '0;
+    end else begin
+      blk_valid <= late_block_done && late_last;
+      if (late_block_done && late_last) begin
+        blk_col  <= late_block_column;
+        blk_sad0 <= zero_read[15:0];
+        blk_dens <= zero_read[24:16];
+      end
+    end
+  end
+
+  assign blk_row   = late_row;
+  assign blk_lines = late_lines;
+  assign blk_sad1  = slot_data[0];
+  assign blk_sad2  = slot_data[1];
+
+endmodule
