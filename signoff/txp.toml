@@ -1,0 +1,74 @@
+include = "signoff/txp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/txp.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txp_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.in_write_gray", "u_link.in_read_gray", "u_link.out_write_gray", "u_link.out_read_gray"]
+reason = "FIFO pointers in Gray code, so one bit changes for each word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.pix_closed", "u_link.me_closed"]
+reason = "close flags of the link, held until the other side has seen them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.in_storage", "u_link.out_storage"]
+reason = "FIFO words, read only behind a synchronized write pointer that covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pix_rst_n", "me_rst_n"]
+to = ["u_link.u_pix_close_sync.*", "u_link.u_me_close_sync.*"]
+modes = ["func"]
+reason = "both raw resets are sampled as levels for the close request of the link"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "me_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "me_rst_n"]
+modes = ["shift"]
+reason = "scan shift bypasses the reset synchronizers and takes the resets from the pins"
