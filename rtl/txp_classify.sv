@@ -330,10 +330,120 @@ module txp_classify (
   assign read_word = capture_written ? history_capture[capture_bank] : 64'd0;
   assign read_classes = word_classes(read_word, cfg_lock_count, cfg_dens_t);
 
-  // PREFETCH OF OLD AND UPPER WORDS
+  // STAGE 1: STATISTICS IN
+  logic        stage1_valid;
+  logic [6:0]  stage1_row;
+  logic [6:0]  stage1_col;
+  logic [4:0]  stage1_lines;
+  logic [15:0] stage1_sad0;
+  logic [8:0]  stage1_dens;
+  logic [15:0] stage1_sad1;
+  logic [15:0] stage1_sad2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_row <= '0;
+      stage1_col <= '0;
+      stage1_lines <= '0;
+      stage1_sad0 <= '0;
+      stage1_dens <= '0;
+      stage1_sad1 <= '0;
+      stage1_sad2 <= '0;
+    end else begin
+      stage1_valid <= blk_valid & frame_new_pair;
+      if (blk_valid) begin
+        stage1_row <= blk_row;
+        stage1_col <= blk_col;
+        stage1_lines <= blk_lines;
+        stage1_sad0 <= blk_sad0;
+        stage1_dens <= blk_dens;
+        stage1_sad1 <= blk_sad1;
+        stage1_sad2 <= blk_sad2;
+      end
+    end
+  end
+
+  // STAGE 2: LIMITS, WIDTHS AND DENSITY
   logic        stage2_valid;
   logic [6:0]  stage2_row;
   logic [6:0]  stage2_col;
+  logic [15:0] stage2_sad0;
+  logic [15:0] stage2_sad1;
+  logic [15:0] stage2_sad2;
+  logic [12:0] stage2_limit;      // SAD_T L
+  logic [4:0]  stage2_width1;
+  logic [4:0]  stage2_width2;
+  logic [2:0]  stage2_density;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+      stage2_row <= '0;
+      stage2_col <= '0;
+      stage2_sad0 <= '0;
+      stage2_sad1 <= '0;
+      stage2_sad2 <= '0;
+      stage2_limit <= '0;
+      stage2_width1 <= '0;
+      stage2_width2 <= '0;
+      stage2_density <= '0;
+    end else begin
+      stage2_valid <= stage1_valid;
+      stage2_row <= stage1_row;
+      stage2_col <= stage1_col;
+      stage2_sad0 <= stage1_sad0;
+      stage2_sad1 <= stage1_sad1;
+      stage2_sad2 <= stage1_sad2;
+      stage2_limit <= cfg_sad_t * stage1_lines;
+      stage2_width1 <= covered_width(stage1_col, stat_vectors[7:0]);
+      stage2_width2 <= covered_width(stage1_col, stat_vectors[15:8]);
+      stage2_density <= frame_density(stage1_dens, stage1_lines);
+    end
+  end
+
+  // STAGE 3: SCALED LIMITS
+  logic        stage3_valid;
+  logic [6:0]  stage3_row;
+  logic [6:0]  stage3_col;
+  logic [2:0]  stage3_density;
+  logic [15:0] stage3_sad1;
+  logic [15:0] stage3_sad2;
+  logic [17:0] stage3_product1;   // SAD_T L w[1]
+  logic [17:0] stage3_product2;   // SAD_T L w[2]
+  logic        stage3_covered1;
+  logic        stage3_covered2;
+  logic        stage3_stable_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+      stage3_row <= '0;
+      stage3_col <= '0;
+      stage3_density <= '0;
+      stage3_sad1 <= '0;
+      stage3_sad2 <= '0;
+      stage3_product1 <= '0;
+      stage3_product2 <= '0;
+      stage3_covered1 <= 1'b0;
+      stage3_covered2 <= 1'b0;
+      stage3_stable_zero <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+      stage3_row <= stage2_row;
+      stage3_col <= stage2_col;
+      stage3_density <= stage2_density;
+      stage3_sad1 <= stage2_sad1;
+      stage3_sad2 <= stage2_sad2;
+      stage3_product1 <= stage2_limit * stage2_width1;
+      stage3_product2 <= stage2_limit * stage2_width2;
+      stage3_covered1 <= stage2_width1 != 5'd0;
+      stage3_covered2 <= stage2_width2 != 5'd0;
+      stage3_stable_zero <= stage2_sad0 <= {3'b000, stage2_limit};
+    end
+  end
+
+  // PREFETCH OF OLD AND UPPER WORDS
   logic        word_advance;
   logic        fetch_begin;
   logic [6:0]  begin_row;
@@ -345,12 +455,12 @@ module txp_classify (
   logic [63:0] current_old;
   logic [15:0] current_upper;
 
-  assign word_advance = stage2_valid && stage2_col[2:0] == 3'd0;
+  assign word_advance = stage3_valid && stage3_col[2:0] == 3'd0;
 
   always_comb begin
     fetch_begin = 1'b0;
-    begin_row = stage2_row;
-    begin_word = stage2_col[6:3] + 4'd1;
+    begin_row = stage3_row;
+    begin_word = stage3_col[6:3] + 4'd1;
     if (frame_start) begin
       fetch_begin = 1'b1;
       begin_row = '0;
@@ -359,7 +469,7 @@ module txp_classify (
       fetch_begin = 1'b1;
       begin_row = row_done_row + 7'd1;
       begin_word = '0;
-    end else if (word_advance && stage2_col[6:3] != LAST_WORD) begin
+    end else if (word_advance && stage3_col[6:3] != LAST_WORD) begin
       fetch_begin = 1'b1;
     end
   end
@@ -406,96 +516,22 @@ module txp_classify (
     end
   end
 
-  // STAGE 1: STATISTICS IN
-  logic        stage1_valid;
-  logic [6:0]  stage1_row;
-  logic [6:0]  stage1_col;
-  logic [4:0]  stage1_lines;
-  logic [15:0] stage1_sad0;
-  logic [8:0]  stage1_dens;
-  logic [15:0] stage1_sad1;
-  logic [15:0] stage1_sad2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_row <= '0;
-      stage1_col <= '0;
-      stage1_lines <= '0;
-      stage1_sad0 <= '0;
-      stage1_dens <= '0;
-      stage1_sad1 <= '0;
-      stage1_sad2 <= '0;
-    end else begin
-      stage1_valid <= blk_valid & frame_new_pair;
-      if (blk_valid) begin
-        stage1_row <= blk_row;
-        stage1_col <= blk_col;
-        stage1_lines <= blk_lines;
-        stage1_sad0 <= blk_sad0;
-        stage1_dens <= blk_dens;
-        stage1_sad1 <= blk_sad1;
-        stage1_sad2 <= blk_sad2;
-      end
-    end
-  end
-
-  // STAGE 2: LIMITS, WIDTHS AND DENSITY
-  logic [15:0] stage2_sad0;
-  logic [15:0] stage2_sad1;
-  logic [15:0] stage2_sad2;
-  logic [12:0] stage2_limit;      // SAD_T L
-  logic [4:0]  stage2_width1;
-  logic [4:0]  stage2_width2;
-  logic [2:0]  stage2_density;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-      stage2_row <= '0;
-      stage2_col <= '0;
-      stage2_sad0 <= '0;
-      stage2_sad1 <= '0;
-      stage2_sad2 <= '0;
-      stage2_limit <= '0;
-      stage2_width1 <= '0;
-      stage2_width2 <= '0;
-      stage2_density <= '0;
-    end else begin
-      stage2_valid <= stage1_valid;
-      stage2_row <= stage1_row;
-      stage2_col <= stage1_col;
-      stage2_sad0 <= stage1_sad0;
-      stage2_sad1 <= stage1_sad1;
-      stage2_sad2 <= stage1_sad2;
-      stage2_limit <= cfg_sad_t * stage1_lines;
-      stage2_width1 <= covered_width(stage1_col, stat_vectors[7:0]);
-      stage2_width2 <= covered_width(stage1_col, stat_vectors[15:8]);
-      stage2_density <= frame_density(stage1_dens, stage1_lines);
-    end
-  end
-
-  // STAGE 3: STABILITY AND MATCH
-  logic [17:0] product1;
-  logic [17:0] product2;
-  logic        stable_zero;
+  // STAGE 4: STABILITY AND MATCH
   logic        stable1;
   logic        stable2;
   logic [1:0]  match;
-  logic        stage3_valid;
-  logic [6:0]  stage3_row;
-  logic [6:0]  stage3_col;
-  logic [1:0]  stage3_match;
-  logic [2:0]  stage3_density;
+  logic        stage4_valid;
+  logic [6:0]  stage4_row;
+  logic [6:0]  stage4_col;
+  logic [1:0]  stage4_match;
+  logic [2:0]  stage4_density;
 
-  assign product1 = stage2_limit * stage2_width1;
-  assign product2 = stage2_limit * stage2_width2;
-  assign stable_zero = stage2_sad0 <= {3'b000, stage2_limit};
-  assign stable1 = stat_valid[0] && stage2_width1 != 5'd0 && {stage2_sad1, 4'b0000} <= {2'b00, product1};
-  assign stable2 = stat_valid[1] && stage2_width2 != 5'd0 && {stage2_sad2, 4'b0000} <= {2'b00, product2};
+  // 16 SADk <= SAD_T L w[k] is compared with the SAD shifted up, exactly.
+  assign stable1 = stat_valid[0] && stage3_covered1 && {stage3_sad1, 4'b0000} <= {2'b00, stage3_product1};
+  assign stable2 = stat_valid[1] && stage3_covered2 && {stage3_sad2, 4'b0000} <= {2'b00, stage3_product2};
 
   always_comb begin
-    if (stable_zero)
+    if (stage3_stable_zero)
       match = 2'd1;
     else if (stable1)
       match = 2'd2;
@@ -507,21 +543,21 @@ module txp_classify (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage3_valid <= 1'b0;
-      stage3_row <= '0;
-      stage3_col <= '0;
-      stage3_match <= '0;
-      stage3_density <= '0;
+      stage4_valid <= 1'b0;
+      stage4_row <= '0;
+      stage4_col <= '0;
+      stage4_match <= '0;
+      stage4_density <= '0;
     end else begin
-      stage3_valid <= stage2_valid;
-      stage3_row <= stage2_row;
-      stage3_col <= stage2_col;
-      stage3_match <= match;
-      stage3_density <= stage2_density;
+      stage4_valid <= stage3_valid;
+      stage4_row <= stage3_row;
+      stage4_col <= stage3_col;
+      stage4_match <= match;
+      stage4_density <= stage3_density;
     end
   end
 
-  // STAGE 4: AVERAGE, CLASS AND COUNT
+  // STAGE 5: AVERAGE, CLASS AND COUNT
   logic [7:0]  old_byte;
   logic [1:0]  old_class;
   logic [2:0]  old_count;
@@ -530,24 +566,24 @@ module txp_classify (
   logic        slot_changed;
   logic [1:0]  new_class;
   logic [2:0]  new_count;
-  logic        stage4_valid;
-  logic [6:0]  stage4_row;
-  logic [6:0]  stage4_col;
-  logic [1:0]  stage4_class;
-  logic [2:0]  stage4_count;
-  logic [2:0]  stage4_average;
+  logic        stage5_valid;
+  logic [6:0]  stage5_row;
+  logic [6:0]  stage5_col;
+  logic [1:0]  stage5_class;
+  logic [2:0]  stage5_count;
+  logic [2:0]  stage5_average;
 
-  assign old_byte = current_old[8*stage3_col[2:0] +: 8];
+  assign old_byte = current_old[8*stage4_col[2:0] +: 8];
   assign old_class = old_byte[7:6];
   assign old_count = old_byte[5:3];
   assign old_average = old_byte[2:0];
-  assign new_average = 3'(({1'b0, old_average} + {1'b0, stage3_density} + {3'b000, stage3_density > old_average}) >> 1);
-  assign slot_changed = (stage3_match == 2'd2 && stat_changed[0]) || (stage3_match == 2'd3 && stat_changed[1]);
+  assign new_average = 3'(({1'b0, old_average} + {1'b0, stage4_density} + {3'b000, stage4_density > old_average}) >> 1);
+  assign slot_changed = (stage4_match == 2'd2 && stat_changed[0]) || (stage4_match == 2'd3 && stat_changed[1]);
 
   always_comb begin
-    if (stage3_match != 2'd0) begin
-      new_class = stage3_match;
-      if (stage3_match == old_class && !slot_changed)
+    if (stage4_match != 2'd0) begin
+      new_class = stage4_match;
+      if (stage4_match == old_class && !slot_changed)
         new_count = old_count == 3'd7 ? 3'd7 : old_count + 3'd1;
       else
         new_count = 3'd1;
@@ -559,23 +595,23 @@ module txp_classify (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage4_valid <= 1'b0;
-      stage4_row <= '0;
-      stage4_col <= '0;
-      stage4_class <= '0;
-      stage4_count <= '0;
-      stage4_average <= '0;
+      stage5_valid <= 1'b0;
+      stage5_row <= '0;
+      stage5_col <= '0;
+      stage5_class <= '0;
+      stage5_count <= '0;
+      stage5_average <= '0;
     end else begin
-      stage4_valid <= stage3_valid;
-      stage4_row <= stage3_row;
-      stage4_col <= stage3_col;
-      stage4_class <= new_class;
-      stage4_count <= new_count;
-      stage4_average <= new_average;
+      stage5_valid <= stage4_valid;
+      stage5_row <= stage4_row;
+      stage5_col <= stage4_col;
+      stage5_class <= new_class;
+      stage5_count <= new_count;
+      stage5_average <= new_average;
     end
   end
 
-  // STAGE 5: NEIGHBOUR SPREAD
+  // STAGE 6: NEIGHBOUR SPREAD
   // Only this step waits on the left neighbour, whose final byte is held in
   // final_byte from the block before.
   logic [7:0]  final_byte;
@@ -590,13 +626,13 @@ module txp_classify (
   logic [2:0]  spread_average;
   logic [7:0]  decided_byte;
 
-  assign left_class = stage4_col == 7'd0 ? 2'd0 : locked_class(final_byte, cfg_lock_count, cfg_dens_t);
-  assign upper_class = current_upper[2*stage4_col[2:0] +: 2];
-  assign new_locked = stage4_count >= cfg_lock_count && stage4_average >= cfg_dens_t;
-  assign spread = stage4_class != 2'd0 && stage4_average != 3'd0 && !new_locked && (left_class == stage4_class || upper_class == stage4_class);
-  assign spread_count = spread && stage4_count < cfg_lock_count ? cfg_lock_count : stage4_count;
-  assign spread_average = spread && stage4_average < cfg_dens_t ? cfg_dens_t : stage4_average;
-  assign decided_byte = {stage4_class, spread_count, spread_average};
+  assign left_class = stage5_col == 7'd0 ? 2'd0 : locked_class(final_byte, cfg_lock_count, cfg_dens_t);
+  assign upper_class = current_upper[2*stage5_col[2:0] +: 2];
+  assign new_locked = stage5_count >= cfg_lock_count && stage5_average >= cfg_dens_t;
+  assign spread = stage5_class != 2'd0 && stage5_average != 3'd0 && !new_locked && (left_class == stage5_class || upper_class == stage5_class);
+  assign spread_count = spread && stage5_count < cfg_lock_count ? cfg_lock_count : stage5_count;
+  assign spread_average = spread && stage5_average < cfg_dens_t ? cfg_dens_t : stage5_average;
+  assign decided_byte = {stage5_class, spread_count, spread_average};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -605,11 +641,11 @@ module txp_classify (
       final_row <= '0;
       final_col <= '0;
     end else begin
-      final_valid <= stage4_valid;
-      if (stage4_valid) begin
+      final_valid <= stage5_valid;
+      if (stage5_valid) begin
         final_byte <= decided_byte;
-        final_row <= stage4_row;
-        final_col <= stage4_col;
+        final_row <= stage5_row;
+        final_col <= stage5_col;
       end
     end
   end
@@ -618,8 +654,8 @@ module txp_classify (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       history_data <= '0;
-    else if (stage4_valid)
-      history_data[8*stage4_col[2:0] +: 8] <= decided_byte;
+    else if (stage5_valid)
+      history_data[8*stage5_col[2:0] +: 8] <= decided_byte;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -627,10 +663,10 @@ module txp_classify (
       write_pending <= 1'b0;
       write_row <= '0;
       write_word <= '0;
-    end else if (stage4_valid && stage4_col[2:0] == 3'd7) begin
+    end else if (stage5_valid && stage5_col[2:0] == 3'd7) begin
       write_pending <= 1'b1;
-      write_row <= stage4_row;
-      write_word <= stage4_col[6:3];
+      write_row <= stage5_row;
+      write_word <= stage5_col[6:3];
     end else if (write_issue) begin
       write_pending <= 1'b0;
     end
