@@ -444,6 +444,9 @@ module txp_classify (
   end
 
   // PREFETCH OF OLD AND UPPER WORDS
+  // Blocks arrive in column order, so the next word's old and upper words are
+  // read while the current word is in use. The first word of a row is read
+  // once the row above is complete and marked written.
   logic        word_advance;
   logic        fetch_begin;
   logic [6:0]  begin_row;
