@@ -1,0 +1,47 @@
+{
+  "top": "txp",
+  "files": [
+    "rtl/txp_sync.sv",
+    "rtl/txp_reset_sync.sv",
+    "rtl/txp_clock_gate.sv",
+    "rtl/txp_sram_sp.sv",
+    "rtl/txp_sram_tp.sv",
+    "rtl/txp_link.sv",
+    "rtl/txp_config.sv",
+    "rtl/txp_scroll.sv",
+    "rtl/txp_classify.sv",
+    "rtl/txp_source.sv",
+    "rtl/txp_window.sv",
+    "rtl/txp_stats.sv",
+    "rtl/txp_blend.sv",
+    "rtl/txp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "pix_clk", "period_ns": 7.212, "target_ns": 7.212},
+    {"port": "me_clk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "me_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "txp_tb",
+    "files": ["model/txp_model_pkg.sv", "tb/txp_tb_scene_pkg.sv", "tb/txp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txp_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/txp_func.sdc"]},
+  "goal": {"figure": "bench_line_clocks", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
