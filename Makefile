@@ -1,0 +1,48 @@
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+SIGNOFF ?= signoff
+CONFIG = signoff/txp.toml
+BUILD = build
+PLACED_DEF = $(BUILD)/flow/placed.def
+PLACED_NETLIST = $(BUILD)/flow/placed.v
+
+.PHONY: ci bench signoff-ci synth place checks eqcheck early picture clean
+
+# CONTINUOUS INTEGRATION
+# Sign-off of the sources and the bench, the flow through placement with its
+# checks, equivalence of the placed netlist and the early sign-off of the
+# placed DEF. Each step fails the target on its own.
+ci: signoff-ci checks eqcheck early
+
+# BENCH
+bench:
+	$(MAKE) -C tb verilator
+
+signoff-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+# SYNTHESIS AND LAYOUT
+synth: $(SYNTH_NETLIST)
+
+place: $(SYNTH_NETLIST)
+	$(MAKE) -C flow place NETLIST=$(abspath $(SYNTH_NETLIST))
+
+checks: $(SYNTH_NETLIST)
+	$(MAKE) -C flow ci NETLIST=$(abspath $(SYNTH_NETLIST))
+
+picture: $(SYNTH_NETLIST)
+	$(MAKE) -C flow picture NETLIST=$(abspath $(SYNTH_NETLIST))
+
+# EQUIVALENCE
+eqcheck: place
+	$(EQUIV) $(abspath $(PLACED_NETLIST))
+
+# EARLY SIGN-OFF
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck $(BUILD)/signoff_ci $(BUILD)/signoff_early
