@@ -122,6 +122,7 @@ module txp #(
   logic        gathered_ok;
   logic        candidate_valid;
   logic [9:0]  candidate_pair;
+  logic [1:0]  candidate_swap;
   logic [39:0] candidate_luma;
   logic [3:0]  candidate_ok;
 
@@ -143,6 +144,7 @@ module txp #(
     .gathered_ok      (gathered_ok),
     .candidate_valid  (candidate_valid),
     .candidate_pair   (candidate_pair),
+    .candidate_swap   (candidate_swap),
     .candidate_luma   (candidate_luma),
     .candidate_ok     (candidate_ok)
   );
@@ -175,6 +177,7 @@ module txp #(
     .cfg_edge_t       (cfg_edge_t),
     .candidate_valid  (candidate_valid),
     .candidate_pair   (candidate_pair),
+    .candidate_swap   (candidate_swap),
     .candidate_luma   (candidate_luma),
     .candidate_ok     (candidate_ok),
     .blk_valid        (blk_valid),

@@ -25,7 +25,8 @@ module txp_stats #(
   // candidate luma from the windows
   output logic        candidate_valid,
   output logic [9:0]  candidate_pair,
-  input  logic [39:0] candidate_luma,
+  input  logic [1:0]  candidate_swap,    // low pixel's partner in the odd bank
+  input  logic [39:0] candidate_luma,    // {slot 2 odd, slot 2 even, slot 1 odd, slot 1 even}
   input  logic [3:0]  candidate_ok,
 
   // final statistics of a block row
@@ -45,7 +46,7 @@ module txp_stats #(
   // the ports, so the pair 64 to the right has been written two clocks
   // before its read.
   localparam logic [9:0] LATE_START = 10'd65;
-  localparam int         DELAY      = 69;
+  localparam int         DELAY      = 68;    // and one stage per slot
 
   // INPUT REGISTERS
   logic        early_valid;
@@ -85,12 +86,14 @@ module txp_stats #(
     return 8'((first > second ? first - second : second - first) >> 2);
   endfunction
 
+  // Each step is compared as one sum, d - EDGE_T - 1 >= 0, rather than a
+  // difference followed by a comparison.
   function automatic logic [1:0] edge_sign(input logic [9:0] current, input logic [9:0] previous, input logic [9:0] threshold);
-    logic [10:0] rise;
-    logic [10:0] fall;
-    rise = {1'b0, current} - {1'b0, previous};
-    fall = {1'b0, previous} - {1'b0, current};
-    return {!fall[10] && fall[9:0] > threshold, !rise[10] && rise[9:0] > threshold};
+    logic [11:0] rise;
+    logic [11:0] fall;
+    rise = {2'b0, current} - {2'b0, previous} - {2'b0, threshold} - 12'd1;
+    fall = {2'b0, previous} - {2'b0, current} - {2'b0, threshold} - 12'd1;
+    return {$signed(fall) >= 12'sd0, $signed(rise) >= 12'sd0};
   endfunction
 
   assign sad_low   = scaled_difference(early_next[9:0], early_prev[9:0]);
@@ -241,10 +244,13 @@ module txp_stats #(
 
   // NEXT LUMA DELAY LINE
   // The clock of the delay line stops in vertical blanking, once the last
-  // pair of the frame has reached the candidate pipeline.
+  // pair of the frame has reached the candidate pipeline. Its last stage is
+  // kept per slot in bank order, {odd, even}, so that no select lies between
+  // the read registers and the differences.
   logic        delay_enable;
   logic        delay_clk;
   logic [19:0] delay_line [DELAY];
+  logic [19:0] slot_next [SLOTS];
 
   assign delay_enable = early_valid || candidate_valid || read_valid || read_valid_1;
 
@@ -265,6 +271,22 @@ module txp_stats #(
       for (int stage = 1; stage < DELAY; stage++) begin
         delay_line[stage] <= delay_line[stage - 1];
       end
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_next
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      always_ff @(posedge delay_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_next[slot] <= '0;
+        end else if (candidate_swap[slot]) begin
+          slot_next[slot] <= {delay_line[DELAY-1][9:0], delay_line[DELAY-1][19:10]};
+        end else begin
+          slot_next[slot] <= delay_line[DELAY-1];
+        end
+      end
+    end else begin : g_unused
+      assign slot_next[slot] = '0;
     end
   end
 
@@ -294,16 +316,16 @@ module txp_stats #(
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_terms
     if (slot < SCROLL_CANDIDATES) begin : g_used
-      for (genvar pixel = 0; pixel < 2; pixel++) begin : g_pixel
+      for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         logic [7:0] term;
 
-        assign term = candidate_ok[2*slot + pixel] ? scaled_difference(delay_line[DELAY-1][10*pixel +: 10], candidate_luma[20*slot + 10*pixel +: 10]) : 8'd0;
+        assign term = candidate_ok[2*slot + bank] ? scaled_difference(slot_next[slot][10*bank +: 10], candidate_luma[20*slot + 10*bank +: 10]) : 8'd0;
 
         always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
-            late_terms[2*slot + pixel] <= '0;
+            late_terms[2*slot + bank] <= '0;
           end else begin
-            late_terms[2*slot + pixel] <= term;
+            late_terms[2*slot + bank] <= term;
           end
         end
       end

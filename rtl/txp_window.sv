@@ -27,8 +27,9 @@ module txp_window #(
   // candidate luma for the statistics
   input  logic        candidate_valid,
   input  logic [9:0]  candidate_pair,
-  output logic [39:0] candidate_luma,    // {slot 2 high, slot 2 low, slot 1 high, slot 1 low}
-  output logic [3:0]  candidate_ok
+  output logic [1:0]  candidate_swap,    // low pixel's partner in the odd bank, one clock ahead
+  output logic [39:0] candidate_luma,    // {slot 2 odd, slot 2 even, slot 1 odd, slot 1 even}
+  output logic [3:0]  candidate_ok       // per bank as above
 );
 
   localparam int SLOTS = 2;
@@ -76,22 +77,35 @@ module txp_window #(
   logic signed [7:0] slot_prev_offset [SLOTS];
   logic signed [7:0] slot_next_offset [SLOTS];
 
+  // The settings are registered first, so that the multiplier has a whole
+  // clock to itself.
+  logic [5:0] phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= cfg_phase;
+    end
+  end
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_offset
     if (slot < SCROLL_CANDIDATES) begin : g_used
       logic signed [7:0]  vector;
-      logic signed [14:0] product;       // PHASE v + 32
+      logic signed [14:0] product;       // PHASE v
       logic signed [8:0]  scaled;
 
-      assign vector = blend_vectors[8*slot +: 8];
-      assign scaled = 9'(product >>> 6);
+      assign scaled = 9'((product + 15'sd32) >>> 6);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          vector                 <= '0;
           product                <= '0;
           slot_prev_offset[slot] <= '0;
           slot_next_offset[slot] <= '0;
         end else begin
-          product                <= $signed({1'b0, cfg_phase}) * vector + 15'sd32;
+          vector                 <= blend_vectors[8*slot +: 8];
+          product                <= $signed({1'b0, phase}) * vector;
           slot_prev_offset[slot] <= 8'(-scaled);
           slot_next_offset[slot] <= 8'(9'(vector) - scaled);
         end
@@ -191,30 +205,40 @@ module txp_window #(
   end
 
   // CANDIDATE ADDRESSES
+  // Each slot of the statistics set is registered first, as it comes from
+  // far away and holds for a whole frame.
   logic       candidate_read_even [SLOTS];
   logic       candidate_read_odd [SLOTS];
   logic [7:0] candidate_even_address [SLOTS];
   logic [7:0] candidate_odd_address [SLOTS];
-  logic [1:0] candidate_ok_1 [SLOTS];
   logic       candidate_swap_1 [SLOTS];
-  logic [1:0] candidate_ok_2 [SLOTS];
+  logic [1:0] candidate_read_2 [SLOTS];    // {odd, even}
   logic       candidate_swap_2 [SLOTS];
-  logic [1:0] candidate_ok_3 [SLOTS];
-  logic       candidate_swap_3 [SLOTS];
+  logic [1:0] candidate_read_3 [SLOTS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate_address
     if (slot < SCROLL_CANDIDATES) begin : g_used
       logic signed [7:0]  vector;
+      logic               slot_valid;
       logic signed [11:0] low_position;    // x - v
       logic signed [11:0] high_position;   // x + 1 - v
       logic               low_ok;
       logic               high_ok;
 
-      assign vector        = stat_vectors[8*slot +: 8];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          vector     <= '0;
+          slot_valid <= 1'b0;
+        end else begin
+          vector     <= stat_vectors[8*slot +: 8];
+          slot_valid <= stat_valid[slot];
+        end
+      end
+
       assign low_position  = $signed({1'b0, candidate_pair, 1'b0}) - 12'(vector);
       assign high_position = $signed({1'b0, candidate_pair, 1'b1}) - 12'(vector);
-      assign low_ok        = candidate_valid && stat_valid[slot] && low_position >= 12'sd0 && low_position <= 12'sd1919;
-      assign high_ok       = candidate_valid && stat_valid[slot] && high_position >= 12'sd0 && high_position <= 12'sd1919;
+      assign low_ok        = candidate_valid && slot_valid && low_position >= 12'sd0 && low_position <= 12'sd1919;
+      assign high_ok       = candidate_valid && slot_valid && high_position >= 12'sd0 && high_position <= 12'sd1919;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -222,14 +246,12 @@ module txp_window #(
           candidate_read_odd[slot]     <= 1'b0;
           candidate_even_address[slot] <= '0;
           candidate_odd_address[slot]  <= '0;
-          candidate_ok_1[slot]         <= '0;
           candidate_swap_1[slot]       <= 1'b0;
         end else begin
           candidate_read_even[slot]    <= low_position[0] ? high_ok : low_ok;
           candidate_read_odd[slot]     <= low_position[0] ? low_ok : high_ok;
           candidate_even_address[slot] <= low_position[0] ? high_position[8:1] : low_position[8:1];
           candidate_odd_address[slot]  <= low_position[0] ? low_position[8:1] : high_position[8:1];
-          candidate_ok_1[slot]         <= {high_ok, low_ok};
           candidate_swap_1[slot]       <= low_position[0];
         end
       end
@@ -243,21 +265,18 @@ module txp_window #(
       assign candidate_read_odd[slot]     = 1'b0;
       assign candidate_even_address[slot] = '0;
       assign candidate_odd_address[slot]  = '0;
-      assign candidate_ok_1[slot]         = '0;
       assign candidate_swap_1[slot]       = 1'b0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        candidate_ok_2[slot]   <= '0;
+        candidate_read_2[slot] <= '0;
         candidate_swap_2[slot] <= 1'b0;
-        candidate_ok_3[slot]   <= '0;
-        candidate_swap_3[slot] <= 1'b0;
+        candidate_read_3[slot] <= '0;
       end else begin
-        candidate_ok_2[slot]   <= candidate_ok_1[slot];
+        candidate_read_2[slot] <= {candidate_read_odd[slot], candidate_read_even[slot]};
         candidate_swap_2[slot] <= candidate_swap_1[slot];
-        candidate_ok_3[slot]   <= candidate_ok_2[slot];
-        candidate_swap_3[slot] <= candidate_swap_2[slot];
+        candidate_read_3[slot] <= candidate_read_2[slot];
       end
     end
   end
@@ -428,9 +447,10 @@ module txp_window #(
       assign candidate_odd_luma[slot]  = '0;
     end
 
-    assign candidate_luma[20*slot +: 10]      = candidate_swap_3[slot] ? candidate_odd_luma[slot] : candidate_even_luma[slot];
-    assign candidate_luma[20*slot + 10 +: 10] = candidate_swap_3[slot] ? candidate_even_luma[slot] : candidate_odd_luma[slot];
-    assign candidate_ok[2*slot +: 2]          = candidate_ok_3[slot];
+    assign candidate_luma[20*slot +: 10]      = candidate_even_luma[slot];
+    assign candidate_luma[20*slot + 10 +: 10] = candidate_odd_luma[slot];
+    assign candidate_ok[2*slot +: 2]          = candidate_read_3[slot];
+    assign candidate_swap[slot]               = candidate_swap_2[slot];
   end
 
   // GATHERED PAIR
