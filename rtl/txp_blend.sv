@@ -48,7 +48,7 @@ module txp_blend (
   // leaves the windows 61 clocks after the source pair reached the ports.
   localparam logic [9:0] LINE_START = 10'd49;
   localparam logic [9:0] LAST_COUNT = 10'd967;
-  localparam int         KEY_DELAY  = 7;    // gather request to the blend stage
+  localparam int         KEY_DELAY  = 6;    // gather request to the gathered pair
   localparam int         MARK_DELAY = 5;    // gather request to the interpolated input
 
   // Key codes: 0, 1, 3 or 4 quarters of the gathered pixel
@@ -59,12 +59,13 @@ module txp_blend (
 
   // CLASS ROWS
   // Each 16-bit word has its own clock gate, which replaces 960 load
-  // multiplexers.
+  // multiplexers. Word 15 does not exist and reads as unprotected, so the
+  // fetch multiplexer has a power-of-two size.
   logic        load_valid;
   logic [1:0]  load_index;
   logic [3:0]  load_word;
   logic [15:0] load_class;
-  logic [15:0] class_words [4][15];
+  logic [15:0] class_words [4][16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,6 +103,8 @@ module txp_blend (
 
       assign class_words[row][word] = classes;
     end
+
+    assign class_words[row][15] = '0;
   end
 
   // LINE COUNT
@@ -351,7 +354,7 @@ module txp_blend (
   logic stage_2_sol;
   logic stage_3_sof;
   logic stage_3_sol;
-  logic stage_3_aligned;
+  logic [3:0] stage_3_key;              // {high, low}
   logic stage_4_sof;
   logic stage_4_sol;
   logic stage_5_sof;
@@ -365,7 +368,7 @@ module txp_blend (
       stage_3_valid   <= 1'b0;
       stage_3_sof     <= 1'b0;
       stage_3_sol     <= 1'b0;
-      stage_3_aligned <= 1'b0;
+      stage_3_key     <= {KEY_NONE, KEY_NONE};
       stage_4_valid   <= 1'b0;
       stage_4_sof     <= 1'b0;
       stage_4_sol     <= 1'b0;
@@ -382,7 +385,7 @@ module txp_blend (
       stage_3_valid   <= stage_2_valid;
       stage_3_sof     <= stage_2_sof;
       stage_3_sol     <= stage_2_sol;
-      stage_3_aligned <= line_aligned;
+      stage_3_key     <= gathered_ok && line_aligned ? key_pipe[KEY_DELAY-1] : {KEY_NONE, KEY_NONE};
       stage_4_valid   <= stage_3_valid;
       stage_4_sof     <= stage_3_sof;
       stage_4_sol     <= stage_3_sol;
@@ -399,41 +402,34 @@ module txp_blend (
   logic [39:0] stage_2_data;
   logic [39:0] stage_3_data;
   logic [39:0] gathered;
-  logic        gathered_usable;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_2_data    <= '0;
-      stage_3_data    <= '0;
-      gathered        <= '0;
-      gathered_usable <= 1'b0;
+      stage_2_data <= '0;
+      stage_3_data <= '0;
+      gathered     <= '0;
     end else begin
-      stage_2_data    <= input_data;
-      stage_3_data    <= stage_2_data;
-      gathered        <= gathered_data;
-      gathered_usable <= gathered_ok;
+      stage_2_data <= input_data;
+      stage_3_data <= stage_2_data;
+      gathered     <= gathered_data;
     end
   end
 
   // BLEND
-  // out = (k g + (4 - k) i + 2) >> 2, taken as 3 major + minor + 2 for the
-  // ramp weights and as a plain selection for 0 and 4, so that a gathered
-  // value that is not keyed never enters the sum.
-  logic [1:0]  key [2];
-  logic [11:0] stage_4_triple [4];
+  // out = (k g + (4 - k) i + 2) >> 2, taken as (3 major + minor + 2) >> 2
+  // for the ramp weights and as a plain selection for 0 and 4, so that a
+  // gathered value that is not keyed never enters the sum.
+  logic [9:0]  stage_4_major [4];
   logic [9:0]  stage_4_minor [4];
   logic [1:0]  stage_4_mix;
   logic [39:0] stage_5_data;
-
-  assign key[0] = gathered_usable && stage_3_aligned ? key_pipe[KEY_DELAY-1][1:0] : KEY_NONE;
-  assign key[1] = gathered_usable && stage_3_aligned ? key_pipe[KEY_DELAY-1][3:2] : KEY_NONE;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_4_mix <= '0;
     end else begin
-      stage_4_mix[0] <= key[0] == KEY_ONE || key[0] == KEY_THREE;
-      stage_4_mix[1] <= key[1] == KEY_ONE || key[1] == KEY_THREE;
+      stage_4_mix[0] <= stage_3_key[1:0] == KEY_ONE || stage_3_key[1:0] == KEY_THREE;
+      stage_4_mix[1] <= stage_3_key[3:2] == KEY_ONE || stage_3_key[3:2] == KEY_THREE;
     end
   end
 
@@ -441,22 +437,22 @@ module txp_blend (
     logic [1:0]  weight;
     logic [9:0]  interpolated;
     logic [9:0]  gathered_value;
-    logic [9:0]  major;
+    logic [11:0] major;
 
-    assign weight         = key[component / 2];
+    assign weight         = stage_3_key[2*(component / 2) +: 2];
     assign interpolated   = stage_3_data[10*component +: 10];
     assign gathered_value = gathered[10*component +: 10];
-    assign major          = weight == KEY_THREE ? gathered_value : interpolated;
+    assign major          = {2'd0, stage_4_major[component]};
 
     always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n) begin
-        stage_4_triple[component]         <= '0;
+        stage_4_major[component]          <= '0;
         stage_4_minor[component]          <= '0;
         stage_5_data[10*component +: 10] <= '0;
       end else begin
-        stage_4_triple[component]         <= {1'b0, major, 1'b0} + {2'd0, major} + 12'd2;
+        stage_4_major[component]          <= weight == KEY_THREE ? gathered_value : interpolated;
         stage_4_minor[component]          <= weight == KEY_ONE || weight == KEY_FULL ? gathered_value : interpolated;
-        stage_5_data[10*component +: 10] <= stage_4_mix[component / 2] ? 10'((stage_4_triple[component] + {2'd0, stage_4_minor[component]}) >> 2) : stage_4_minor[component];
+        stage_5_data[10*component +: 10] <= stage_4_mix[component / 2] ? 10'(((major << 1) + major + {2'd0, stage_4_minor[component]} + 12'd2) >> 2) : stage_4_minor[component];
       end
     end
   end
