@@ -1,0 +1,58 @@
+ROOT := $(abspath $(CURDIR)/..)
+BUILD = $(ROOT)/build/flow
+NETLIST ?= $(ROOT)/build/synth/txp.v
+SDC ?= $(ROOT)/constraints/txp_flow.sdc
+
+include $(ROOT)/tools/flow_hooks.mk
+include config.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+RESULTS = $(BUILD)/results/ihp-sg13g2/txp/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
+
+.PHONY: place floorplan clean
+place: stage-inputs
+	$(ORFS) place
+
+# NETLIST AND CONSTRAINTS
+# The flow starts from the synthesized netlist. A new netlist or SDC drops the
+# loaded design, so every stage after it is rebuilt.
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+	mkdir -p $(@D)
+	echo "source $(SDC)" > $@
+	rm -f $(RESULTS)/1_synth.odb
+
+# STAGE SCRIPTS
+# A changed script drops the result of its own stage; ORFS then rebuilds that
+# stage and all that follow it.
+define stage_scripts
+$(RESULTS)/.$(1).scripts: $(2)
+	mkdir -p $$(@D)
+	rm -f $(RESULTS)/$(1).odb
+	touch $$@
+STAGE_STAMPS += $(RESULTS)/.$(1).scripts
+endef
+$(eval $(call stage_scripts,2_1_floorplan,config.mk outline.tcl floorplan.tcl tracks.tcl pins.tcl))
+$(eval $(call stage_scripts,2_2_floorplan_macro,macros.tcl channels.tcl))
+$(eval $(call stage_scripts,2_3_floorplan_tapcell,rows.tcl))
+$(eval $(call stage_scripts,2_4_floorplan_pdn,pdn.tcl supply_pins.tcl))
+
+.PHONY: stage-inputs
+stage-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAGE_STAMPS)
+
+# STAGES
+floorplan: stage-inputs
+	$(ORFS) floorplan
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

@@ -1,0 +1,63 @@
+export DESIGN_NAME = txp
+export DESIGN_NICKNAME = txp
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# INPUTS
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export SDC_FILE = $(SDC)
+
+# SRAM MACROS
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS_1P = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAMS_2P = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+sram_views = $(foreach m,$(SRAMS_1P),$(SRAM_PLATFORM)/$(1)/$(m)$(2)) $(foreach m,$(SRAMS_2P),$(SRAM_KIT)/$(1)/$(m)$(2))
+
+export ADDITIONAL_LEFS = $(call sram_views,lef,.lef)
+export ADDITIONAL_GDS = $(call sram_views,gds,.gds)
+export LOAD_ADDITIONAL_FILES = 0
+
+# CORNERS
+CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)_slow_1p08V_125C.lib $(call sram_views,lib,_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CELL_LIBS)_fast_1p32V_m40C.lib $(call sram_views,lib,_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(CELL_LIBS)_typ_1p20V_25C.lib $(call sram_views,lib,_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+export TXP_UTILIZATION = 46
+export TXP_ASPECT_RATIO = 1.6
+export TXP_NOTCH_WIDTH = 0.35
+export TXP_NOTCH_HEIGHT = 0.40
+export TXP_CORE_MARGIN = 10.08
+export TXP_SOUTH_BAND = 0.07
+export TXP_PIN_FLOOR = 0.08
+export TXP_CHANNEL = 120
+export TXP_GAP = 120
+export TXP_EAST_STRIP = 100
+export TXP_MACRO_SPACING = 5
+export TXP_MACRO_HALO = 10
+export TXP_ROW_3_CEILING = 850
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(TXP_MACRO_HALO) $(TXP_MACRO_HALO)
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channels.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

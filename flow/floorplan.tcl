@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] outline.tcl]
+
+# AREAS FROM THE NETLIST
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [txp::um [$master getWidth]] * [txp::um [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+
+# CORE OF THE L
+# Core area of the L is width x height x (1 - notch share), and the
+# utilization counts cells and macros over it.
+set utilization [expr { [txp::env_number TXP_UTILIZATION] / 100.0 }]
+set aspect [txp::env_number TXP_ASPECT_RATIO]
+set notch_width [txp::env_number TXP_NOTCH_WIDTH]
+set notch_height [txp::env_number TXP_NOTCH_HEIGHT]
+set l_area [expr { ($cell_area + $macro_area) / $utilization }]
+set height [expr { sqrt($l_area / ($aspect * (1.0 - $notch_width * $notch_height))) }]
+set width [expr { $aspect * $height }]
+
+# Least width that takes the SRAM rows: rows 4 and 5 up to the gap, the gap,
+# the widest group east of it, and the east strip of the blend zone.
+set spacing [txp::env_number TXP_MACRO_SPACING]
+foreach group $txp::macro_rows {
+  lassign $group row facing side wrappers
+  set group_width [expr { -$spacing }]
+  foreach wrapper $wrappers {
+    set master [[txp::find_macro $wrapper] getMaster]
+    set group_width [expr { $group_width + [txp::um [$master getWidth]] + $spacing }]
+  }
+  set key [expr { $row >= 4 ? "north" : $side }]
+  if { ![info exists widest($key)] || $group_width > $widest($key) } {
+    set widest($key) $group_width
+  }
+}
+set rows_width [expr { $widest(north) + [txp::env_number TXP_GAP] + $widest(east) \
+  + [txp::env_number TXP_EAST_STRIP] + 2.0 }]
+if { $rows_width > $width } {
+  utl::warn FLW 903 [format "Core widened from %.1f to %.1f um to take the SRAM rows;\
+    utilization over the L falls below %s%%." $width $rows_width $::env(TXP_UTILIZATION)]
+  set width $rows_width
+  set height [expr { $width / $aspect }]
+}
+
+# DIE AND CORE POLYGONS
+# The die is a rectilinear L, which the tools take: they keep cells out of
+# the notch and obstruct it on every layer themselves, so no blockage of our
+# own is needed. The core is inset by whole sites and rows, so that rows,
+# tracks and the notch all land on the cells' grid.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if { $site ne "NULL" } {
+    break
+  }
+}
+set site_width [txp::um [$site getWidth]]
+set row_height [txp::um [$site getHeight]]
+set margin [txp::env_number TXP_CORE_MARGIN]
+set margin_x [txp::snap $margin $site_width up]
+set margin_y [txp::snap $margin $row_height up]
+
+set core_width [txp::snap $width $site_width]
+set core_height [txp::snap $height $row_height]
+set core_x1 [expr { $margin_x + $core_width }]
+set core_y1 [expr { $margin_y + $core_height }]
+set die_width [expr { $core_x1 + $margin_x }]
+set die_height [expr { $core_y1 + $margin_y }]
+set notch_x [expr { $margin_x + [txp::snap [expr { (1.0 - $notch_width) * $die_width - 2 * $margin_x }] $site_width] }]
+set notch_y [expr { $margin_y + [txp::snap [expr { (1.0 - $notch_height) * $die_height - 2 * $margin_y }] $row_height] }]
+set die_notch_x [expr { $notch_x + $margin_x }]
+set die_notch_y [expr { $notch_y + $margin_y }]
+
+set ::env(DIE_AREA) [lmap value [list 0 0 $die_width 0 $die_width $die_notch_y \
+  $die_notch_x $die_notch_y $die_notch_x $die_height 0 $die_height] { format %.3f $value }]
+set ::env(CORE_AREA) [lmap value [list $margin_x $margin_y $core_x1 $margin_y $core_x1 $notch_y \
+  $notch_x $notch_y $notch_x $core_y1 $margin_x $core_y1] { format %.3f $value }]
+
+set core_l_area [expr { $core_width * $core_height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y) }]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, notch from %.2f, %.2f in the core" \
+  $cell_area $macro_area $core_width $core_height [expr { $notch_x - $margin_x }] [expr { $notch_y - $margin_y }]]
+puts [format "Utilization over the L %.1f%% (target %s%%)" \
+  [expr { 100.0 * ($cell_area + $macro_area) / $core_l_area }] $::env(TXP_UTILIZATION)]
