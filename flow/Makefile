@@ -42,10 +42,11 @@ $(RESULTS)/.$(1).scripts: $(2)
 	touch $$@
 STAGE_STAMPS += $(RESULTS)/.$(1).scripts
 endef
-$(eval $(call stage_scripts,2_1_floorplan,config.mk outline.tcl floorplan.tcl tracks.tcl pins.tcl))
+$(eval $(call stage_scripts,2_1_floorplan,config.mk outline.tcl floorplan.tcl tracks.tcl scan_swap.tcl pins.tcl))
 $(eval $(call stage_scripts,2_2_floorplan_macro,macros.tcl channels.tcl))
 $(eval $(call stage_scripts,2_3_floorplan_tapcell,rows.tcl))
 $(eval $(call stage_scripts,2_4_floorplan_pdn,pdn.tcl supply_pins.tcl))
+$(eval $(call stage_scripts,3_3_place_gp,scan.tcl scan_stitch.tcl))
 
 .PHONY: stage-inputs
 stage-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAGE_STAMPS)

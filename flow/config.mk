@@ -53,6 +53,11 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
+# SCAN
+export TXP_SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

@@ -1,0 +1,224 @@
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(TXP_SCAN_CHAINS)
+
+set domains [txp::clock_domains {pix_clk me_clk}]
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] } {
+    if { ![dict exists $domains $inst] } {
+      utl::error FLW 930 "Scan flop [$inst getName] is on neither clock port."
+    }
+    lappend flops $inst
+  }
+}
+
+set first_stages [txp::first_stages $flops $domains]
+
+# ORDER BY LOCATION
+# Chains fill horizontal bands from south to north, equal in length. Within a
+# band the order runs east and back west in an even number of strips, so that
+# each chain starts and ends near the west edge, where its ports are.
+proc txp::serpentine { insts } {
+  if { [llength $insts] == 0 } {
+    return {}
+  }
+  set located {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend located [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  set located [lsort -integer -index 2 $located]
+  set low [lindex $located 0 2]
+  set high [lindex $located end 2]
+  set strips [expr { max(2, 2 * round(([um $high] - [um $low]) / 120.0)) }]
+  set height [expr { ($high - $low) / double($strips) + 1 }]
+  set ordered {}
+  for { set strip 0 } { $strip < $strips } { incr strip } {
+    set members {}
+    foreach entry $located {
+      if { int(([lindex $entry 2] - $low) / $height) == $strip } {
+        lappend members $entry
+      }
+    }
+    set direction [expr { $strip % 2 == 0 ? "-increasing" : "-decreasing" }]
+    foreach entry [lsort -integer $direction -index 1 $members] {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+  return $ordered
+}
+
+set pix_flops {}
+set me_flops {}
+foreach inst $flops {
+  if { [dict get $domains $inst] eq "me_clk" } {
+    lappend me_flops $inst
+  } else {
+    lappend pix_flops $inst
+  }
+}
+set total [llength $flops]
+set sorted {}
+foreach inst $pix_flops {
+  lappend sorted [list $inst [[$inst getBBox] yMin]]
+}
+set sorted [lmap entry [lsort -integer -index 1 $sorted] { lindex $entry 0 }]
+
+# The me_clk flops close the southern chain, where the link sits.
+set start 0
+set chains {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set length [expr { ($total * ($chain + 1)) / $chain_count - ($total * $chain) / $chain_count }]
+  if { $chain == 0 } {
+    set length [expr { $length - [llength $me_flops] }]
+  }
+  set band [lrange $sorted $start [expr { $start + $length - 1 }]]
+  set start [expr { $start + $length }]
+  lappend chains [txp::serpentine $band]
+}
+
+# Ends no chain on a first stage: the last such flop trades places with the
+# nearest one before it that is not.
+proc txp::safe_end { order first_stages } {
+  set last [expr { [llength $order] - 1 }]
+  for { set index $last } { $index >= 0 } { incr index -1 } {
+    if { ![dict exists $first_stages [lindex $order $index]] } {
+      set keep [lindex $order $index]
+      set order [lreplace $order $index $index [lindex $order $last]]
+      return [lreplace $order $last $last $keep]
+    }
+  }
+  utl::error FLW 931 "A scan chain holds only first stages of synchronizers."
+}
+
+# NETS
+proc txp::new_net { name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc txp::port_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [txp::new_net $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Scan input net beyond any port buffer
+proc txp::scan_input { port } {
+  set net [port_net $port]
+  while { 1 } {
+    set loads [loads $net]
+    if { [llength $loads] != 1 } {
+      return $net
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+      return $net
+    }
+    set net [[$buffer findITerm X] getNet]
+  }
+}
+
+# The scan output's tie cell gives way to the chain's last flop, behind any
+# port buffer.
+proc txp::drive_scan_output { port net } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set sink $bterm
+  set tail [$bterm getNet]
+  while { $tail ne "NULL" } {
+    set driver [driver $tail]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] } {
+      set sink [$inst findITerm A]
+      set tail [$sink getNet]
+      continue
+    }
+    if { ![string match sg13g2_tie* $master] } {
+      utl::error FLW 932 "$port is driven by [$inst getName], not a tie cell."
+    }
+    break
+  }
+  if { $sink eq $bterm } {
+    $bterm disconnect
+    $bterm connect $net
+  } else {
+    $sink disconnect
+    $sink connect $net
+  }
+  if { $tail ne "NULL" } {
+    if { [llength [loads $tail]] == 0 && [llength [$tail getBTerms]] == 0 } {
+      set tie [driver $tail]
+      if { $tie ne "NULL" } {
+        odb::dbInst_destroy [$tie getInst]
+      }
+      odb::dbNet_destroy $tail
+    }
+  }
+}
+
+proc txp::place_beside { inst neighbour } {
+  set box [$neighbour getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# STITCHING
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set order [lindex $chains $chain]
+  if { $chain == 0 && [llength $me_flops] > 0 } {
+    set order [concat $order [txp::serpentine $me_flops]]
+  }
+  set order [txp::safe_end $order $first_stages]
+
+  set previous [txp::scan_input "scan_in\[$chain\]"]
+  set previous_inst NULL
+  foreach inst $order {
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+
+    # A lockup latch, open while pix_clk is low, hands the chain over to
+    # me_clk half a cycle late, so the first me_clk flop holds in shift.
+    if { $previous_inst ne "NULL" && [dict get $domains $previous_inst] ne [dict get $domains $inst] } {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
+      txp::place_beside $latch $previous_inst
+      txp::place_beside $tie $previous_inst
+      set high [txp::new_net "scan_lockup_reset_$chain"]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      [$latch findITerm GATE_N] connect [txp::port_net [dict get $domains $previous_inst]]
+      [$latch findITerm D] connect $previous
+      set previous [txp::new_net "scan_lockup_q_$chain"]
+      [$latch findITerm Q] connect $previous
+    }
+    $scan_data connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    set previous_inst $inst
+  }
+  txp::drive_scan_output "scan_out\[$chain\]" $previous
+  puts [format "Scan chain %d: %d flops, ends on %s" $chain [llength $order] [$previous_inst getName]]
+}
+
+global_connect
+txp::report_row_crossings
