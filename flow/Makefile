@@ -15,9 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: place floorplan clean
-place: stage-inputs
-	$(ORFS) place
+.PHONY: place floorplan picture clean
+place: $(BUILD)/placed.def
 
 # NETLIST AND CONSTRAINTS
 # The flow starts from the synthesized netlist. A new netlist or SDC drops the
@@ -47,6 +46,7 @@ $(eval $(call stage_scripts,2_2_floorplan_macro,macros.tcl channels.tcl))
 $(eval $(call stage_scripts,2_3_floorplan_tapcell,rows.tcl))
 $(eval $(call stage_scripts,2_4_floorplan_pdn,pdn.tcl supply_pins.tcl))
 $(eval $(call stage_scripts,3_3_place_gp,scan.tcl scan_stitch.tcl))
+$(eval $(call stage_scripts,3_5_place_dp,placed.tcl))
 
 .PHONY: stage-inputs
 stage-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAGE_STAMPS)
@@ -55,5 +55,16 @@ stage-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAGE_STAMPS)
 floorplan: stage-inputs
 	$(ORFS) floorplan
 
+$(BUILD)/placed.def $(BUILD)/placed.v: stage-inputs
+	$(ORFS) place
+
+# PICTURE
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/placed.def picture.tcl
+	rm -f $@
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_init picture.tcl < /dev/null
+	test -s $@
+
 clean:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \
+	  $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/placed.png
