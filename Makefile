@@ -9,13 +9,13 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench signoff-ci synth place checks eqcheck early picture clean
+.PHONY: ci bench signoff-ci synth place checks equiv early picture clean
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources and the bench, the flow through placement with its
 # checks, equivalence of the placed netlist and the early sign-off of the
 # placed DEF. Each step fails the target on its own.
-ci: signoff-ci checks eqcheck early
+ci: signoff-ci checks equiv early
 
 # BENCH
 bench:
@@ -37,7 +37,7 @@ picture: $(SYNTH_NETLIST)
 	$(MAKE) -C flow picture NETLIST=$(abspath $(SYNTH_NETLIST))
 
 # EQUIVALENCE
-eqcheck: place
+equiv: place
 	$(EQUIV) $(abspath $(PLACED_NETLIST))
 
 # EARLY SIGN-OFF

@@ -41,7 +41,7 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/txp_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/txp_flow.sdc"]},
   "goal": {"figure": "bench_line_clocks", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
