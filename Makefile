@@ -45,4 +45,4 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck $(BUILD)/signoff_ci $(BUILD)/signoff_early
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early
