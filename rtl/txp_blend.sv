@@ -151,7 +151,9 @@ module txp_blend (
 
   // A row may only be loaded while the stream is not using it
   always_comb begin
-    assert (!(load_valid && running && active && (load_index == row_index || (!row_top && load_index == row_index - 2'd1) || (row_next && load_index == row_index + 2'd1))));
+    if (load_valid && running && active) begin
+      assert (!(load_index == row_index || (!row_top && load_index == row_index - 2'd1) || (row_next && load_index == row_index + 2'd1)));
+    end
   end
 
   // CLASS FETCH

@@ -437,8 +437,12 @@ module txp_stats #(
 
   // Port conflicts
   always_comb begin
-    assert (!(early_read && (final_read || early_write || write_pending)));
-    assert (!(early_write && write_pending));
+    if (early_read) begin
+      assert (!(final_read || early_write || write_pending));
+    end
+    if (early_write) begin
+      assert (!write_pending);
+    end
   end
 
   txp_sram_sp #(.WORDS(256), .WIDTH(48)) u_partial_0 (

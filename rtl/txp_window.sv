@@ -186,7 +186,9 @@ module txp_window #(
 
     // One pixel per bank port
     always_comb begin
-      assert (!usable || low_position[0] != high_position[0]);
+      if (usable) begin
+        assert (low_position[0] != high_position[0]);
+      end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +260,9 @@ module txp_window #(
 
       // One pixel per bank port
       always_comb begin
-        assert (!(low_ok && high_ok) || low_position[0] != high_position[0]);
+        if (low_ok && high_ok) begin
+          assert (low_position[0] != high_position[0]);
+        end
       end
     end else begin : g_unused
       assign candidate_read_even[slot]    = 1'b0;
