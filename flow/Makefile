@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: place floorplan picture clean
+.PHONY: place floorplan check-place check-floorplan picture ci clean
 place: $(BUILD)/placed.def
 
 # NETLIST AND CONSTRAINTS
@@ -57,6 +57,18 @@ floorplan: stage-inputs
 
 $(BUILD)/placed.def $(BUILD)/placed.v: stage-inputs
 	$(ORFS) place
+
+# CHECKS
+# Both run on the placed database, so CI covers the flow through placement.
+CHECK_SDC ?= $(SDC)
+check-place: place
+	CHECK_DESIGN=$(RESULTS)/3_place.odb CHECK_SDC=$(CHECK_SDC) $(LAYOUT_TOOL) check_place.tcl
+
+CHECK_DESIGN ?= $(RESULTS)/3_place.odb
+check-floorplan: place
+	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v $(LAYOUT_TOOL) check_floorplan.tcl
+
+ci: check-place check-floorplan
 
 # PICTURE
 picture: $(BUILD)/placed.png
