@@ -52,10 +52,10 @@ module txp_blend (
   localparam int         MARK_DELAY = 5;    // gather request to the interpolated input
 
   // Key codes: 0, 1, 3 or 4 quarters of the gathered pixel
-  localparam logic [1:0] KEY_NONE = 2'd0;
-  localparam logic [1:0] KEY_ONE  = 2'd1;
+  localparam logic [1:0] KEY_NONE  = 2'd0;
+  localparam logic [1:0] KEY_ONE   = 2'd1;
   localparam logic [1:0] KEY_THREE = 2'd2;
-  localparam logic [1:0] KEY_FULL = 2'd3;
+  localparam logic [1:0] KEY_FULL  = 2'd3;
 
   // CLASS ROWS
   // Each 16-bit word has its own clock gate, which replaces 960 load

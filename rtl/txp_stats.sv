@@ -42,9 +42,9 @@ module txp_stats #(
 
   localparam int SLOTS = 2;
 
-  // The candidate pipeline starts 68 clocks after the source pair reached
-  // the ports, so the pair 64 to the right has been written two clocks
-  // before its read.
+  // The candidate request leaves 68 clocks after the source pair reached
+  // the ports, so the pair 64 to the right was written three clocks before
+  // its read.
   localparam logic [9:0] LATE_START = 10'd65;
   localparam int         DELAY      = 68;    // and one stage per slot
 
@@ -376,11 +376,12 @@ module txp_stats #(
   end
 
   // PARTIAL STATISTICS 0
-  // SAD0 and DENS per block column. The zero-offset sums read and write at
-  // pairs 7 and 10 of a block's 8-clock window, and on a row's last line the
-  // candidate pipeline reads the final word at pair 8 of a later window. A
-  // line period under 1,024 clocks can put that read on the write of the
-  // next line's first block, so the read goes first and the write waits one
+  // SAD0 and DENS per block column. The zero-offset path reads a block's
+  // word 3 clocks and writes it 6 clocks after the block's last pair reached
+  // the ports. On a row's last line the candidate path reads the final word
+  // 72 clocks after, which never meets those accesses within a line. A line
+  // period under 1,019 clocks can put that read on a write of the next
+  // line's first blocks, so the read goes first and the write waits one
   // clock.
   logic        early_read;
   logic        early_write;
