@@ -150,7 +150,7 @@ module txp_window #(
   // GATHER ADDRESSES
   // Pixel a = x + o lies in the bank of its own parity and pixel a + 1 in the
   // other one. Offsets above +96 are outside the reach and never read,
-  // because from +120 on their words are written in the same clock or later.
+  // because from +119 on a word is written in the previous clock or later.
   // The 8-bit offsets never reach the lower bound of the reach (-368).
   logic       gather_read [2];
   logic [7:0] gather_even_address [2];
