@@ -1,0 +1,46 @@
+#!/bin/sh
+# The four-state reset run on copies of the RTL without the guards that keep
+# unknown SRAM contents off the outputs. Every run must fail.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+status=0
+
+# $1 name, then pairs of file and sed expression
+run_case() {
+  name=$1
+  shift
+  work=$root/build/reset_x_bad/$name
+  rm -rf "$work"
+  mkdir -p "$work/rtl"
+  cp "$root"/rtl/*.sv "$work/rtl/"
+  while [ $# -gt 0 ]; do
+    cp "$work/rtl/$1" "$work/before.sv"
+    sed -i "$2" "$work/rtl/$1"
+    if cmp -s "$work/rtl/$1" "$work/before.sv"; then
+      echo "$name: guard not found in $1"
+      status=1
+      return
+    fi
+    diff "$work/before.sv" "$work/rtl/$1"
+    shift 2
+  done
+  if make -s -C "$root" -f tools/sim.mk reset-x RESET_X_RTL_DIR="$work" RESET_X_DIR="$work"; then
+    echo "$name: reset run passed on the unguarded copy"
+    status=1
+  else
+    echo "$name: reset run failed on the unguarded copy, as it must"
+  fi
+}
+
+# UNWRITTEN HISTORY ROWS READ AS THEY ARE
+run_case row_written \
+  txp_classify.sv "s/assign read_word = capture_written ? \(history_capture\[capture_bank\]\) : 64'd0;/assign read_word = \1;/"
+
+# GATHERED PIXELS MULTIPLIED BY THEIR WEIGHT INSTEAD OF SELECTED
+# The window's zero for an unusable gather and the blend's select are both
+# taken away, since either alone keeps the bank outputs off the sum.
+run_case gather_select \
+  txp_window.sv "/gathered_data <= next_pair;/{n;n;s/gathered_data <= '0;/gathered_data <= mean_pair;/}" \
+  txp_blend.sv "s/<= weight == KEY_ONE || weight == KEY_FULL ? gathered_value : interpolated;/<= 10'(gathered_value * (weight == KEY_ONE || weight == KEY_FULL) + interpolated * !(weight == KEY_ONE || weight == KEY_FULL));/"
+
+exit $status
