@@ -179,7 +179,7 @@ foreach inst $macros {
   foreach group $txp::macro_rows {
     lassign $group row group_facing side wrappers
     foreach wrapper $wrappers {
-      if { [string map {. /} [$inst getName]] eq "$wrapper/u_macro" } {
+      if { [txp::is_macro_of $inst $wrapper] } {
         set wanted $group_facing
       }
     }
@@ -449,7 +449,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       break
     }
   }
-  if { $last ne "" && [dict exists $first_stages $last] } {
+  # The synchronizer wrappers name their first stage stage_1.
+  if { $last ne "" && ([dict exists $first_stages $last] || [string match {*.stage_1*} [$last getName]]) } {
     fail "chain $chain ends on a synchronizer's first stage [$last getName]"
   }
   if { $domain_changes > 0 && [dict get $domains $last] ne "me_clk" } {

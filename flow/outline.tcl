@@ -37,16 +37,21 @@ proc txp::env_number { name } {
   return [expr { double($::env($name)) }]
 }
 
-# Macro instance of a wrapper, whatever the hierarchy divider
+# Macro instance of a wrapper, whatever the hierarchy divider and any
+# generate block between the wrapper and its macro
+proc txp::is_macro_of { inst wrapper } {
+  set name [string map {. /} [$inst getName]]
+  return [expr { [string first "$wrapper/" $name] == 0 && [string match */u_macro $name] }]
+}
+
 proc txp::find_macro { wrapper } {
   set block [ord::get_db_block]
-  set wanted "$wrapper/u_macro"
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] && [string map {. /} [$inst getName]] eq $wanted } {
+    if { [[$inst getMaster] isBlock] && [is_macro_of $inst $wrapper] } {
       return $inst
     }
   }
-  utl::error FLW 901 "No SRAM macro found for $wanted."
+  utl::error FLW 901 "No SRAM macro found under $wrapper."
 }
 
 # Site and row pitch of the core rows

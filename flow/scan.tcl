@@ -59,19 +59,33 @@ proc txp::loads { net } {
 }
 
 # FIRST STAGES OF SYNCHRONIZERS
-# A flop whose data comes straight from the other clock's flop, or from a tie
-# cell (a reset synchronizer), is a first stage. No chain may end on one.
+# A flop whose data comes, through buffers at most, from the other clock's
+# flop, from an input port or from a tie cell (a reset synchronizer) is taken
+# for a first stage. No chain may end on one.
+proc txp::data_source { net } {
+  while { 1 } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return port
+    }
+    set driver [driver $net]
+    if { $driver eq "NULL" } {
+      return none
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc txp::first_stages { flops domains } {
   set first_stages {}
   foreach inst $flops {
-    set net [[$inst findITerm D] getNet]
-    set driver [driver $net]
-    if { $driver eq "NULL" } {
+    set source [data_source [[$inst findITerm D] getNet]]
+    if { $source in {port none} } {
       dict set first_stages $inst 1
-      continue
-    }
-    set source [$driver getInst]
-    if { [string match sg13g2_tie* [[$source getMaster] getName]] } {
+    } elseif { [string match sg13g2_tie* [[$source getMaster] getName]] } {
       dict set first_stages $inst 1
     } elseif { [dict exists $domains $source] && [dict get $domains $source] ne [dict get $domains $inst] } {
       dict set first_stages $inst 1
