@@ -1,6 +1,4 @@
 #!/bin/sh
-# The four-state reset run on copies of the RTL without the guards that keep
-# unknown SRAM contents off the outputs. Every run must fail.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 status=0
@@ -31,6 +29,10 @@ run_case() {
     echo "$name: reset run failed on the unguarded copy, as it must"
   fi
 }
+
+# UNGUARDED COPIES
+# Each copy of the RTL lacks a guard that keeps unknown SRAM contents off the
+# outputs, and the reset run must fail on it.
 
 # UNWRITTEN HISTORY ROWS READ AS THEY ARE
 run_case row_written \
