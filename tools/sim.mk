@@ -28,3 +28,33 @@ reset-x:
 	  grep -E ' FAIL |pairs out|watchdog|rror' run.log | head -30; \
 	  last=$$(grep -v '^exit ' run.log | tail -1); echo "$$last"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+
+# SCAN SHIFT RUN
+# The chains are traced in a stitched netlist and every chain is shifted
+# with the kit's cell and SRAM models. SCAN_NETLIST names another netlist.
+SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SCAN_POPPY ?= poppy
+SCAN_THREADS ?= 4
+SCAN_TIMEOUT ?= 1800
+SCAN_PDK_ROOT ?= $(or $(PDK_ROOT),/opt/pdk)
+SCAN_NETLIST ?= $(SCAN_ROOT)/build/flow/placed.v
+SCAN_DIR ?= $(SCAN_ROOT)/build/scan_check
+SCAN_SRAM = $(SCAN_PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SCAN_CELL = $(SCAN_PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SCAN_MODELS = $(foreach macro,1P_256x64 1P_256x48 1P_64x64 2P_256x32 2P_256x16,$(SCAN_SRAM)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+  $(SCAN_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SCAN_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SCAN_CELL)/sg13g2_stdcell.v $(SCAN_CELL)/sg13g2_udp.v
+
+.PHONY: scan-check
+
+scan-check:
+	@mkdir -p $(SCAN_DIR)
+	@for file in $(SCAN_NETLIST) $(SCAN_MODELS); do [ -f $$file ] || { echo "missing $$file"; echo "BENCH FAIL"; exit 1; }; done
+	@cd $(SCAN_DIR) && rm -f chains.txt plusargs.txt run.log && start=$$(date +%s); \
+	  python3 $(SCAN_ROOT)/tb/scan_chains.py $(SCAN_NETLIST) --report chains.txt --plusargs plusargs.txt; trace=$$?; \
+	  timeout $(SCAN_TIMEOUT) $(SCAN_POPPY) sim --top txp_scan_tb --threads $(SCAN_THREADS) --timescale 1ns/1ps \
+	    -DFUNCTIONAL -nospecify $(SCAN_ROOT)/tb/txp_scan_tb.sv $(SCAN_NETLIST) $(SCAN_MODELS) $$(cat plusargs.txt) > run.log 2>&1; \
+	  status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s" >> run.log; \
+	  grep -E ' FAIL |^chain [0-9]+:|watchdog|rror' run.log | head -40; \
+	  last=$$(grep -v '^exit ' run.log | tail -1); echo "$$last"; \
+	  [ $$trace -eq 0 ] && [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
