@@ -20,14 +20,44 @@ foreach line [split $log "\n"] {
 }
 
 # TIMING ENDPOINTS
+# check_setup counts a pin as unconstrained where only a set_max_delay times
+# it, as on the asynchronous reset inputs and their first registers. Such a
+# pin or port passes if a timed path reaches it; every other warning fails.
+proc txp::timed { option object } {
+  if { [llength $object] != 1 } {
+    return 0
+  }
+  sta::redirect_string_begin
+  report_checks $option $object -format end
+  set report [sta::redirect_string_end]
+  return [regexp {\((MET|VIOLATED)\)} $report]
+}
 utl::teeStringBegin
 check_setup -verbose
 set log [utl::teeStringEnd]
+set kind ""
+set bounded 0
 foreach line [split $log "\n"] {
   if { [regexp {^Warning: (.*)$} $line -> message] } {
-    lappend failures "timing setup: $message"
+    if { [regexp {input ports missing set_input_delay} $message] } {
+      set kind port
+    } elseif { [regexp {unconstrained endpoints} $message] } {
+      set kind endpoint
+    } else {
+      set kind ""
+      lappend failures "timing setup: $message"
+    }
+  } elseif { $kind ne "" && [regexp {^\s+(\S+)$} $line -> item] } {
+    if { $kind eq "port" && [txp::timed -from [get_ports -quiet $item]] } {
+      incr bounded
+    } elseif { $kind eq "endpoint" && [txp::timed -to [get_pins -quiet $item]] } {
+      incr bounded
+    } else {
+      lappend failures "timing setup: $kind $item is not constrained"
+    }
   }
 }
+puts "Ports and pins timed by set_max_delay alone: $bounded"
 
 # PLACEMENT
 if { [catch { check_placement -verbose } message] } {
