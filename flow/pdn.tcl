@@ -10,15 +10,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal5 straps lie halfway between two rails, so the vias from the rails up
-# to TopMetal1 never pass through them. The rails still need a connection to
-# Metal5 declared, or the grid builder takes the rails beside each Metal5
-# strap for an unconnected channel and stops.
+# Metal5 straps lie halfway between two rails (the offset counts to a strap's
+# centre), so no rail lies under a strap and the vias from the rails up to
+# TopMetal1 never pass through one.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 83.16 -offset 31.13 -starts_with GROUND
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 83.16 -offset 32.13 -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 13.6 -starts_with GROUND
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
