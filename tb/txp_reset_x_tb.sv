@@ -279,7 +279,11 @@ module txp_reset_x_tb;
       fail($sformatf("%0d link words taken, expected 6", words_sent));
     if (!power_up_unknown)
       fail("outputs were known before the reset, so the run did not start from unknown registers");
+`ifdef NETLIST
+    if (!$isunknown(dut.\u_classify.u_history_3.g_256x64.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[251]))
+`else
     if (!$isunknown(dut.u_classify.u_history_3.g_256x64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[251]))
+`endif
       fail("an unwritten history word is known, so the SRAM models did not start unknown");
     if (status_words < FRAMES)
       fail($sformatf("%0d status words, expected one a frame, so a frame end was missed", status_words));
