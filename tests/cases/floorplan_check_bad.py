@@ -17,7 +17,7 @@ WORK = ROOT / "build" / "flow" / "bad_input"
 
 def flip_macro(text):
     # A row 1 SRAM turned back to R0: its pins face the south band
-    return re.sub(r"(u_window\.u_candidate_0_even\.u_macro \S+ \+ FIXED \( \d+ \d+ \)) FS",
+    return re.sub(r"(u_window\.u_candidate_0_even\.\S*u_macro \S+ \+ FIXED \( \d+ \d+ \)) FS",
                   r"\1 N", text, count=1)
 
 
