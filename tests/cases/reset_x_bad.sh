@@ -38,6 +38,24 @@ run_case() {
 run_case row_written \
   txp_classify.sv "s/assign read_word = capture_written ? \(history_capture\[capture_bank\]\) : 64'd0;/assign read_word = \1;/"
 
+# THE SAME COPY AS A NETLIST
+# The RTL run sees the unknown history only as lost locks, because an if on an
+# unknown takes its else branch. The synthesized copy shows the unknown at
+# the link outputs.
+work=$root/build/reset_x_bad/row_written
+files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if ! make -s -C "$root" -f tools/tools.mk THREADS=4 SYNTH_DIR="$work/synth" \
+    RTL_FILES="$(for file in $files; do printf '%s ' "$work/$file"; done)" "$work/synth/txp.v" > "$work/synth.log" 2>&1; then
+  echo "row_written_netlist: synthesis of the unguarded copy failed"
+  tail -5 "$work/synth.log"
+  status=1
+elif make -s -C "$root" -f tools/sim.mk reset-x RESET_X_NETLIST="$work/synth/txp.v" RESET_X_DIR="$work/netlist"; then
+  echo "row_written_netlist: reset run passed on the unguarded netlist"
+  status=1
+else
+  echo "row_written_netlist: reset run failed on the unguarded netlist, as it must"
+fi
+
 # GATHERED PIXELS MULTIPLIED BY THEIR WEIGHT INSTEAD OF SELECTED
 # The window's zero for an unusable gather and the blend's select are both
 # taken away, since either alone keeps the bank outputs off the sum.
