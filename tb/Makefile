@@ -1,0 +1,80 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PDK_ROOT ?= /opt/pdk
+BUILD ?= $(PROJECT_ROOT)/build/bench
+THREADS ?= 4
+
+# SOURCES
+# The RTL list and the bench files come from design.json, so that these runs build what sign-off builds.
+DESIGN = $(PROJECT_ROOT)/design.json
+json = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))')
+RTL_DIR ?= $(PROJECT_ROOT)
+RTL_FILES ?= $(addprefix $(RTL_DIR)/,$(call json,d["files"]))
+BENCH_FILES = $(addprefix $(PROJECT_ROOT)/,$(call json,d["bench"]["files"]))
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(foreach macro,1P_256x64 1P_256x48 1P_64x64 2P_256x32 2P_256x16,$(SRAM_DIR)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+  $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS = $(CELL_DIR)/sg13g2_stdcell.v $(CELL_DIR)/sg13g2_udp.v
+MODELS = $(SRAM_MODELS) $(CELL_MODELS)
+
+# RUNS
+# One line of plusargs a run; +period_ns is added last, as sign-off does.
+PERIOD_NS = 7.212
+RUNS = \
+  test=workload+seed=1 \
+  test=logo+seed=2 \
+  test=ticker+seed=3 \
+  test=menu+seed=4 \
+  test=random+seed=5 \
+  test=backpressure+seed=6 \
+  test=config+seed=7 \
+  test=cadence+seed=8 \
+  test=reset_alone+seed=9 \
+  test=reset_min+seed=10+verilator+rand+reset+2+verilator+seed+10 \
+  test=random+seed=11 \
+  test=reset_min+seed=12+verilator+rand+reset+2+verilator+seed+12
+plusargs = $$(echo +$(1) | sed 's/+/ +/g') +period_ns=$(PERIOD_NS)
+
+.PHONY: verilator simulator clean
+
+# VERILATOR
+# The kit's cell and SRAM models run as sign-off runs them, with -DFUNCTIONAL for the SRAMs.
+VERILATOR_DIR = $(BUILD)/verilator
+VERILATOR_BIN = $(VERILATOR_DIR)/txp_tb
+
+$(VERILATOR_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN)
+	mkdir -p $(VERILATOR_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	  --build-jobs $(THREADS) --top-module txp_tb -Mdir $(VERILATOR_DIR) -o txp_tb \
+	  $(BENCH_FILES) $(RTL_FILES) $(MODELS) > $(VERILATOR_DIR)/build.log 2>&1 \
+	  || { grep -A4 '%Error' $(VERILATOR_DIR)/build.log | head -40; exit 1; }
+
+verilator: $(VERILATOR_BIN)
+	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
+	  log=$(VERILATOR_DIR)/$$(echo $$run | cut -d+ -f1-2 | tr '=+' '_-').log; \
+	  start=$$(date +%s.%N); \
+	  $(VERILATOR_BIN) $(call plusargs,$$run) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  printf '%-44s %6.2f s  %s\n' "$$run" $$seconds "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# FOUR-STATE SIMULATOR
+# The command and its options stand in the tools' make include.
+include $(PROJECT_ROOT)/tools/sim.mk
+
+simulator:
+	@mkdir -p $(BUILD)/simulator
+	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
+	  log=$(BUILD)/simulator/$$(echo $$run | cut -d+ -f1-2 | tr '=+' '_-').log; \
+	  case $$run in *rand+reset*) start="$(SIM_RANDOM_START)";; *) start="";; esac; \
+	  $(SIM_BENCH) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  printf '%-44s %s\n' "$$run" "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+clean:
+	rm -rf $(BUILD)
