@@ -1,3 +1,10 @@
+# Bench runs in the four-state simulator (Poppy).
+# A run whose plusargs ask Verilator for a random start gets Poppy's random two-state start of txp.
+POPPY ?= poppy
+POPPY_THREADS ?= 4
+SIM_BENCH = $(POPPY) sim --top txp_tb --threads $(POPPY_THREADS) --timescale 1ns/1ps -DFUNCTIONAL
+SIM_RANDOM_START = --two-state=random:7 --two-state-module txp
+
 # FOUR-STATE RESET RUN
 # The RTL and its own bench start from power-up with every register and
 # SRAM word unknown. RESET_X_RTL_DIR points the run at a copy of the RTL, and
