@@ -6,6 +6,7 @@ module txp_tb;
   import txp_tb_scene_pkg::*;
 
   localparam int SCROLL_CANDIDATES = 2;   // default of txp
+  localparam int PAIRS = txp_model_pkg::PAIRS;
   localparam real ME_PERIOD = 8.0;
   localparam int LATENCY = 6;
   localparam int LATENCY_LIMIT = 10;
@@ -105,6 +106,7 @@ module txp_tb;
   bit checking;
 
   // RESET STATE
+  bit model_live;                         // the model follows the block's frames
   int pix_reset_count;                    // resets of the pix_clk domain so far
   int reset_busy;
   bit link_lost;                          // words accepted now are lost with the link
@@ -512,7 +514,6 @@ module txp_tb;
   logic [39:0] line_interp [PAIRS];
   logic [39:0] line_expected [PAIRS];
   int line_generation;                    // pix_reset_count when the line was prepared
-  bit model_live;                         // the model follows the block's frames
   int frame_t;
   int frame_height;
   logic [39:0] drive_expected;
