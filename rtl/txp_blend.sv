@@ -149,8 +149,10 @@ module txp_blend (
 
   assign row_first_line = in_row == 4'd0;
 
-  // A row may only be loaded while the stream is not using it
-  always_comb begin
+  // A row may only be loaded while the stream is not using it. The check
+  // samples on the falling edge, so that a random start state before reset
+  // is never judged.
+  always @(negedge clk) begin
     if (load_valid && running && active) begin
       assert (!(load_index == row_index || (!row_top && load_index == row_index - 2'd1) || (row_next && load_index == row_index + 2'd1)));
     end

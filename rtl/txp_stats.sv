@@ -436,8 +436,9 @@ module txp_stats #(
     end
   end
 
-  // Port conflicts
-  always_comb begin
+  // Port conflicts, sampled on the falling edge so that a random start
+  // state before reset is never judged
+  always @(negedge clk) begin
     if (early_read) begin
       assert (!(final_read || early_write || write_pending));
     end

@@ -185,7 +185,7 @@ module txp_window #(
     end
 
     // One pixel per bank port
-    always_comb begin
+    always @(negedge clk) begin
       if (usable) begin
         assert (low_position[0] != high_position[0]);
       end
@@ -259,7 +259,7 @@ module txp_window #(
       end
 
       // One pixel per bank port
-      always_comb begin
+      always @(negedge clk) begin
         if (low_ok && high_ok) begin
           assert (low_position[0] != high_position[0]);
         end
@@ -383,8 +383,10 @@ module txp_window #(
 
   // READ COLLISION CHECKS
   // A two-port read of a word written in the same or the previous clock is
-  // undefined in the macro model.
-  always_ff @(posedge clk) begin
+  // undefined in the macro model. Like every assertion here, these sample on
+  // the falling edge, when a reset has reached every register, so that a
+  // random start state is never judged.
+  always @(negedge clk) begin
     if (gather_read[0]) begin
       assert (!(prev_write && gather_even_address[0] == prev_write_address));
       assert (!(prev_write && gather_odd_address[0] == prev_write_address));
@@ -400,7 +402,7 @@ module txp_window #(
   end
 
   for (genvar slot = 0; slot < SCROLL_CANDIDATES; slot++) begin : g_candidate_check
-    always_ff @(posedge clk) begin
+    always @(negedge clk) begin
       if (candidate_read_even[slot]) begin
         assert (!(candidate_write && candidate_even_address[slot] == candidate_write_address));
         assert (!($past(candidate_write) && candidate_even_address[slot] == $past(candidate_write_address)));
