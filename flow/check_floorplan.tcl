@@ -244,6 +244,9 @@ set interfaces [list \
   notch {interp_*} [list $notch_x [expr { $notch_x + 0.2 * ($die_x1 - $notch_x) }]] \
   east {out_*} [list [expr { $notch_y - 200.0 }] $notch_y] \
   south {vec_* me_clk me_rst_n} [list [expr { $gap_middle - 150.0 }] [expr { $gap_middle + 150.0 }]]]
+# Pins of the notch may stand one Metal2 spacing back from its edge, clear of
+# the notch's obstructions.
+set notch_setback [expr { [txp::um [[$tech findLayer Metal2] getSpacing]] + 1e-3 }]
 set placed_ports {}
 foreach {edge patterns span} $interfaces {
   foreach pattern $patterns {
@@ -267,7 +270,7 @@ foreach {edge patterns span} $interfaces {
       switch $edge {
         west { set on_edge [expr { abs($x0 - $die_x0) < 1e-3 }]; set along $y }
         east { set on_edge [expr { abs($x1 - $die_x1) < 1e-3 && $y < $notch_y }]; set along $y }
-        notch { set on_edge [expr { abs($y1 - $notch_y) < 1e-3 && $x > $notch_x }]; set along $x }
+        notch { set on_edge [expr { $notch_y - $y1 < $notch_setback && $y1 <= $notch_y && $x > $notch_x }]; set along $x }
         south { set on_edge [expr { abs($y0 - $die_y0) < 1e-3 }]; set along $x }
       }
       if { !$on_edge } {
@@ -350,6 +353,17 @@ foreach bterm [$block getBTerms] {
         }
       } elseif { $layer ni $signal_layers } {
         fail "port [$bterm getName] has a pin on $layer"
+      } else {
+        # A pin that touches an obstruction of its layer is a short to the
+        # router's checker.
+        foreach obstruction [$block getObstructions] {
+          set blocked [$obstruction getBBox]
+          if { [$blocked getTechLayer] eq [$box getTechLayer]
+               && [$box xMin] <= [$blocked xMax] && [$blocked xMin] <= [$box xMax]
+               && [$box yMin] <= [$blocked yMax] && [$blocked yMin] <= [$box yMax] } {
+            fail "port [$bterm getName] touches an obstruction on $layer"
+          }
+        }
       }
     }
   }

@@ -33,7 +33,10 @@ proc txp::ports { patterns } {
 }
 
 # Pins on tracks, 4 tracks apart, from the first position on along the edge.
-# Each pin lies inside the die and touches its edge.
+# Each pin lies inside the die and touches its edge, but for those of the
+# notch: the tools obstruct the notch on every layer right up to its edge, and
+# the router's checker takes a pin that touches it for a short, so these stand
+# one Metal2 spacing back.
 proc txp::place_edge_pins { ports edge first } {
   set outline [outline]
   set length 0.72
@@ -51,7 +54,10 @@ proc txp::place_edge_pins { ports edge first } {
       west { set location [list [expr { [dict get $outline die_x0] + $length / 2 }] $position] }
       east { set location [list [expr { [dict get $outline die_x1] - $length / 2 }] $position] }
       south { set location [list $position [expr { [dict get $outline die_y0] + $length / 2 }]] }
-      notch { set location [list $position [expr { [dict get $outline notch_y] - $length / 2 }]] }
+      notch {
+        set spacing [txp::um [[[ord::get_db_tech] findLayer Metal2] getSpacing]]
+        set location [list $position [expr { [dict get $outline notch_y] - $spacing - $length / 2 }]]
+      }
     }
     if { $edge in {west east} } {
       set size [list $length 0.20]
