@@ -676,8 +676,22 @@ module txp_classify (
   end
 
   // FRAME COMPLETION
-  logic frame_finished;
-  logic pick_pending;
+  logic       frame_finished;
+  logic       pick_pending;
+  logic [6:0] repeat_wait;    // clocks until a repeated frame counts as finished
+
+  // A repeated frame has no last row to wait for, but the blend reads its class
+  // rows until the interpolated stream ends 64 clocks after the source, so the
+  // loads of rows 0 and 1 are held back 80 clocks.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_wait <= '0;
+    end else if (frame_end && !frame_new_pair) begin
+      repeat_wait <= 7'd80;
+    end else if (repeat_wait != 7'd0) begin
+      repeat_wait <= repeat_wait - 7'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -687,7 +701,7 @@ module txp_classify (
     end else begin
       row_done <= row_complete;
       row_done_row <= write_row;
-      frame_finished <= (row_done && row_done_row == last_row) || (frame_end && !frame_new_pair);
+      frame_finished <= (row_done && row_done_row == last_row) || repeat_wait == 7'd1;
     end
   end
 
