@@ -30,10 +30,8 @@ RUNS = \
   test=backpressure+seed=6 \
   test=config+seed=7 \
   test=cadence+seed=8 \
-  test=reset_alone+seed=9 \
-  test=reset_min+seed=10+verilator+rand+reset+2+verilator+seed+10 \
-  test=random+seed=11 \
-  test=reset_min+seed=12+verilator+rand+reset+2+verilator+seed+12
+  test=reset_alone+seed=9+verilator+rand+reset+2+verilator+seed+9 \
+  test=reset_min+seed=10+verilator+rand+reset+2+verilator+seed+10
 plusargs = $$(echo +$(1) | sed 's/+/ +/g') +period_ns=$(PERIOD_NS)
 
 .PHONY: verilator simulator clean

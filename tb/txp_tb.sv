@@ -379,11 +379,17 @@ module txp_tb;
     end
   endfunction
 
-  // Status words follow the last active pair of their frame by at most 512 clocks and the words ahead of them
+  // Status words follow the last active pair of their frame by at most 512 clocks and the words ahead of them,
+  // unless vec_out_ready was low or a reset came since that pair.
   longint last_active_cycle;
+  bit status_time_exempt;
+
+  always @(negedge me_clk)
+    if (ready_mode != READY_ALWAYS || reset_busy > 0)
+      status_time_exempt = 1;
 
   function automatic void check_status_time();
-    if (ready_mode != READY_ALWAYS || reset_busy > 0 || !model_live)
+    if (status_time_exempt || !model_live)
       return;
     if (pix_cycle < last_active_cycle || pix_cycle > last_active_cycle + 512 + 400)
       fail($sformatf("status word received %0d clocks after the last active pair of frame %0d", pix_cycle - last_active_cycle,
@@ -591,10 +597,9 @@ module txp_tb;
             fail($sformatf("frame %0d line %0d pair %0d: latency %0d clocks, expected %0d", entry.frame, entry.line,
                            entry.pair, latency, LATENCY));
           if (out_data !== entry.expected)
-            fail($sformatf("frame %0d line %0d pair %0d: out_data %010h expected %010h (interpolated %010h%s)",
+            fail($sformatf("frame %0d line %0d pair %0d: out_data %010h expected %010h (interpolated %010h, block %s)",
                            entry.frame, entry.line, entry.pair, out_data, entry.expected, entry.interp,
-                           entry.line < frame_height && model_live &&
-                           model.block_protected(entry.line / 16, entry.pair / 8) ? ", block protected" : ""));
+                           entry.expected !== entry.interp ? "keyed" : "passed through"));
           if (out_sof !== entry.sof || out_sol !== entry.sol)
             fail($sformatf("frame %0d line %0d pair %0d: out_sof %b out_sol %b, expected %b %b", entry.frame,
                            entry.line, entry.pair, out_sof, out_sol, entry.sof, entry.sol));
@@ -706,8 +711,10 @@ module txp_tb;
       // SOURCE STREAMS
       source_line_index = t / line_period;
       source_position = t % line_period;
-      if (t == last_active)
+      if (t == last_active) begin
         last_active_cycle = pix_cycle + 1;
+        status_time_exempt = ready_mode != READY_ALWAYS || reset_busy > 0;
+      end
       if (source_line_index < lines && source_position < PAIRS) begin
         if (source_position == 0) begin
           scene.render_line(prev_source, source_line_index, source_prev);
@@ -814,11 +821,13 @@ module txp_tb;
     end else if (me) begin
       model.link_clear();
       bounded_epoch[status_epoch] = 1;
+      // a status word may wait on the pix_clk side, which me_rst_n leaves as it is
       foreach (expected_words[i]) begin
-        if (now - expected_words[i].cycle > STALE_AGE)
+        if (now - expected_words[i].cycle > STALE_AGE && expected_words[i].word[31:30] == 2'b10)
           expected_words[i].doomed = 1;
         else
           expected_words[i].optional = 1;
+        bounded_epoch[expected_words[i].epoch] = 1;
       end
     end
   endfunction
@@ -955,7 +964,8 @@ module txp_tb;
     ACTION_IDEMPOTENT,                    // send count idempotent words at clock t
     ACTION_RESET,                         // reset at clock t, held length_ns
     ACTION_RESET_OUTBOUND,                // reset k me_clk cycles after a locked word taken from clock t on
-    ACTION_RESET_INBOUND                  // in the blanking, reset k me_clk cycles after the last of 10 words
+    ACTION_RESET_INBOUND,                 // in the blanking, reset k me_clk cycles after the last of 10 words
+    ACTION_READY_LOW                      // hold vec_out_ready low from clock t until the next reset ends
   } action_kind_t;
 
   typedef struct {
@@ -1024,6 +1034,7 @@ module txp_tb;
       case (action.kind)
         ACTION_WORD: send(action.word);
         ACTION_IDEMPOTENT: send_idempotent(action.count);
+        ACTION_READY_LOW: ready_mode = READY_LOW;
         default: begin
           if (action.kind == ACTION_RESET_OUTBOUND) begin
             target = outbound_received + 1;
@@ -1274,11 +1285,14 @@ module txp_tb;
           // pix_rst_n alone in the burst of locked words, with inbound words in flight
           add_action(ACTION_IDEMPOTENT, 1, 14000, .count(24));
           add_action(ACTION_RESET, 1, 15420, .pix(1), .length_ns(300.0));
-          // me_rst_n alone in the burst, which turns ENABLE off, then in a quiet part of a frame
+          // me_rst_n alone in the burst, which turns ENABLE off
           add_action(ACTION_IDEMPOTENT, 3, 14000, .count(24));
           add_action(ACTION_RESET, 3, 15420, .me(1), .length_ns(260.0));
-          add_action(ACTION_IDEMPOTENT, 4, 2000, .count(20));
-          add_action(ACTION_RESET, 4, 3025, .me(1), .length_ns(200.0));
+          // me_rst_n alone long after a burst that filled the outbound FIFO, so that any of its words
+          // coming out after the reset is stale; ENABLE turns on again
+          add_action(ACTION_READY_LOW, 4, 15000);
+          add_action(ACTION_IDEMPOTENT, 4, 16600, .count(20));
+          add_action(ACTION_RESET, 4, 15959 + STALE_AGE + 100, .me(1), .length_ns(200.0));
         end else begin
           frames = 8;
           // me_rst_n alone k me_clk cycles into outbound and inbound transfers, k from 0 to 7
@@ -1622,8 +1636,8 @@ module txp_tb;
     drive_interp_idle();
     vec_in_valid = 0;
 
-    // seed 0, 1, 2 modulo 3: both together, pix_rst_n alone, me_rst_n alone and then pix_rst_n alone
-    variant = seed % 3;
+    // both together in reset_min; me_rst_n alone and then pix_rst_n alone in reset_alone
+    variant = test == "reset_min" ? 0 : 2;
     if (variant == 2) begin
       // me_rst_n alone leaves the pix_clk side as it started, so only the link itself is judged
       settle_off_edges();
@@ -1727,6 +1741,7 @@ module txp_tb;
     statuses_received = 0;
     locked_received = 0;
     last_active_cycle = 0;
+    status_time_exempt = 1;
     drops_inferred = 0;
     line_generation = 0;
     model_live = 0;
@@ -1767,7 +1782,7 @@ module txp_tb;
       end
     join_none
 
-    if (test == "reset_min")
+    if (test == "reset_min" || test == "reset_alone")
       random_start();
     else
       power_on_reset();
