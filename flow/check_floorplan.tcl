@@ -12,6 +12,7 @@ set south_band_share 0.07
 set pin_floor_share 0.08
 set least_channel 100.0
 set least_gap 100.0
+set least_east_strip 60.0
 set row_3_ceiling 850.0
 set chain_count 8
 set chain_balance 0.05
@@ -46,7 +47,7 @@ foreach {name wanted} [list TXP_UTILIZATION $target_utilization TXP_ASPECT_RATIO
     fail "setting $name is $::env($name), the target is $wanted"
   }
 }
-foreach {name least} [list TXP_CHANNEL $least_channel TXP_GAP $least_gap] {
+foreach {name least} [list TXP_CHANNEL $least_channel TXP_GAP $least_gap TXP_EAST_STRIP $least_east_strip] {
   if { $::env($name) < $least } {
     fail "setting $name is $::env($name), under $least um"
   }
@@ -83,8 +84,9 @@ if { abs($rows - round($rows)) > 1e-6 } {
 }
 
 # UTILIZATION OVER THE L
-# At the floorplan it counts the synthesized netlist, as the floorplan did;
-# the placed figure adds scan, repair and port buffers.
+# At the floorplan it counts the synthesized netlist with every flop as its
+# scan twin, as the floorplan did after the swap; the placed figure adds
+# repair, tie and port cells.
 set core_l_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) \
   - ($core_x1 - $core_notch_x) * ($core_y1 - $core_notch_y) }]
 proc txp::master_area { master } {
@@ -94,6 +96,7 @@ set netlist_area 0.0
 set netlist [open $::env(CHECK_NETLIST)]
 while { [gets $netlist line] >= 0 } {
   if { [regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> cell] } {
+    regsub {^sg13g2_dfrbpq_} $cell sg13g2_sdfrbpq_ cell
     set master [[ord::get_db] findMaster $cell]
     if { $master ne "NULL" } {
       set netlist_area [expr { $netlist_area + [txp::master_area $master] }]
@@ -123,7 +126,7 @@ set south_line [expr { $die_y0 + [txp::snap [expr { $south_band_share * $die_hei
 set keep_outs [list \
   "south band" [list $die_x0 $die_y0 $die_x1 $south_line] \
   "blend zone" [list $die_x0 [expr { $core_y0 + $row_3_ceiling }] $die_x1 $core_notch_y] \
-  "east strip" [list [expr { $core_x1 - $least_channel }] $die_y0 $die_x1 $core_notch_y] \
+  "east strip" [list [expr { $core_x1 - $least_east_strip }] $die_y0 $die_x1 $core_notch_y] \
   "notch" [list $core_notch_x $core_notch_y $die_x1 $die_y1]]
 proc txp::overlap { a b } {
   lassign $a ax0 ay0 ax1 ay1

@@ -37,8 +37,8 @@ export TXP_CORE_MARGIN = 10.08
 export TXP_SOUTH_BAND = 0.07
 export TXP_PIN_FLOOR = 0.08
 export TXP_CHANNEL = 120
-export TXP_GAP = 120
-export TXP_EAST_STRIP = 100
+export TXP_GAP = 100
+export TXP_EAST_STRIP = 70
 export TXP_MACRO_SPACING = 5
 export TXP_MACRO_HALO = 10
 export TXP_ROW_3_CEILING = 850
@@ -55,7 +55,6 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
 # SCAN
 export TXP_SCAN_CHAINS = 8
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # PLACEMENT

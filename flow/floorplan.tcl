@@ -1,18 +1,25 @@
 source [file join [file dirname [info script]] outline.tcl]
 
-# AREAS FROM THE NETLIST
-set block [ord::get_db_block]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr { [txp::um [$master getWidth]] * [txp::um [$master getHeight]] }]
-  if { [$master isBlock] } {
-    set macro_area [expr { $macro_area + $area }]
-  } else {
-    set cell_area [expr { $cell_area + $area }]
+# AREAS
+# The core is sized for the cells as they stand after the scan swap, which
+# runs here ahead of the outline.
+proc txp::areas { } {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+    if { [$master isBlock] } {
+      set macro_area [expr { $macro_area + $area }]
+    } else {
+      set cell_area [expr { $cell_area + $area }]
+    }
   }
+  return [list $cell_area $macro_area]
 }
+set synthesized_area [lindex [txp::areas] 0]
+source [file join [file dirname [info script]] scan_swap.tcl]
+lassign [txp::areas] cell_area macro_area
 
 # CORE OF THE L
 # Core area of the L is width x height x (1 - notch share), and the
@@ -83,7 +90,9 @@ set ::env(CORE_AREA) [lmap value [list $margin_x $margin_y $core_x1 $margin_y $c
   $notch_x $notch_y $notch_x $core_y1 $margin_x $core_y1] { format %.3f $value }]
 
 set core_l_area [expr { $core_width * $core_height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y) }]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, notch from %.2f, %.2f in the core" \
-  $cell_area $macro_area $core_width $core_height [expr { $notch_x - $margin_x }] [expr { $notch_y - $margin_y }]]
+puts [format "Cells %.0f um2 synthesized, %.0f um2 with scan flops, macros %.0f um2, L %.0f um2" \
+  $synthesized_area $cell_area $macro_area $l_area]
+puts [format "Core %.2f x %.2f um, notch from %.2f, %.2f in the core" \
+  $core_width $core_height [expr { $notch_x - $margin_x }] [expr { $notch_y - $margin_y }]]
 puts [format "Utilization over the L %.1f%% (target %s%%)" \
   [expr { 100.0 * ($cell_area + $macro_area) / $core_l_area }] $::env(TXP_UTILIZATION)]
