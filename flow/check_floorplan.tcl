@@ -388,6 +388,7 @@ foreach inst [$block getInsts] {
 }
 set domains [txp::clock_domains {pix_clk me_clk}]
 set first_stages [txp::first_stages $flops $domains]
+set defined [txp::defined_after_reset $flops]
 proc txp::next_stop { net } {
   set front [list $net]
   while { [llength $front] > 0 } {
@@ -469,6 +470,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   # The synchronizer wrappers name their first stage stage_1.
   if { $last ne "" && ([dict exists $first_stages $last] || [string match {*.stage_1*} [$last getName]]) } {
     fail "chain $chain ends on a synchronizer's first stage [$last getName]"
+  }
+  if { $last ne "" && ![dict exists $defined $last] } {
+    fail "chain $chain ends on [$last getName], which is unknown after reset"
   }
   if { $domain_changes > 0 && [dict get $domains $last] ne "me_clk" } {
     fail "chain $chain does not end on its me_clk flops"

@@ -93,3 +93,71 @@ proc txp::first_stages { flops domains } {
   }
   return $first_stages
 }
+
+# DEFINED AFTER RESET
+# Unknowns start at SRAM outputs and at flops without a reset, and spread
+# forward through logic, clock gates and flops. A flop with a reset that none
+# of them reaches holds a known value from reset on, so it may drive a scan
+# output in functional mode. The scan data pin is left out, since scan_en is
+# low there.
+proc txp::has_reset { inst } {
+  set net [[$inst findITerm RESET_B] getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set source [data_source $net]
+  if { $source in {port none} } {
+    return [expr { $source eq "port" }]
+  }
+  return [expr { ![string match sg13g2_tie* [[$source getMaster] getName]] }]
+}
+
+proc txp::defined_after_reset { flops } {
+  set block [ord::get_db_block]
+  set front {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          lappend front [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach inst $flops {
+    if { ![has_reset $inst] && [[$inst findITerm Q] getNet] ne "NULL" } {
+      lappend front [[$inst findITerm Q] getNet]
+    }
+  }
+
+  set unknown {}
+  while { [llength $front] > 0 } {
+    set net [lindex $front end]
+    set front [lreplace $front end end]
+    if { [dict exists $unknown $net] } {
+      continue
+    }
+    dict set unknown $net 1
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [[$iterm getMTerm] getName] in {SCD SCE} } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+
+  set defined {}
+  foreach inst $flops {
+    set q [[$inst findITerm Q] getNet]
+    if { [has_reset $inst] && ($q eq "NULL" || ![dict exists $unknown $q]) } {
+      dict set defined $inst 1
+    }
+  }
+  return $defined
+}

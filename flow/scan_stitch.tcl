@@ -17,6 +17,14 @@ foreach inst [$block getInsts] {
 }
 
 set first_stages [txp::first_stages $flops $domains]
+set defined [txp::defined_after_reset $flops]
+set usable {}
+foreach inst [dict keys $defined] {
+  if { ![dict exists $first_stages $inst] && ![string match {*.stage_1*} [$inst getName]] } {
+    dict set usable $inst 1
+  }
+}
+puts "Flops known from reset on: [dict size $defined] of [llength $flops]"
 
 # ORDER BY LOCATION
 # Chains fill horizontal bands from south to north, equal in length. Within a
@@ -82,18 +90,27 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lappend chains [txp::serpentine $band]
 }
 
-# Ends no chain on a first stage: the last such flop trades places with the
-# nearest one before it that is not.
-proc txp::safe_end { order first_stages } {
+# CHAIN ENDS
+# A chain ends on a flop that is known from reset on and is no first stage of
+# a synchronizer, so that scan_out is never unknown in functional mode. The
+# nearest such flop before the end, in the end's clock domain, moves to the
+# end. A chain that holds none takes the nearest one from another chain.
+proc txp::end_index { order usable domains } {
   set last [expr { [llength $order] - 1 }]
+  set domain [dict get $domains [lindex $order $last]]
   for { set index $last } { $index >= 0 } { incr index -1 } {
-    if { ![dict exists $first_stages [lindex $order $index]] } {
-      set keep [lindex $order $index]
-      set order [lreplace $order $index $index [lindex $order $last]]
-      return [lreplace $order $last $last $keep]
+    set inst [lindex $order $index]
+    if { [dict exists $usable $inst] && [dict get $domains $inst] eq $domain } {
+      return $index
     }
   }
-  utl::error FLW 931 "A scan chain holds only first stages of synchronizers."
+  return -1
+}
+
+proc txp::distance { a b } {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr { abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin]) }]
 }
 
 # NETS
@@ -181,16 +198,55 @@ proc txp::place_beside { inst neighbour } {
   $inst setPlacementStatus PLACED
 }
 
-# STITCHING
-set lockup_master [$db findMaster sg13g2_dllrq_1]
-set tie_master [$db findMaster sg13g2_tiehi]
+set ends {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [lindex $chains $chain]
   if { $chain == 0 && [llength $me_flops] > 0 } {
     set order [concat $order [txp::serpentine $me_flops]]
   }
-  set order [txp::safe_end $order $first_stages]
+  set index [txp::end_index $order $usable $domains]
+  if { $index >= 0 } {
+    set end [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $end]]
+    dict set ends $end $chain
+  }
+  lset chains $chain $order
+}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set order [lindex $chains $chain]
+  if { [dict exists $ends [lindex $order end]] } {
+    continue
+  }
+  set last [lindex $order end]
+  set best ""
+  foreach inst [dict keys $usable] {
+    if { [dict exists $ends $inst] || [dict get $domains $inst] ne [dict get $domains $last] } {
+      continue
+    }
+    set distance [txp::distance $inst $last]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 931 "Scan chain $chain finds no flop that may end it."
+  }
+  for { set other 0 } { $other < $chain_count } { incr other } {
+    set index [lsearch -exact [lindex $chains $other] $best]
+    if { $index >= 0 } {
+      lset chains $other [lreplace [lindex $chains $other] $index $index]
+    }
+  }
+  lset chains $chain [concat [lindex $chains $chain] [list $best]]
+  dict set ends $best $chain
+}
 
+# STITCHING
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set order [lindex $chains $chain]
   set previous [txp::scan_input "scan_in\[$chain\]"]
   set previous_inst NULL
   foreach inst $order {
