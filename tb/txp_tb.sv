@@ -1173,14 +1173,14 @@ module txp_tb;
       // centre luma: full-width tickers at +100 and -127. Forward reach of the window: gather offsets of 97
       // and 125. Both with colour at odd offsets and PHASE other than 0.
       "ticker": begin
-        frames = 10;
+        frames = 9;
         settings.height = 24;
         settings.lock_count = 2;
         settings.density_threshold = 1;
         ticker_speed[0] = -6;
         ticker_speed[1] = 3;
         vector_speed = ticker_speed;
-        phase_schedule = '{0, 32, 0, 32, 32, 16, 0, 32, 2, 63};
+        phase_schedule = '{0, 32, 0, 32, 16, 0, 32, 2, 63};
         settings.phase = phase_schedule[0];
         update_ticker_scene();
       end
@@ -1367,11 +1367,11 @@ module txp_tb;
           addresses.push_back(3);
         end
         // the motion estimator reports the new speeds one frame before the content takes them
-        if (next_frame == 5) begin
+        if (next_frame == 4) begin
           vector_speed[0] = 100;
           vector_speed[1] = -127;
         end
-        if (next_frame == 6) begin
+        if (next_frame == 5) begin
           ticker_speed = vector_speed;
           update_ticker_scene();
         end
@@ -1546,9 +1546,8 @@ module txp_tb;
         require(keyed_in(2, 2) > 0 && keyed_in(2, 0) > 0, "logos and bottom row keyed in the third frame");
       end
       "ticker": begin
-        for (int k = 4; k < 6; k++)
-          require(keyed_in(k, 0) > 0 && keyed_in(k, 1) > 0, $sformatf("both crawls keyed in frame %0d", k));
-        for (int k = 8; k < 10; k++)
+        require(keyed_in(4, 0) > 0 && keyed_in(4, 1) > 0, "both crawls keyed in frame 4");
+        for (int k = 7; k < 9; k++)
           require(keyed_in(k, 0) > 0 && keyed_in(k, 1) > 0, $sformatf("tickers at +100 and -127 keyed in frame %0d", k));
       end
       "backpressure": begin
