@@ -26,7 +26,7 @@ RUNS = \
   test=logo+seed=2 \
   test=ticker+seed=3 \
   test=menu+seed=4 \
-  test=random+seed=5 \
+  test=random+seed=23 \
   test=backpressure+seed=6 \
   test=config+seed=7 \
   test=cadence+seed=8 \

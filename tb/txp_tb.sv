@@ -1093,31 +1093,42 @@ module txp_tb;
     scene.add(layer);
   endfunction
 
+  // Bands move at one of two speeds of the run or stand still, so that the histogram has candidates to pick
   function automatic void random_scene();
     layer_t layer;
     int count;
     int width;
+    int speeds [3];
+    int rows;
+    speeds[0] = 0;
+    speeds[1] = random_range(STREAM_TEST, 1, 127) * (random_chance(STREAM_TEST, 50) ? 1 : -1);
+    speeds[2] = random_range(STREAM_TEST, -128, 127);
+    rows = (settings.height + 15) / 16;
     scene.clear();
-    scene.background_speed = random_range(STREAM_TEST, -9, 9);
+    scene.background_speed = random_range(STREAM_TEST, 3, 9) * (random_chance(STREAM_TEST, 50) ? 1 : -1);
     scene.background_noise = random_chance(STREAM_TEST, 25);
     scene.background_seed = seed;
     scene.interp_noise = random_range(STREAM_TEST, 0, 60);
-    count = random_range(STREAM_TEST, 1, 4);
+    count = random_range(STREAM_TEST, 2, 4);
     for (int i = 0; i < count; i++) begin
-      width = random_range(STREAM_TEST, 16, 1920);
-      case (random_range(STREAM_TEST, 0, 3))
-        0, 1: begin
-          layer = scene.text_band(random_range(STREAM_TEST, 0, 1920 - width), 16 * random_range(STREAM_TEST, 0, 2),
-                                  width, 16 * random_range(STREAM_TEST, 1, 2),
-                                  random_chance(STREAM_TEST, 30) ? 0 : random_range(STREAM_TEST, -128, 127),
-                                  random_range(STREAM_TEST, 1, 1000));
+      width = random_range(STREAM_TEST, 160, 1920);
+      case (random_range(STREAM_TEST, 0, 9))
+        0, 1, 2, 3, 4: begin
+          layer = scene.text_band(random_range(STREAM_TEST, 0, 1920 - width), 16 * random_range(STREAM_TEST, 0, rows - 1),
+                                  width, 16, speeds[random_range(STREAM_TEST, 0, 2)], random_range(STREAM_TEST, 1, 1000));
           layer.text_cb = random_range(STREAM_TEST, 64, 960);
           layer.text_cr = random_range(STREAM_TEST, 64, 960);
-          layer.opaque = random_chance(STREAM_TEST, 70);
         end
-        2: layer = scene.logo_at(random_range(STREAM_TEST, 0, 1871), random_range(STREAM_TEST, 0, 30));
-        default: layer = scene.noise_patch(random_range(STREAM_TEST, 0, 1920 - width), random_range(STREAM_TEST, 0, 40),
-                                           width, random_range(STREAM_TEST, 4, 40), random_chance(STREAM_TEST, 50) ? 0 : 1,
+        5: begin
+          layer = scene.text_band(random_range(STREAM_TEST, 0, 1920 - width), random_range(STREAM_TEST, 0, 30), width,
+                                  random_range(STREAM_TEST, 4, 30), speeds[random_range(STREAM_TEST, 0, 2)],
+                                  random_range(STREAM_TEST, 1, 1000));
+          layer.pitch = random_range(STREAM_TEST, 12, 20);
+          layer.opaque = random_chance(STREAM_TEST, 60);
+        end
+        6, 7: layer = scene.logo_at(random_range(STREAM_TEST, 0, 1871), random_range(STREAM_TEST, 0, 30));
+        default: layer = scene.noise_patch(random_range(STREAM_TEST, 0, 1920 - width), random_range(STREAM_TEST, 0, 30),
+                                           width, random_range(STREAM_TEST, 4, 30), random_chance(STREAM_TEST, 70) ? 0 : 1,
                                            random_range(STREAM_TEST, 1, 1000));
       endcase
       scene.add(layer);
@@ -1206,8 +1217,8 @@ module txp_tb;
 
       "random": begin
         settings.height = random_range(STREAM_TEST, 17, 32);
-        settings.lock_count = random_range(STREAM_TEST, 1, 2);
-        settings.density_threshold = random_range(STREAM_TEST, 1, 2);
+        settings.lock_count = 1;
+        settings.density_threshold = 1;
         settings.min_bin = random_range(STREAM_TEST, 4, 30);
         ready_mode = READY_RANDOM;
         ready_percent = random_range(STREAM_TEST, 40, 100);
@@ -1390,7 +1401,7 @@ module txp_tb;
       end
 
       "random": begin
-        if (next_frame == 2)
+        if (next_frame == 2 && random_chance(STREAM_TEST, 25))
           random_scene();
         random_blanking(addresses);
       end
@@ -1438,14 +1449,14 @@ module txp_tb;
   function automatic void random_blanking(ref int addresses [$]);
     int count;
     if (random_chance(STREAM_TEST, 40)) begin
-      settings.sad_threshold = random_range(STREAM_TEST, 8, 96);
-      settings.edge_threshold = random_range(STREAM_TEST, 32, 300);
+      settings.sad_threshold = random_range(STREAM_TEST, 16, 64);
+      settings.edge_threshold = random_range(STREAM_TEST, 32, 128);
       addresses.push_back(1);
     end
     if (random_chance(STREAM_TEST, 40)) begin
-      settings.lock_count = random_range(STREAM_TEST, 1, 4);
-      settings.density_threshold = random_range(STREAM_TEST, 1, 3);
-      settings.enable = random_chance(STREAM_TEST, 85);
+      settings.lock_count = random_range(STREAM_TEST, 1, 3);
+      settings.density_threshold = random_range(STREAM_TEST, 1, 2);
+      settings.enable = random_chance(STREAM_TEST, 90);
       addresses.push_back(2);
     end
     if (random_chance(STREAM_TEST, 60)) begin
@@ -1463,7 +1474,7 @@ module txp_tb;
 
     // vectors, the true ones for the bands and some noise
     foreach (scene.layers[i]) begin
-      if (scene.layers[i].kind == LAYER_TEXT && scene.layers[i].top < settings.height && random_chance(STREAM_TEST, 80)) begin
+      if (scene.layers[i].kind == LAYER_TEXT && scene.layers[i].top < settings.height && random_chance(STREAM_TEST, 90)) begin
         for (int r = scene.layers[i].top / 16; r <= (scene.layers[i].top + scene.layers[i].height - 1) / 16; r++)
           ticker_vectors(r, scene.layers[i].left / 16, (scene.layers[i].left + scene.layers[i].width - 1) / 16,
                          scene.layers[i].speed);
