@@ -645,6 +645,8 @@ module txp_tb;
   // Source frames of output frame k: previous and next source index
   int prev_source;
   int next_source;
+  int late_line;                          // interpolated line sent one clock late, -1 for none
+  int marker_glitch;                      // blanking clock of a previous-stream valid alone, -1 for none
   logic [31:0] blanking_words [$];        // sent at the next blanking hook
   int line_period;
   int blank_min;
@@ -657,10 +659,13 @@ module txp_tb;
     if (model_live) begin
       model.source_line(line, source_prev, source_next);
       collect_outbound();
+      if (line == late_line)
+        model.set_align_error();
     end
     keyed = 0;
     for (int p = 0; p < PAIRS; p++) begin
-      line_expected[p] = model_live ? model.blend_pair(line, p, line_interp[p]) : line_interp[p];
+      // a line out of step with the source streams passes through
+      line_expected[p] = model_live && line != late_line ? model.blend_pair(line, p, line_interp[p]) : line_interp[p];
       if (line_expected[p] !== line_interp[p])
         keyed++;
     end
@@ -735,13 +740,13 @@ module txp_tb;
       // INTERPOLATED STREAM
       interp_t = t - SOURCE_LEAD;
       interp_line_index = interp_t / line_period;
-      interp_position = interp_t % line_period;
-      if (interp_t >= 0 && interp_line_index < lines && interp_position < PAIRS) begin
+      interp_position = interp_t % line_period - (interp_t >= 0 && interp_line_index == late_line ? 1 : 0);
+      if (interp_t >= 0 && interp_line_index < lines && interp_position >= 0 && interp_position < PAIRS) begin
         if (interp_position == 0)
           prepare_interp_line(interp_line_index);
         interp_data = line_interp[interp_position];
         interp_valid = 1;
-        interp_sof = interp_t == 0;
+        interp_sof = interp_line_index == 0 && interp_position == 0;
         interp_sol = interp_position == 0;
         drive_expected = line_expected[interp_position];
         drive_line = interp_line_index;
@@ -752,6 +757,13 @@ module txp_tb;
         end
       end else begin
         drive_interp_idle();
+      end
+
+      // previous-stream marker that disagrees with the next stream
+      if (marker_glitch >= 0 && t == last_active + marker_glitch) begin
+        src_prev_valid = 1;
+        if (model_live)
+          model.set_align_error();
       end
 
       // VERTICAL BLANKING
@@ -1237,7 +1249,7 @@ module txp_tb;
         scene.add(layer);
       end
 
-      // Configuration packet applied half-written across sof
+      // Configuration packet applied half-written across sof; also ALIGN_ERROR
       "config": begin
         frames = 7;
         settings.height = 16;
@@ -1331,6 +1343,8 @@ module txp_tb;
   function automatic void plan_frame();
     prev_source = frame_number;
     next_source = frame_number + 1;
+    late_line = -1;
+    marker_glitch = -1;
     line_period = 1000;
     blank_min = 2000;
     extra_lines = 0;
@@ -1344,6 +1358,13 @@ module txp_tb;
       "cadence": begin
         prev_source = pair_index;
         next_source = pair_index + 1;
+      end
+      "config": begin
+        // ALIGN_ERROR from a marker after frame 2's status word and from a late line in frame 3
+        if (frame_number == 2)
+          marker_glitch = 1000;
+        if (frame_number == 3)
+          late_line = 7;
       end
       "backpressure": begin
         // held low over two status words, so that the first waits and is replaced
@@ -1521,6 +1542,8 @@ module txp_tb;
       "config": begin
         if (done == 1)
           require(model.status_config_error() == 1, "malformed and truncated packets set CONFIG_ERROR");
+        if (done == 3)
+          require(model.status_align_error() == 1 && keyed_in(3, 0) > 0, "ALIGN_ERROR set in a frame still keyed");
         if (done == 2)
           require(model.statistics_slot_valid(1) && model.statistics_slot_vector(1) == -5,
                   "vectors after the truncated packet were counted");
@@ -1768,6 +1791,8 @@ module txp_tb;
     out_line_open = 0;
     pairs_checked = 0;
     blanking_frame = -1;
+    late_line = -1;
+    marker_glitch = -1;
     pair_first_frame = 0;
     pair_index = 0;
     ticker_speed[0] = 0;
