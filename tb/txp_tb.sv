@@ -1806,22 +1806,26 @@ module txp_tb;
     scene.background_seed = seed;
 
     idle_inputs();
-    watchdog_ns = 8.0e6;
     $display("txp_tb: test %s seed %0d pix_clk %0.3f ns me_clk phase %0.3f ns", test, seed, pix_period, me_phase);
     start_clocks();
+
+    // the watchdog allows half as long again as the run's frames at their longest lines and blanking
+    watchdog_ns = 1.0e5;
     fork
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
-        finish_run();
+      forever begin
+        #1000;
+        if ($realtime > watchdog_ns) begin
+          fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+          finish_run();
+        end
       end
     join_none
-
     if (test == "reset_min" || test == "reset_alone")
       random_start();
     else
       power_on_reset();
     setup_test();
+    watchdog_ns = $realtime + 1.5 * (frames + 1) * ((test == "random" ? 35 : settings.height + 3) * 1040 + 6000) * pix_period;
     fork
       run_actions();
     join_none
