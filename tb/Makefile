@@ -19,20 +19,21 @@ CELL_MODELS = $(CELL_DIR)/sg13g2_stdcell.v $(CELL_DIR)/sg13g2_udp.v
 MODELS = $(SRAM_MODELS) $(CELL_MODELS)
 
 # RUNS
-# One line of plusargs a run; +period_ns is added last, as sign-off does.
+# One word a run, its plusargs separated by commas; +period_ns is added last, as sign-off does.
 PERIOD_NS = 7.212
 RUNS = \
-  test=workload+seed=1 \
-  test=logo+seed=2 \
-  test=ticker+seed=3 \
-  test=menu+seed=4 \
-  test=random+seed=23 \
-  test=backpressure+seed=6 \
-  test=config+seed=7 \
-  test=cadence+seed=8 \
-  test=reset_alone+seed=9+verilator+rand+reset+2+verilator+seed+9 \
-  test=reset_min+seed=10+verilator+rand+reset+2+verilator+seed+10
-plusargs = $$(echo +$(1) | sed 's/+/ +/g') +period_ns=$(PERIOD_NS)
+  test=workload,seed=1 \
+  test=logo,seed=2 \
+  test=ticker,seed=3 \
+  test=menu,seed=4 \
+  test=random,seed=23 \
+  test=backpressure,seed=6 \
+  test=config,seed=7 \
+  test=cadence,seed=8 \
+  test=reset_alone,seed=9,verilator+rand+reset+2,verilator+seed+9 \
+  test=reset_min,seed=10,verilator+rand+reset+2,verilator+seed+10
+plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)
+logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 
 .PHONY: verilator simulator clean
 
@@ -50,7 +51,7 @@ $(VERILATOR_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN)
 
 verilator: $(VERILATOR_BIN)
 	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
-	  log=$(VERILATOR_DIR)/$$(echo $$run | cut -d+ -f1-2 | tr '=+' '_-').log; \
+	  log=$(VERILATOR_DIR)/$(call logname,$$run); \
 	  start=$$(date +%s.%N); \
 	  $(VERILATOR_BIN) $(call plusargs,$$run) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -66,7 +67,7 @@ include $(PROJECT_ROOT)/tools/sim.mk
 simulator:
 	@mkdir -p $(BUILD)/simulator
 	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
-	  log=$(BUILD)/simulator/$$(echo $$run | cut -d+ -f1-2 | tr '=+' '_-').log; \
+	  log=$(BUILD)/simulator/$(call logname,$$run); \
 	  case $$run in *rand+reset*) start="$(SIM_RANDOM_START)";; *) start="";; esac; \
 	  $(SIM_BENCH) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
