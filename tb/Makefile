@@ -36,9 +36,10 @@ plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)
 logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 
 .PHONY: verilator simulator clean
+.DEFAULT_GOAL := verilator
 
 # VERILATOR
-# The kit's cell and SRAM models run as sign-off runs them, with -DFUNCTIONAL for the SRAMs.
+# The kit's SRAM models run with -DFUNCTIONAL, beside the kit's cell library for the clock gates.
 VERILATOR_DIR = $(BUILD)/verilator
 VERILATOR_BIN = $(VERILATOR_DIR)/txp_tb
 
