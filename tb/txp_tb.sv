@@ -18,8 +18,10 @@ module txp_tb;
   localparam int STALE_AGE = 1600;        // clocks from the model's word to the block's, at most
 
   // PORTS
-  logic        pix_clk;
-  logic        pix_rst_n;
+  // Clocks and resets start at known levels, so that a random start of the bench's own variables makes no
+  // clock or reset edge at time zero.
+  logic        pix_clk = 1'b0;
+  logic        pix_rst_n = 1'b1;
   logic [39:0] src_prev_data;
   logic        src_prev_valid;
   logic        src_prev_sof;
@@ -36,8 +38,8 @@ module txp_tb;
   logic        out_valid;
   logic        out_sof;
   logic        out_sol;
-  logic        me_clk;
-  logic        me_rst_n;
+  logic        me_clk = 1'b0;
+  logic        me_rst_n = 1'b1;
   logic [31:0] vec_in_data;
   logic        vec_in_valid;
   logic        vec_in_ready;
