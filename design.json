@@ -18,18 +18,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 7.212, "target_ns": 7.212},
-    {"port": "me_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 7.212,
+      "target_ns": 7.212
+    },
+    {
+      "port": "me_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "me_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "me_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "txp_tb",
-    "files": ["model/txp_model_pkg.sv", "tb/txp_tb_scene_pkg.sv", "tb/txp_tb.sv"],
+    "files": [
+      "model/txp_model_pkg.sv",
+      "tb/txp_tb_scene_pkg.sv",
+      "tb/txp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=logo +seed=2",
+      "+test=ticker +seed=3",
+      "+test=menu +seed=4",
+      "+test=random +seed=23",
+      "+test=backpressure +seed=6",
+      "+test=config +seed=7",
+      "+test=cadence +seed=8",
+      "+test=reset_alone +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_min +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/txp_model_pkg.sv",
@@ -41,7 +76,18 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/txp_flow.sdc"]},
-  "goal": {"figure": "bench_line_clocks", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/txp_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_clocks",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1646,6 +1646,8 @@ module txp_tb;
   task automatic random_start();
     logic [31:0] words [$];
     int variant;
+    // The design's own assertions judge state that only a reset defines.
+    $assertoff;
     pix_rst_n = 1;
     me_rst_n = 1;
     model.reset();
@@ -1690,6 +1692,7 @@ module txp_tb;
     end
     ready_mode = READY_ALWAYS;
     reset_pulse(1, variant == 0, RESET_MIN_NS);
+    $asserton;
   endtask
 
   // END OF RUN
