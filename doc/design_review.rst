@@ -33,8 +33,8 @@ Findings of the first review
        70 clocks, and each partial-statistics memory takes one
        read-modify-write in 8 clocks.
      - ``ticker`` (full-band case, statistics against the model with
-       candidates of -100 and +100) and the RTL assertion of one read
-       address per bank port per clock
+       candidates of +100 and -127) and the RTL assertions on the window's
+       read addresses
    * - 2
      - The last block row of a 1,080-line frame has 8 lines and never saw a
        16th line, so a bottom ticker was never protected.
@@ -62,8 +62,9 @@ Findings of the first review
      - serious
      - 68-bit row-written register, histogram clear after reset and after
        each pick, first line of a row overwrites its partial statistics.
-     - four-state reset simulation; gate-level runs from random memory
-       contents in sign-off
+     - the four-state reset run (``make -f tools/sim.mk reset-x``), the
+       random starts of ``reset_alone`` and ``reset_min``, and gate-level
+       runs from random memory contents in sign-off
    * - 6
      - Full-height TopMetal1 supply pins change shape when the south strip
        is cut.
@@ -76,7 +77,9 @@ Findings of the first review
        in another order and fails its frozen logic check.
      - serious
      - The reduced outline starts from the base's scan-stitched netlist.
-     - not built yet; the scan-stitched netlist is kept as a build product
+     - not built yet; the scan-stitched netlist is kept as a build product,
+       and the scan shift run (``make -f tools/sim.mk scan-check``) traces
+       and flushes all 8 chains
    * - 8
      - A configuration packet across ``sof`` ran one frame half-written.
      - serious
@@ -193,7 +196,8 @@ changed for each.
      - serious
      - The zero bin is excluded from the pick, and a slot without a
        nonzero bin is invalid.
-     - ``menu`` (menu of 400 blocks with a ticker of 240)
+     - ``menu`` (a static menu of 100 blocks with a ticker of 60 blocks,
+       the same proportions at a height of 24 lines)
    * - S6
      - Offsets across a line end read unrelated pixels from the window.
      - serious
