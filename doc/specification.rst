@@ -73,7 +73,10 @@ for the macros, ``txp_clock_gate`` (sg13g2_slgcp_1 with its test enable on
 
 The sizing parameter is ``SCROLL_CANDIDATES`` (1 or 2, default 2). It sets
 the number of scroll candidates that the statistics score and the classifier
-can lock to. Throughput and the memory list are the same at either value.
+can lock to. The first synthesis gave 19,014 cells at 2 and 17,352 at 1, both
+well under the planned 31,000 placed cells, so the block is built with 2. At 1
+the second candidate bank pair has no job yet and synthesis drops it, which
+the plan does not allow, so 1 is not a usable value of the RTL as it stands.
 
 Frame geometry
 ==============
@@ -553,6 +556,11 @@ cleared in this order when either reset is asserted:
 
 The FIFO pointers have no asynchronous reset for this reason. Logic that is
 not part of the link is reset asynchronously by its own domain's reset only.
+
+The link is closed on both sides within 4 ``me_clk`` edges after either reset
+pin falls, and it is open again within 64 ``me_clk`` cycles after the later
+of the two resets rises. A status word that meets a closed link waits as it
+would for a full FIFO, and locked vectors are dropped and counted.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
