@@ -134,20 +134,29 @@ proc txp::port_net { name } {
   return $net
 }
 
-# Scan input net beyond any port buffer
+# Scan input net beyond the port buffer. The ports reached no logic before
+# stitching, so the flow gave them no buffer: one is added at the pin.
 proc txp::scan_input { port } {
+  set block [ord::get_db_block]
   set net [port_net $port]
-  while { 1 } {
-    set loads [loads $net]
-    if { [llength $loads] != 1 } {
-      return $net
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
-      return $net
-    }
-    set net [[$buffer findITerm X] getNet]
+  set loads [loads $net]
+  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
+  regexp {\[(\d+)\]} $port -> bit
+  set name "scan_input_$bit"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set output [new_net "${name}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # The scan output's tie cell gives way to the chain's last flop, behind any
