@@ -63,6 +63,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
-# ROUTING
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+# Extracted wires load the drivers more than the estimates, so slew and
+# capacitance are repaired with a fifth in hand.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# CLOCK TREE AND REPAIR
+# The tree is built by the flow's step between the hooks; repair follows in
+# the second hook, once the port budgets count from the mean arrival.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TXP_FUNC_SDC = $(abspath $(FLOW_DIR)/../constraints/txp_func.sdc)
+export TXP_SHIFT_SDC = $(abspath $(FLOW_DIR)/../constraints/txp_shift.sdc)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.15
+export TNS_END_PERCENT = 100

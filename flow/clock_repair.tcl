@@ -1,0 +1,123 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM port is clocked by a copy of the leaf buffer of a register that
+# captures its read data (or, for a write port, launches its inputs), driven
+# from the same net, so the macro and those registers see the same arrival.
+# Where that net is full, the copy hangs one level higher.
+proc txp::port_registers { macro port } {
+  set captures {}
+  set launches {}
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![string match ${port}_* $pin] || $pin eq "${port}_CLK" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      lassign [fanout_tree $net] buffers sinks
+      foreach sink $sinks {
+        if { [[$sink getMTerm] getName] eq "D" } {
+          lappend captures [$sink getInst]
+        }
+      }
+    } else {
+      while { 1 } {
+        set driver [net_driver $net]
+        if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if { $driver ne "NULL" && [[$driver getMTerm] getName] eq "Q" } {
+        lappend launches [$driver getInst]
+      }
+    }
+  }
+  return [expr { [llength $captures] > 0 ? $captures : $launches }]
+}
+
+proc txp::load_count { net } {
+  return [llength [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? 1 : [continue] } }]]
+}
+
+set copies 0
+set used {}
+foreach entry $::txp_sram_clocks {
+  lassign $entry pin root
+  set macro [$pin getInst]
+  set port [string index [[$pin getMTerm] getName] 0]
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  # Leaves of those registers, nearest the pin first, with room on the net
+  # above them and not yet taken by another SRAM port
+  set leaves {}
+  foreach register [lsort -unique [txp::port_registers $macro $port]] {
+    set leaf [txp::net_driver [[$register findITerm CLK] getNet]]
+    if { $leaf eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$leaf getInst] getMaster] getName]] } {
+      continue
+    }
+    set box [[$leaf getInst] getBBox]
+    lappend leaves [list [$leaf getInst] [expr { abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) }]]
+  }
+  set best ""
+  foreach entry [lsort -integer -index 1 -unique $leaves] {
+    set leaf [lindex $entry 0]
+    set parent [[$leaf findITerm A] getNet]
+    if { $best eq "" } {
+      set best $leaf
+    }
+    if { [txp::load_count $parent] < 8 && ![dict exists $used $parent] } {
+      set best $leaf
+      break
+    }
+  }
+  if { $best eq "" } {
+    utl::warn FLW 940 "[$macro getName]/${port}_CLK finds no register leaf, so it joins its old net."
+    $pin connect $root
+    continue
+  }
+  set levels 0
+  while { [txp::load_count [[$best findITerm A] getNet]] >= 8 } {
+    set driver [txp::net_driver [[$best findITerm A] getNet]]
+    if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set best [$driver getInst]
+    incr levels
+  }
+  set parent [[$best findITerm A] getNet]
+  dict set used $parent 1
+
+  # The copy stands beside the leaf, so the net above sees one more pin and
+  # no more wire; a strong buffer drives the way to the macro.
+  set name "sram_clock_$copies"
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $net
+  $pin connect $net
+  set box [$best getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  incr copies
+  puts [format "%-48s %s_CLK beside %s%s" [$macro getName] $port [$best getName] \
+    [expr { $levels > 0 ? " ($levels level(s) up)" : "" }]]
+}
+detailed_placement
+
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING AFTER THE TREE
+foreach scene {slow fast shift_slow shift_fast} {
+  puts "Scene $scene"
+  report_checks -path_delay max -scene $scene -group_path_count 2 -format end
+  report_checks -path_delay min -scene $scene -group_path_count 2 -format end
+}

@@ -1,0 +1,14 @@
+# TIMING MODES
+# The functional constraints take over the flow's two corners as mode func,
+# and the shift mode gets corners of its own, so that each repair sees setup
+# and hold of both modes. Port budgets count from the mean arrival of the
+# built tree. The flow no longer holds SDC_FILE here, so the constraints come
+# by names of their own.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(TXP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $::env(TXP_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
