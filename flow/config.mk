@@ -80,3 +80,16 @@ export TXP_SHIFT_SDC = $(abspath $(FLOW_DIR)/../constraints/txp_shift.sdc)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
+
+# GLOBAL ROUTE
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_routed.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
