@@ -10,46 +10,73 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 RESULTS = $(BUILD)/results/ihp-sg13g2/txp/base
+LOGS = $(BUILD)/logs/ihp-sg13g2/txp/base
+REPORTS = $(BUILD)/reports/ihp-sg13g2/txp/base
+
+# The stamps below stand in for the dates of the netlist, the constraints and
+# the hooks, so that the flow's own rules never remake a stage on account of a
+# file that was only laid out again.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
-  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
+  $(foreach hook,$(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL),-o $(hook))
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: place floorplan check-place check-floorplan picture ci clean
+.PHONY: place floorplan cts grt route final clock-report check-place check-floorplan picture ci clean FORCE
 place: $(BUILD)/placed.def
 
-# NETLIST AND CONSTRAINTS
-# The flow starts from the synthesized netlist. A new netlist or SDC drops the
-# loaded design, so every stage after it is rebuilt.
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+# CONTENT STAMPS
+# Each stamp holds a hash of what its stage reads: scripts, settings, netlist
+# or constraints. A changed hash drops the stage's result, and the flow then
+# rebuilds that stage and every later one. Dates play no part, so a fresh
+# checkout reruns nothing.
+hash = $(shell cd $(CURDIR) && { cat /dev/null $(1); echo '$(foreach name,$(2),$(name)=$($(name)))'; } | sha256sum | cut -c1-16)
 
-$(RESULTS)/1_2_yosys.sdc: $(SDC) $(wildcard $(dir $(SDC))*.sdc)
-	mkdir -p $(@D)
-	echo "source $(SDC)" > $@
-	rm -f $(RESULTS)/1_synth.odb
-
-# STAGE SCRIPTS
-# A changed script drops the result of its own stage; ORFS then rebuilds that
-# stage and all that follow it.
-define stage_scripts
-$(RESULTS)/.$(1).scripts: $(2)
-	mkdir -p $$(@D)
-	rm -f $(RESULTS)/$(1).odb
-	touch $$@
-STAGE_STAMPS += $(RESULTS)/.$(1).scripts
+define stamp
+$(3): FORCE
+	@mkdir -p $$(@D)
+	@if [ "$$$$(cat $$@ 2>/dev/null)" != "$(2)" ]; then \
+	  echo "$(notdir $(3)) changed: dropping $(notdir $(1))"; rm -f $(1); echo "$(2)" > $$@; fi
+STAMPS += $(3)
 endef
-$(eval $(call stage_scripts,2_1_floorplan,config.mk outline.tcl floorplan.tcl tracks.tcl scan_swap.tcl pins.tcl))
-$(eval $(call stage_scripts,2_2_floorplan_macro,macros.tcl channels.tcl))
-$(eval $(call stage_scripts,2_3_floorplan_tapcell,rows.tcl))
-$(eval $(call stage_scripts,2_4_floorplan_pdn,pdn.tcl supply_pins.tcl))
-$(eval $(call stage_scripts,3_3_place_gp,scan.tcl scan_stitch.tcl))
-$(eval $(call stage_scripts,3_5_place_dp,placed.tcl))
+
+# NETLIST AND CONSTRAINTS
+# A new netlist or SDC drops the loaded design, so every stage is rebuilt.
+$(RESULTS)/1_2_yosys.v: $(RESULTS)/.netlist
+	cp $(NETLIST) $@
+$(eval $(call stamp,$(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.v,$(call hash,$(NETLIST)),$(RESULTS)/.netlist))
+
+$(RESULTS)/1_2_yosys.sdc: $(RESULTS)/.constraints
+	echo "source $(SDC)" > $@
+$(eval $(call stamp,$(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.sdc,$(call hash,$(SDC) $(sort $(wildcard $(dir $(SDC))*.sdc))),$(RESULTS)/.constraints))
+
+# STAGE SCRIPTS AND SETTINGS
+# stage, scripts it reads, settings it reads
+define stage
+$(eval $(call stamp,$(RESULTS)/$(1).odb,$(call hash,$(2),$(3)),$(RESULTS)/.$(1).scripts))
+endef
+$(eval $(call stage,2_1_floorplan,outline.tcl floorplan.tcl tracks.tcl scan_swap.tcl pins.tcl,\
+  TXP_UTILIZATION TXP_ASPECT_RATIO TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
+  TXP_PIN_FLOOR TXP_CHANNEL TXP_GAP TXP_EAST_STRIP TXP_MACRO_SPACING TXP_MACRO_HALO TXP_ROW_3_CEILING \
+  ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL))
+$(eval $(call stage,2_2_floorplan_macro,outline.tcl macros.tcl channels.tcl,MACRO_PLACE_HALO))
+$(eval $(call stage,2_3_floorplan_tapcell,rows.tcl,))
+$(eval $(call stage,2_4_floorplan_pdn,outline.tcl pdn.tcl supply_pins.tcl,))
+$(eval $(call stage,3_1_place_gp_skip_io,,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN))
+$(eval $(call stage,3_3_place_gp,outline.tcl scan.tcl scan_stitch.tcl,TXP_SCAN_CHAINS))
+$(eval $(call stage,3_4_place_resized,,CAP_MARGIN SLEW_MARGIN))
+$(eval $(call stage,3_5_place_dp,placed.tcl,))
+$(eval $(call stage,4_1_cts,reset_tree.tcl clock_tree.tcl clock_repair.tcl modes.tcl,\
+  CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  TNS_END_PERCENT MATCH_CELL_FOOTPRINT))
+$(eval $(call stage,5_1_grt,route_layers.tcl global_routed.tcl modes.tcl,\
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
+  CAP_MARGIN SLEW_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+$(eval $(call stage,5_2_route,,DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED))
+$(eval $(call stage,5_3_fillcell,,FILL_CELLS))
 
 .PHONY: stage-inputs
-stage-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAGE_STAMPS)
+stage-inputs: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)
 
 # STAGES
 floorplan: stage-inputs
@@ -57,6 +84,33 @@ floorplan: stage-inputs
 
 $(BUILD)/placed.def $(BUILD)/placed.v: stage-inputs
 	$(ORFS) place
+
+cts grt route: stage-inputs
+	$(ORFS) $@
+
+# FINAL VIEWS
+# The database and DEF are written before any extraction, the GDS by the
+# flow's KLayout merge.
+final: stage-inputs
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+
+# CLOCK REPORT
+# Skew and insertion delay of the port registers and SRAM clock pins on the
+# routed design with extracted parasitics, at each corner and mode.
+CLOCK_DEF ?= $(BUILD)/final.def
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+CLOCK_FUNC_SDC ?= $(ROOT)/constraints/txp_func.sdc
+CLOCK_SHIFT_SDC ?= $(ROOT)/constraints/txp_shift.sdc
+clock-report:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	  CLOCK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  TXP_FUNC_SDC=$(CLOCK_FUNC_SDC) TXP_SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
+	  $(LAYOUT_TOOL) clock_report.tcl
 
 # CHECKS
 # Both run on the placed database, so CI covers the flow through placement.
@@ -79,4 +133,5 @@ $(BUILD)/placed.png: $(BUILD)/placed.def picture.tcl
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \
-	  $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/placed.png
+	  $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/placed.png \
+	  $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/clock_report
