@@ -258,8 +258,15 @@ module txp_classify (
     if (!rst_n)
       row_written <= '0;
     else if (row_complete)
-      row_written[write_row] <= 1'b1;
+      for (int row = 0; row < 68; row++)
+        if (write_row == 7'(row))
+          row_written[row] <= 1'b1;
   end
+
+  // Rows 68 to 127, and the row above row 0, read as never written.
+  logic [127:0] row_written_padded;
+
+  assign row_written_padded = {60'd0, row_written};
 
   // READ PIPELINE
   logic        issue_valid;
@@ -307,7 +314,7 @@ module txp_classify (
       issue_valid <= request_valid & ~request_write;
       issue_kind <= request_kind;
       issue_bank <= request_address[9:8];
-      issue_written <= request_valid & row_written[request_row];
+      issue_written <= request_valid & row_written_padded[request_row];
       issue_row <= request_row;
       issue_index <= request_index;
       access_valid <= issue_valid;
@@ -658,7 +665,9 @@ module txp_classify (
     if (!rst_n)
       history_data <= '0;
     else if (stage5_valid)
-      history_data[8*stage5_col[2:0] +: 8] <= decided_byte;
+      for (int block = 0; block < 8; block++)
+        if (stage5_col[2:0] == 3'(block))
+          history_data[8*block +: 8] <= decided_byte;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

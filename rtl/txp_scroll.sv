@@ -189,8 +189,9 @@ module txp_scroll #(
           if (step == 7'd2) begin
             histogram_select <= 1'b1;
             histogram_write <= 1'b1;
-            histogram_data <= histogram_capture;
-            histogram_data[16*vector_bin[1:0] +: 16] <= bin_next;
+            // Lanes by a compare each, so that no variable part-select is written.
+            for (int lane = 0; lane < 4; lane++)
+              histogram_data[16*lane +: 16] <= vector_bin[1:0] == 2'(lane) ? bin_next : histogram_capture[16*lane +: 16];
           end
         end
         PICK: begin
