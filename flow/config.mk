@@ -78,7 +78,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TXP_FUNC_SDC = $(abspath $(FLOW_DIR)/../constraints/txp_func.sdc)
 export TXP_SHIFT_SDC = $(abspath $(FLOW_DIR)/../constraints/txp_shift.sdc)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE

@@ -12,3 +12,13 @@ set_propagated_clock [all_clocks]
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
+
+# SRAM INPUT HOLD
+# Sign-off extracts the fast corner with least RC, which left the SRAM
+# address pins short of hold by 16 ps after a repair with 0.1 ns in hand, so
+# their clock pins carry 0.1 ns more hold uncertainty in the flow alone.
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold 0.15 [get_pins -hierarchical {*/A_CLK */B_CLK}]
+}
+set_mode func
