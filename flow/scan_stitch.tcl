@@ -141,6 +141,7 @@ proc txp::scan_input { port } {
   set net [port_net $port]
   set loads [loads $net]
   if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
     return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   regexp {\[(\d+)\]} $port -> bit
@@ -156,11 +157,13 @@ proc txp::scan_input { port } {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $output
 }
 
-# The scan output's tie cell gives way to the chain's last flop, behind any
-# port buffer.
+# The scan output's tie cell gives way to the chain's last flop, behind the
+# port buffer or a new one. The scan ports' buffers are kept from repair,
+# which would take them out of paths that the functional mode cuts.
 proc txp::drive_scan_output { port net } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -184,12 +187,21 @@ proc txp::drive_scan_output { port net } {
     break
   }
   if { $sink eq $bterm } {
+    regexp {\[(\d+)\]} $port -> bit
+    set name "scan_output_$bit"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set output [new_net "${name}_net"]
     $bterm disconnect
-    $bterm connect $net
-  } else {
-    $sink disconnect
-    $sink connect $net
+    $bterm connect $output
+    [$buffer findITerm X] connect $output
+    set sink [$buffer findITerm A]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   }
+  $sink disconnect
+  $sink connect $net
+  [$sink getInst] setDoNotTouch 1
   if { $tail ne "NULL" } {
     if { [llength [loads $tail]] == 0 && [llength [$tail getBTerms]] == 0 } {
       set tie [driver $tail]
