@@ -38,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from pix_clk to me_clk flops, added by the stitcher"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
