@@ -14,12 +14,13 @@ LOGS = $(BUILD)/logs/ihp-sg13g2/txp/base
 REPORTS = $(BUILD)/reports/ihp-sg13g2/txp/base
 
 # The stamps below stand in for the dates of the netlist, the constraints and
-# the hooks, so that the flow's own rules never remake a stage on account of a
-# file that was only laid out again.
+# the scripts, so that the flow's own rules never remake a stage on account of
+# a file that was only laid out again. The flow's KLayout check is a phony
+# prerequisite of the GDS merge, which would otherwise run on every call.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
-  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
-  $(foreach hook,$(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL),-o $(hook))
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o check-klayout \
+  $(foreach script,$(wildcard $(CURDIR)/*.tcl) $(FASTROUTE_TCL),-o $(script))
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
 .PHONY: place floorplan cts grt route final clock-report check-place check-floorplan picture ci clean FORCE
