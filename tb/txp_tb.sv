@@ -1097,8 +1097,10 @@ module txp_tb;
     scene.clear();
     // two full-width crawls, the second in colour
     layer = scene.text_band(0, 0, 1920, 16, ticker_speed[0], 21);
+    layer.luma_drift = 2;
     scene.add(layer);
     layer = scene.text_band(0, 16, 1920, 16, ticker_speed[1], 22);
+    layer.luma_drift = 2;
     layer.text_luma = 760;
     layer.text_cb = 180;
     layer.text_cr = 800;
@@ -1196,16 +1198,19 @@ module txp_tb;
       // Candidate slots swapping between frames: two crawls whose rank in the histogram alternates, with
       // LOCK_COUNT 2, so that a slot that changes its vector loses the lock. Statistics read port for the
       // centre luma: full-width tickers at +100 and -127. Forward reach of the window: gather offsets of 97
-      // and 125. Both with colour at odd offsets and PHASE other than 0.
+      // (next frame at PHASE 2, previous frame at PHASE 49) and 125. Both with colour at odd offsets and
+      // PHASE other than 0. The crawl at -3 ranks second at the first pick and holds slot 2. The crawls
+      // brighten by 2 a source frame, which the SADs shift away, so that a pixel gathered from both frames
+      // differs from one gathered from either.
       "ticker": begin
-        frames = 9;
+        frames = 10;
         settings.height = 24;
         settings.lock_count = 2;
         settings.density_threshold = 1;
-        ticker_speed[0] = -6;
+        ticker_speed[0] = -3;
         ticker_speed[1] = 3;
         vector_speed = ticker_speed;
-        phase_schedule = '{0, 32, 0, 32, 16, 0, 32, 2, 63};
+        phase_schedule = '{0, 32, 0, 32, 16, 0, 32, 2, 63, 49};
         settings.phase = phase_schedule[0];
         update_ticker_scene();
       end
@@ -1558,6 +1563,11 @@ module txp_tb;
           require(model.status_config_error() == 0, "CLEAR_STATUS cleared CONFIG_ERROR");
         end
       end
+      "ticker": begin
+        if (done == 2)
+          require(model.statistics_slot_valid(2) && model.statistics_slot_vector(2) == ticker_speed[0],
+                  "the crawl at -3 holds slot 2");
+      end
       "menu": begin
         if (done == 3) begin
           require(model.statistics_slot_valid(1) && model.statistics_slot_vector(1) == ticker_speed[0] &&
@@ -1583,8 +1593,10 @@ module txp_tb;
       end
       "ticker": begin
         require(keyed_in(4, 0) > 0 && keyed_in(4, 1) > 0, "both crawls keyed in frame 4");
-        for (int k = 7; k < 9; k++)
+        for (int k = 7; k < 10; k++)
           require(keyed_in(k, 0) > 0 && keyed_in(k, 1) > 0, $sformatf("tickers at +100 and -127 keyed in frame %0d", k));
+        require(model.blend_slot_vector(2) == -127 && model.previous_offset_of(-127, phase_schedule[9]) == 97,
+                "the crawl at -127 gathered at a previous offset of 97 in frame 9");
       end
       "backpressure": begin
         require(drops_inferred > 0, "locked vectors were dropped");

@@ -30,6 +30,7 @@ package txp_tb_scene_pkg;
     int fill_luma;
     int fill_cb;
     int fill_cr;
+    int luma_drift;                       // luma added per source frame, to text and fill alike
     bit opaque;
   } layer_t;
 
@@ -108,6 +109,7 @@ package txp_tb_scene_pkg;
       layer.fill_luma = 80;
       layer.fill_cb = 600;
       layer.fill_cr = 440;
+      layer.luma_drift = 0;
       layer.opaque = 1;
       return layer;
     endfunction
@@ -181,10 +183,10 @@ package txp_tb_scene_pkg;
         end
       endcase
       if (lit) begin
-        luma = layer.text_luma;
+        luma = clamp10(layer.text_luma + layer.luma_drift * frame);
         chroma = (x % 2 == 0) ? layer.text_cb : layer.text_cr;
       end else if (layer.opaque) begin
-        luma = layer.fill_luma;
+        luma = clamp10(layer.fill_luma + layer.luma_drift * frame);
         chroma = (x % 2 == 0) ? layer.fill_cb : layer.fill_cr;
       end
       return 1;
