@@ -58,6 +58,7 @@
       "+test=logo +seed=2",
       "+test=ticker +seed=3",
       "+test=menu +seed=4",
+      "+test=tall +seed=11",
       "+test=random +seed=23",
       "+test=backpressure +seed=6",
       "+test=config +seed=7",

@@ -1256,6 +1256,22 @@ module txp_tb;
         scene.add(layer);
       end
 
+      // Neighbour spread from the upper row alone, in a frame of 9 block rows. Dense static noise locks
+      // blocks 4 to 7 of row 0 and blocks 0 to 3 of row 7 in the first frame. One or two noise lines under
+      // them make blocks 0 to 7 of rows 1 and 8 match with an average of 1, so that only a locked upper
+      // neighbour, or a left one that took its lock from above, locks them.
+      "tall": begin
+        frames = 1;
+        settings.height = 136;
+        settings.lock_count = 1;
+        settings.density_threshold = 2;
+        scene.background_speed = 0;
+        scene.add(scene.noise_patch(64, 0, 64, 16, 0, 101));
+        scene.add(scene.noise_patch(0, 20, 128, 2, 0, 102));
+        scene.add(scene.noise_patch(0, 112, 64, 16, 0, 103));
+        scene.add(scene.noise_patch(0, 130, 128, 1, 0, 104));
+      end
+
       // Configuration packet applied half-written across sof; also ALIGN_ERROR
       "config": begin
         frames = 7;
@@ -1612,6 +1628,14 @@ module txp_tb;
         require(keyed_in(5, 0) > 0, "locks kept over me_rst_n");
       end
       "reset_min": require(locked_received > locked_before_last, "locked words flow after the resets");
+      "tall": begin
+        for (int c = 0; c < 8; c++) begin
+          require(model.is_locked(model.history_byte(1, c), model.active_config()) == (c >= 4),
+                  $sformatf("block %0d of row 1 locked from above only under a locked block", c));
+          require(model.is_locked(model.history_byte(8, c), model.active_config()),
+                  $sformatf("block %0d of row 8 locked from above or from the left", c));
+        end
+      end
       default: ;
     endcase
   endfunction
