@@ -1451,6 +1451,9 @@ module txp_tb;
       end
 
       "backpressure": begin
+        // a packet of two data words without CLEAR_STATUS keeps the drops counted so far
+        if (next_frame == 3)
+          send_packet('{1, 3});
         if (next_frame == 4)
           send_packet('{4}, 1);
       end
