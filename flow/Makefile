@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(foreach script,$(wildcard $(CURDIR)/*.tcl) $(FASTROUTE_TCL),-o $(script))
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: place floorplan cts grt route final clock-report check-place check-floorplan picture ci clean FORCE
+.PHONY: place floorplan cts grt route final clock-report measure check-place check-floorplan picture ci clean FORCE
 place: $(BUILD)/placed.def
 
 # CONTENT STAMPS
@@ -112,6 +112,13 @@ clock-report:
 	  CLOCK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  TXP_FUNC_SDC=$(CLOCK_FUNC_SDC) TXP_SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
 	  $(LAYOUT_TOOL) clock_report.tcl
+
+# LAYOUT MEASUREMENTS
+# Outline, notch, utilization over the L and cell count of the routed layout.
+MEASURE_DEF ?= $(BUILD)/final.def
+MEASURE_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
+measure:
+	python3 measure_layout.py $(MEASURE_DEF) $(MEASURE_LEFS)
 
 # CHECKS
 # Both run on the placed database, so CI covers the flow through placement.
