@@ -9,7 +9,7 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench signoff-ci synth place checks equiv early picture clean
+.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff clean
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources and the bench, the flow through placement with its
@@ -43,6 +43,23 @@ equiv: place
 # EARLY SIGN-OFF
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# SIGN-OFF
+# Every result from the committed files: synthesis, the flow to GDS, the whole
+# sign-off run and the project's own checks. A failure of any step fails it.
+final: $(SYNTH_NETLIST)
+	$(MAKE) -C flow final NETLIST=$(abspath $(SYNTH_NETLIST))
+
+own-checks: final
+	$(MAKE) -f tools/sim.mk reset-x
+	$(MAKE) -f tools/sim.mk reset-x RESET_X_NETLIST=$(BUILD)/flow/final.v RESET_X_DIR=$(abspath $(BUILD))/reset_x/final
+	$(MAKE) -f tools/sim.mk scan-check SCAN_NETLIST=$(abspath $(BUILD))/flow/final.v SCAN_DIR=$(abspath $(BUILD))/scan_check/final
+	$(MAKE) -C flow clock-report
+	$(MAKE) -C flow measure
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early
