@@ -58,8 +58,10 @@ own-checks: final
 	$(MAKE) -C flow measure
 
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff
-	$(MAKE) own-checks
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early
