@@ -77,3 +77,10 @@ scheme = "other"
 from = ["pix_rst_n", "me_rst_n"]
 modes = ["shift"]
 reason = "scan shift bypasses the reset synchronizers and takes the resets from the pins"
+
+[[crossing]]
+scheme = "other"
+from = ["u_me_reset.stage_2"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the scan chain that holds the me_clk flops ends on this flop; scan_out carries data only in shift, where one tester clock drives both clock ports, and is cut from timing in func"
