@@ -138,7 +138,8 @@ Findings of the first review
      - Read literally, row 0 took row 67 as its upper neighbour.
      - minor
      - Row 0 has no upper neighbour and column 0 no left neighbour.
-     - specification, Classification; model
+     - specification, Classification; model; ``tall`` (a 136-line frame
+       whose blocks lock only through their upper neighbour)
    * - 18
      - The outbound FIFO must drop when ``vec_out_ready`` stays low.
      - minor
