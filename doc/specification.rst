@@ -665,10 +665,36 @@ Floorplan
 The outline is an L about 1.6:1, with the northeast corner notched by 35% of
 the width and 40% of the height around the interpolator. Utilization is the
 area of standard cells and macros over the L-shaped core, 46% at the
-floorplan from the first synthesis. At about 0.55 mm2 of cells and 1.18 mm2
-of macros the core is about 2,650 x 1,650 um, with the notch from
-x = 1,720 um and y = 990 um. The floorplan script computes the outline from
-the synthesized areas, and the runs record the figures.
+floorplan from the first synthesis. The floorplan script computes the core
+from the synthesized areas, counting every flop as its scan twin because the
+scan swap is part of the floorplan:
+
+.. list-table:: Core derivation (runs R02 and R04)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells, synthesized
+     - 428,099 um2
+   * - Standard cells with scan flops
+     - 520,241 um2 (6,348 flops, 14.5 um2 more each)
+   * - Macros
+     - 1,180,060 um2
+   * - L-shaped core at 46%
+     - 3,696,306 um2
+   * - Core height
+     - sqrt(3,696,306 / (1.6 x (1 - 0.35 x 0.40))) = 1,638.9 um
+   * - Core, snapped to the site grid
+     - 2,622.24 x 1,640.52 um
+   * - Die
+     - 2,642.40 x 1,663.20 um (1.589:1), area 3.779 mm2 over the L
+   * - Notch
+     - 924.96 x 665.28 um, from x = 1,717.44 um and y = 997.92 um of the die
+
+The plan assumed about 0.55 mm2 of cells. The first synthesis gave 0.43 mm2,
+and 0.52 mm2 with scan flops, so the core is slightly smaller than the plan's
+2,650 x 1,650 um. The SRAM rows need 2,591 um of core width with a crossing
+gap of 100 um, which fits.
 
 - Pins: source streams, ``pix_clk``, ``pix_rst_n`` and the test ports on the
   west edge; the interpolated stream on the notch's south-facing edge near
@@ -676,8 +702,9 @@ the synthesized areas, and the runs record the figures.
   notch; the link, ``me_clk`` and ``me_rst_n`` on the south edge. No west or
   east pin lies in the southern 8% of the height.
 - South band: the southern 7% of the height plus a halo holds standard cells
-  only (link logic and FIFOs), so that a later cut of that strip, rounded up
-  to whole rows, moves no macro.
+  only (link logic and FIFOs), so that a later cut of that strip moves no
+  macro. The cut is 7% of the die height rounded up to whole rows of
+  3.78 um: 116.4 um becomes 31 rows, 117.18 um.
 - Macro rows, south to north, each with its pin edge toward a logic channel
   of at least 100 um:
 
