@@ -12,9 +12,9 @@ PLACED_NETLIST = $(BUILD)/flow/placed.v
 .PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff clean
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources and the bench, the flow through placement with its
-# checks, equivalence of the placed netlist and the early sign-off of the
-# placed DEF. Each step fails the target on its own.
+# Sign-off of the sources, bench, mutants and coverage, the flow through
+# placement with its checks, equivalence of the placed netlist and the early
+# sign-off of the placed DEF. Each step fails the target on its own.
 ci: signoff-ci checks equiv early
 
 # BENCH
@@ -22,7 +22,7 @@ bench:
 	$(MAKE) -C tb verilator
 
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
 # SYNTHESIS AND LAYOUT
 synth: $(SYNTH_NETLIST)

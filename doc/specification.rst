@@ -67,6 +67,10 @@ clocks to gather the source pixels that it keys over each interpolated pair.
      - the ``me_clk`` side of both link directions and the two
        asynchronous FIFOs
 
+The RTL is frozen at commit 65e23f1, after the first pass through sign-off.
+A later change to it needs a reason from a report, a review or a failing
+test.
+
 Wrappers hold every kit or special cell: ``txp_sram_sp`` and ``txp_sram_tp``
 for the macros, ``txp_clock_gate`` (sg13g2_slgcp_1 with its test enable on
 ``scan_en``), ``txp_sync`` (two-flop synchronizer) and ``txp_reset_sync``.
