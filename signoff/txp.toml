@@ -1,5 +1,6 @@
 include = "signoff/txp.limits.toml"
 design = "design.json"
+patience = 2                    # the whole run shares the machine with other runs
 
 [files]
 synth = "build/synth/txp.v"
