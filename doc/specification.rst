@@ -760,7 +760,11 @@ Test
 ----
 
 Full scan in 8 chains, stitched by location after the first global
-placement, each within 5% of the mean length. The ``me_clk`` flops sit at
+placement, each within 5% of the mean length. Every chain ends on a flop
+whose value is defined from reset on, so that no scan output is unknown in
+``func``. The scan-stitched netlist after placement, before the clock trees
+and their repair, is kept as a build product (``build/flow/placed.v``), so
+that the reduced outline can start from the same chain order. The ``me_clk`` flops sit at
 the end of one chain behind a lockup latch. No chain ends on a
 synchronizer's first stage. Scan ports stand in the RTL, with the scan
 outputs tied low until the chains are stitched.
