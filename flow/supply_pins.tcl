@@ -5,7 +5,11 @@ source [file join [file dirname [info script]] outline.tcl]
 # keep their shapes when the south strip is cut away. Below it the straps stay
 # plain special wiring.
 set outline [txp::outline]
-set floor [txp::dbu [dict get $outline pin_floor]]
+
+# The floor is rounded up to the manufacturing grid, because a pin edge at
+# exactly 8% of the height lies off the 5 nm grid and breaks the kit's rules.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set floor [expr { ([txp::dbu [dict get $outline pin_floor]] + $grid - 1) / $grid * $grid }]
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 foreach {net_name type} {VDD POWER VSS GROUND} {
