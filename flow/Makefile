@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(foreach script,$(wildcard $(CURDIR)/*.tcl) $(FASTROUTE_TCL),-o $(script))
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: place floorplan cts grt route final clock-report measure check-place check-floorplan picture ci clean FORCE
+.PHONY: place floorplan cts grt route final clock-report layout-picture measure check-place check-floorplan picture ci clean FORCE
 place: $(BUILD)/placed.def
 
 # CONTENT STAMPS
@@ -112,6 +112,13 @@ clock-report:
 	  CLOCK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  TXP_FUNC_SDC=$(CLOCK_FUNC_SDC) TXP_SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
 	  $(LAYOUT_TOOL) clock_report.tcl
+
+# LAYOUT PICTURE
+# The routed GDS with its metal layers, drawn by KLayout.
+layout-picture: $(BUILD)/final.gds layout_picture.py
+	PICTURE_GDS=$(BUILD)/final.gds PICTURE_PNG=$(BUILD)/layout.png PICTURE_LYP=$(PLATFORM_DIR)/sg13g2.lyp \
+	  QT_QPA_PLATFORM=offscreen timeout 600 klayout -zz -r layout_picture.py
+	test -s $(BUILD)/layout.png
 
 # LAYOUT MEASUREMENTS
 # Outline, notch, utilization over the L and cell count of the routed layout.

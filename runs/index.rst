@@ -36,3 +36,48 @@ the worst hold slack in ns, area is standard-cell area in um2.
      - -
      - -
      - 582,655
+   * - R03 hold approach
+     - 391dfb7
+     - decision
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R04 first routed layout
+     - fe87659
+     - GDS
+     - +0.70
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 615,784
+   * - R05 first whole sign-off
+     - 21c7223
+     - sign-off; slack passed, DRC cut off
+     - passed
+     - 0
+     - passed
+     - 0
+     - 140 off-grid pin edges
+     - -
+   * - R06 sign-off figures
+     - 6d7a777
+     - sign-off, 16 checks
+     - +0.441
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0 (router)
+     - 624,286
+   * - R07 whole sign-off
+     - 6d7a777
+     - whole run, see its record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -74,3 +74,7 @@ work tree, which has no locked limits beside it.
 
 Not checked in this run: global route overflow, the clock trees and anything
 after placement (see the runs that follow).
+
+The placement picture ``runs/r02-placement.png`` was drawn by
+``make picture`` and scaled to 1,000 pixels with ImageMagick's
+``convert -resize 1000x -colors 64``.

@@ -7,7 +7,7 @@ build folder. Every mode (func, shift) was timed at every corner. The work
 tree has no locked limits beside it, so lock was not applicable there; lock
 passed in the project's own checkout.
 
-Three checks failed; each was mended before the next run (R06):
+Four checks failed; each was mended before the next runs (R06, R07):
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,19 @@ Three checks failed; each was mended before the next run (R06):
      - 23 of 30 caught in the draw over all modules (at least 26)
      - the work tree predated the bench's new tests
      - the ``tall`` run and the extended ticker and backpressure runs; 27 of
-       30 and 16 of 20 in the run of the CI (R06)
+       30 and 16 of 20 in the CI run at 6d7a777
+   * - drc
+     - 140 markers of ``topmetal1_pin_Offgrid`` (deck back), in pairs at
+       y = 133.056 um on every TopMetal1 supply pin
+     - the supply pins began at exactly 8% of the die height, off the 5 nm
+       grid
+     - the pin floor is rounded up to the grid, 133.060 um (6d7a777)
 
 Everything else passed: design, size, structure, bench, equiv, antenna,
 grid, placement, parasitics, electrical, coverage, slack (42 items),
 corners, constrained, clocks, exceptions, sdc, gatesim (20 items), macros,
-routing, power, ir and lvs. DRC was still running when the next run started.
+routing, power, ir and lvs. The run was cut off at 90 minutes by the time
+limit that the run was started under, while two DRC decks of the kit
+(extra0, with the NW rules, and extra4, with the LU rules) were still running
+after 104 minutes each on one core; the other DRC decks had finished, with
+the markers above as their only finding.
