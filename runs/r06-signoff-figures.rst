@@ -47,3 +47,10 @@ an assumed TopMetal2 pitch, which the integration notes should state, are not
 modelled yet. Lock, mutants, gatesim, equiv, rtl, structure, crossings,
 macros, sdc, constrained, exceptions, drc and lvs were not part of this run;
 they are judged in the whole run R07.
+
+The project's own checks passed on the same layout with ``make own-checks``
+(30 seconds): the four-state reset run on the RTL and on the routed netlist,
+the scan shift run through all 8 chains of the routed netlist (793 or 794
+flops each, no bit wrong), the clock report (every port register within
+300 ps of the mean arrival at every corner and mode) and the layout
+measurements (48.9% over the L, 29,919 placed cells).
