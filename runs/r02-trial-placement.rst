@@ -39,7 +39,7 @@ uncertainty, scan flops and clock gates in (the flow's own report):
      - +0.79
      - 0
 
-pix_clk meets the issue's bound of -0.36 ns (5% of the period) with 0.13 ns
+pix_clk meets the trial bound of -0.36 ns (5% of the period) with 0.13 ns
 to spare, without flight registers, so none were added. Every pix_clk hold
 miss is at an SRAM input, as expected from the macros' 0.85 to 1.11 ns hold.
 The asynchronous group is the raw ``pix_rst_n`` pin fanning out through the
