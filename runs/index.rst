@@ -74,10 +74,10 @@ the worst hold slack in ns, area is standard-cell area in um2.
      - 624,286
    * - R07 whole sign-off
      - 6d7a777
-     - whole run, see its record
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - whole run; all ended checks passed, DRC not ended
+     - passed
+     - 0
+     - passed
+     - 0
+     - NW and LU decks not ended
+     - 624,286

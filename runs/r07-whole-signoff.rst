@@ -1,0 +1,26 @@
+R07 Whole sign-off run of the final layout
+==========================================
+
+``signoff run signoff/txp.toml --record`` on a work tree at commit 6d7a777,
+with the layout rebuilt after the supply-pin fix of R05. The work tree has no
+locked limits beside it, so lock was not applicable there; ``signoff run
+--only lock`` and ``signoff lock`` passed in the project's own checkout.
+
+Every check that had ended when this record was written passed: design,
+size, structure, bench (15 items), equiv, crossings (9), placement, coverage,
+antenna, grid, electrical, parasitics, slack (42 items, func and shift at
+slow, typical and fast), corners, constrained, clocks, exceptions, sdc,
+routing, power, macros, gatesim (22 items), ir, mutants (27 of 30 and 16 of
+20), rtl (7 items) and lvs (14 items). Lines from the report::
+
+    PASS  crossings    9 of 9 items passed, 120 s
+    PASS  slack        42 of 42 items passed, 281 s
+    PASS  gatesim      22 of 22 items passed, 675 s
+    PASS  mutants      2 of 2 items passed, 934 s
+    PASS  rtl          7 of 7 items passed, 1045 s
+    PASS  lvs          14 of 14 items passed, 1539 s
+
+DRC had not ended: the kit's NW deck (extra0) and LU deck (extra4) run on
+one core each, and in R05 they were still running after 118 minutes. The
+other decks of this run had finished without a marker. DRC therefore stands
+in ``signoff/pending``, and the design is not signed off.
