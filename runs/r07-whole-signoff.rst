@@ -21,6 +21,8 @@ routing, power, macros, gatesim (22 items), ir, mutants (27 of 30 and 16 of
     PASS  lvs          14 of 14 items passed, 1539 s
 
 DRC had not ended: the kit's NW deck (extra0) and LU deck (extra4) run on
-one core each, and in R05 they were still running after 118 minutes. The
-other decks of this run had finished without a marker. DRC therefore stands
+one core each, and in R05 they were still running after 130 minutes. The
+other seven decks of this run (front, back, wells, extra1, extra2, extra3,
+extra5) finished without a marker, so the off-grid pin edges of R05 are
+gone. DRC therefore stands
 in ``signoff/pending``, and the design is not signed off.
