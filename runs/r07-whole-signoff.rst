@@ -21,11 +21,10 @@ routing, power, macros, gatesim (22 items), ir, mutants (27 of 30 and 16 of
     PASS  lvs          14 of 14 items passed, 1539 s
 
 DRC had not ended: the kit's NW deck (extra0) and LU deck (extra4) run on
-one core each. The same two decks of R05, left running on its layout (which
-differs from this one only in the TopMetal1 pin edges, a layer that neither
-deck reads), took about 150 minutes for the NW deck, which found no marker,
-while the LU deck was still running after 150 minutes. The
-other seven decks of this run (front, back, wells, extra1, extra2, extra3,
+one core each. The same two decks of R05, left running on its layout, took about 150 minutes for the NW deck, which found no marker,
+while the LU deck was still running after 150 minutes. A comparison of the
+two DEF files finds only the supply pin shapes changed, and neither deck reads
+the TopMetal1 pin datatype. The other seven decks of this run (front, back, wells, extra1, extra2, extra3,
 extra5) finished without a marker, so the off-grid pin edges of R05 are
 gone. DRC therefore stands
 in ``signoff/pending``, and the design is not signed off.
