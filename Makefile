@@ -63,5 +63,12 @@ signoff: final
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of the routed layout in
+# build/handoff, with a check that their pins agree
+.PHONY: handoff
+handoff:
+	$(MAKE) -C flow handoff
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early

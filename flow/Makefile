@@ -150,3 +150,74 @@ clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \
 	  $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/placed.png \
 	  $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/clock_report
+
+# HAND-OFF VIEWS
+# GDS, netlist, abstract, parasitics, timing models and mode constraints of the
+# routed layout. The parasitics are extracted once, in the layout session. Each
+# timing model is written in a session that loads its own corner alone,
+# because with several corners loaded the fast model takes the slow corner's
+# clock-to-output.
+HANDOFF_DIR ?= $(ROOT)/build/handoff$(addprefix _,$(VARIANT))
+HANDOFF_WORK ?= $(ROOT)/build/handoff$(addprefix _,$(VARIANT))_work
+HANDOFF_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4
+view_name = $(patsubst sg13g2_stdcell_%.lib,txp_%,$(notdir $(firstword $(1))))
+SLOW_VIEW = $(call view_name,$(SLOW_LIB_FILES))
+TYP_VIEW = $(call view_name,$(TYP_LIB_FILES))
+FAST_VIEW = $(call view_name,$(FAST_LIB_FILES))
+HANDOFF_SPEFS = $(foreach view,$(SLOW_VIEW) $(TYP_VIEW) $(FAST_VIEW),$(HANDOFF_DIR)/$(view).spef)
+HANDOFF_MODELS = $(HANDOFF_SPEFS:.spef=.lib)
+HANDOFF_SDCS = $(HANDOFF_DIR)/txp_func.sdc $(HANDOFF_DIR)/txp_shift.sdc
+HANDOFF_CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
+HANDOFF_ARCS = pix_clk:src_prev_data[0] pix_clk:src_next_data[0] pix_clk:interp_data[0] pix_clk:out_data[0] \
+  me_clk:vec_in_data[0] me_clk:vec_out_data[0]
+handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }; \
+  grep -E '^(Wrote|Die|Abstract|txp_|Timing session|Layout views)' $(HANDOFF_WORK)/$(1).log
+
+.PHONY: handoff handoff-views
+handoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j3 handoff-views || exit 1; \
+	echo "Hand-off views built in $$(( $$(date +%s) - start )) s"
+	python3 handoff_check.py --netlist $(HANDOFF_DIR)/txp.v --lef $(HANDOFF_DIR)/txp.lef \
+	  $(addprefix --liberty ,$(HANDOFF_MODELS))
+	@ls -l $(HANDOFF_DIR)
+
+handoff-views: $(HANDOFF_DIR)/txp.gds $(HANDOFF_DIR)/txp.v $(HANDOFF_DIR)/txp.lef $(HANDOFF_SPEFS) \
+  $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+
+$(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v:
+	@echo "$@ is missing: the hand-off views need the routed layout (make final)"
+	@exit 1
+
+$(HANDOFF_DIR)/txp.gds: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+	test -s $@
+
+$(HANDOFF_DIR)/txp.v: $(BUILD)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+	test -s $@
+
+# Abstract and parasitics
+$(HANDOFF_DIR)/txp.lef $(HANDOFF_SPEFS) &: $(BUILD)/final.odb handoff.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_DESIGN=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  HANDOFF_CORNERS="slow:$(SLOW_VIEW) typ:$(TYP_VIEW) fast:$(FAST_VIEW)" \
+	  $(HANDOFF_TOOL) handoff.tcl $(call handoff_log,layout)
+
+# Timing model of one corner, named after its cell library's corner
+$(HANDOFF_DIR)/%.lib: $(HANDOFF_DIR)/%.spef $(BUILD)/final.odb handoff_timing.tcl $(HANDOFF_CONSTRAINTS)
+	HANDOFF_DESIGN=$(BUILD)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_CORNERS=$(word 2,$(subst _, ,$*)):$* HANDOFF_SDC=$(ROOT)/constraints/txp_func.sdc \
+	  HANDOFF_LIBERTY=$@ HANDOFF_ARCS="$(HANDOFF_ARCS)" \
+	  $(HANDOFF_TOOL) handoff_timing.tcl $(call handoff_log,$*)
+
+# Mode constraints, with the port budgets taken from the mean clock arrival
+# at both sign-off corners
+$(HANDOFF_DIR)/txp_%.sdc: $(ROOT)/constraints/txp_%.sdc $(HANDOFF_DIR)/$(SLOW_VIEW).spef \
+  $(HANDOFF_DIR)/$(FAST_VIEW).spef $(BUILD)/final.odb handoff_timing.tcl $(HANDOFF_CONSTRAINTS)
+	HANDOFF_DESIGN=$(BUILD)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_CORNERS="slow:$(SLOW_VIEW) fast:$(FAST_VIEW)" HANDOFF_SDC=$< HANDOFF_CONSTRAINTS=$@ \
+	  $(HANDOFF_TOOL) handoff_timing.tcl $(call handoff_log,txp_$*)
