@@ -9,7 +9,7 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff clean
+.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff south clean
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources, bench, mutants and coverage, the flow through
@@ -70,5 +70,12 @@ signoff: final
 handoff:
 	$(MAKE) -C flow handoff
 
+# REDUCED OUTLINE
+# The late change: the base's scan-stitched netlist after placement, placed,
+# clocked and routed again in the outline less its south strip.
+SOUTH_CONFIG = signoff/txp_south.toml
+south: place
+	$(MAKE) -C flow final VARIANT=south BUILD=$(abspath $(BUILD))/south NETLIST=$(abspath $(PLACED_NETLIST))
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early

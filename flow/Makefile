@@ -4,7 +4,12 @@ NETLIST ?= $(ROOT)/build/synth/txp.v
 SDC ?= $(ROOT)/constraints/txp_flow.sdc
 
 include $(ROOT)/tools/flow_hooks.mk
-include config.mk
+
+# VARIANT
+# The reduced outline of the late change (VARIANT=south) takes the base's
+# settings and replaces some of them.
+DESIGN_SETTINGS = $(if $(VARIANT),$(VARIANT).mk,config.mk)
+include $(DESIGN_SETTINGS)
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -18,12 +23,12 @@ REPORTS = $(BUILD)/reports/ihp-sg13g2/txp/base
 # a file that was only laid out again. The flow's KLayout check is a phony
 # prerequisite of the GDS merge, which would otherwise run on every call.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+  DESIGN_CONFIG=$(CURDIR)/$(DESIGN_SETTINGS) WORK_HOME=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o check-klayout \
   $(foreach script,$(wildcard $(CURDIR)/*.tcl) $(FASTROUTE_TCL),-o $(script))
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: place floorplan cts grt route final clock-report layout-picture measure check-place check-floorplan picture ci clean FORCE
+.PHONY: place floorplan cts grt route final clock-report layout-picture measure power-sources check-place check-floorplan picture ci clean FORCE
 place: $(BUILD)/placed.def
 
 # CONTENT STAMPS
@@ -56,15 +61,15 @@ $(eval $(call stamp,$(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.sdc,$(call hash,
 define stage
 $(eval $(call stamp,$(RESULTS)/$(1).odb,$(call hash,$(2),$(3)),$(RESULTS)/.$(1).scripts))
 endef
-$(eval $(call stage,2_1_floorplan,outline.tcl floorplan.tcl tracks.tcl scan_swap.tcl pins.tcl,\
-  TXP_UTILIZATION TXP_ASPECT_RATIO TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
+$(eval $(call stage,2_1_floorplan,outline.tcl $(notdir $(PRE_FLOORPLAN_TCL)) tracks.tcl scan_swap.tcl pins.tcl $(TXP_BASE_DEF),\
+  TXP_BASE_DIE_HEIGHT TXP_UTILIZATION TXP_ASPECT_RATIO TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
   TXP_PIN_FLOOR TXP_CHANNEL TXP_GAP TXP_EAST_STRIP TXP_MACRO_SPACING TXP_MACRO_HALO TXP_ROW_3_CEILING \
   ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL))
 $(eval $(call stage,2_2_floorplan_macro,outline.tcl macros.tcl channels.tcl,MACRO_PLACE_HALO))
 $(eval $(call stage,2_3_floorplan_tapcell,rows.tcl,))
 $(eval $(call stage,2_4_floorplan_pdn,outline.tcl pdn.tcl supply_pins.tcl,))
 $(eval $(call stage,3_1_place_gp_skip_io,,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN))
-$(eval $(call stage,3_3_place_gp,outline.tcl scan.tcl scan_stitch.tcl,TXP_SCAN_CHAINS))
+$(eval $(call stage,3_3_place_gp,outline.tcl scan.tcl $(notdir $(POST_GLOBAL_PLACE_TCL)),TXP_SCAN_CHAINS))
 $(eval $(call stage,3_4_place_resized,,CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stage,3_5_place_dp,placed.tcl,))
 $(eval $(call stage,4_1_cts,reset_tree.tcl clock_tree.tcl clock_repair.tcl modes.tcl,\
@@ -124,8 +129,16 @@ layout-picture: $(BUILD)/final.gds layout_picture.py
 # Outline, notch, utilization over the L and cell count of the routed layout.
 MEASURE_DEF ?= $(BUILD)/final.def
 MEASURE_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
+MEASURE_TARGETS ?= --aspect 1.6 --notch-width 0.35 --notch-height 0.40
 measure:
-	python3 measure_layout.py $(MEASURE_DEF) $(MEASURE_LEFS)
+	python3 measure_layout.py $(MEASURE_DEF) $(MEASURE_LEFS) $(MEASURE_TARGETS)
+
+# FEED POINTS
+# Sign-off feeds the supply nets where an assumed TopMetal2 grid of the top
+# level crosses the block's TopMetal1 straps. Both outlines share the base's
+# points, all above the pin floor.
+power-sources: power_sources.py
+	python3 power_sources.py $(ROOT)/build/flow/final.def $(ROOT)/signoff/power_sources.toml
 
 # CHECKS
 # Both run on the placed database, so CI covers the flow through placement.

@@ -3,10 +3,6 @@ import argparse
 import re
 import sys
 
-# PLAN
-ASPECT = 1.6
-NOTCH_WIDTH = 0.35
-NOTCH_HEIGHT = 0.40
 PLANNED_CELLS = 31000
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 
@@ -68,6 +64,10 @@ def main():
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--site-height", type=float, default=3.78)
     parser.add_argument("--tolerance", type=float, default=0.02)
+    parser.add_argument("--aspect", type=float, default=1.6)
+    parser.add_argument("--notch-width", type=float, default=0.35)
+    parser.add_argument("--notch-height", type=float, default=0.40)
+    parser.add_argument("--utilization", type=float, help="percent over the L, within 5 points")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef_files)
@@ -112,16 +112,22 @@ def main():
     print("Core          %.2f x %.2f um, %.0f um2 over the L" % (core_width, core_height, core_area))
     print("Cells         %d standard cells (fill and decap aside), %d macros" % (len(cells), len(macros)))
     print("Areas         %.0f um2 of cells, %.0f um2 of macros" % (cell_area, macro_area))
-    print("Utilization   %.1f%% over the L" % (100 * (cell_area + macro_area) / core_area))
+    utilization = 100 * (cell_area + macro_area) / core_area
+    print("Utilization   %.1f%% over the L" % utilization)
     print("Plan          %d placed cells planned, %d placed (%+.1f%%)"
           % (PLANNED_CELLS, len(cells), 100.0 * (len(cells) - PLANNED_CELLS) / PLANNED_CELLS))
 
-    if abs(aspect - ASPECT) > ASPECT * args.tolerance:
-        failures.append("aspect %.3f is not %.1f within %.0f%%" % (aspect, ASPECT, 100 * args.tolerance))
-    if abs(notch_x / width - NOTCH_WIDTH) > args.tolerance:
-        failures.append("notch width is %.1f%% of the width, not %.0f%%" % (100 * notch_x / width, 100 * NOTCH_WIDTH))
-    if abs(notch_y / height - NOTCH_HEIGHT) > args.tolerance:
-        failures.append("notch height is %.1f%% of the height, not %.0f%%" % (100 * notch_y / height, 100 * NOTCH_HEIGHT))
+    if abs(aspect - args.aspect) > args.aspect * args.tolerance:
+        failures.append("aspect %.3f is not %.2f within %.0f%%" % (aspect, args.aspect, 100 * args.tolerance))
+    if abs(notch_x / width - args.notch_width) > args.tolerance:
+        failures.append("notch width is %.1f%% of the width, not %.0f%%"
+                        % (100 * notch_x / width, 100 * args.notch_width))
+    if abs(notch_y / height - args.notch_height) > args.tolerance:
+        failures.append("notch height is %.1f%% of the height, not %.0f%%"
+                        % (100 * notch_y / height, 100 * args.notch_height))
+    if args.utilization is not None and abs(utilization - args.utilization) > 5.0:
+        failures.append("utilization is %.1f%% over the L, not %.0f%% within 5 points"
+                        % (utilization, args.utilization))
     if len(macros) != 15:
         failures.append("%d macros, the design has 15" % len(macros))
     for failure in failures:

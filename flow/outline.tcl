@@ -94,10 +94,17 @@ proc txp::outline { } {
   set margin_x [expr { $die_x1 - $core_x1 }]
   set margin_y [expr { $die_y1 - $core_y1 }]
 
-  # Late change: the south strip is cut in whole rows
+  # Late change: the south strip is cut in whole rows. The reduced outline
+  # keeps the base's frame, so its cut, south band and pin floor are measured
+  # from the base's south edge, which TXP_BASE_DIE_HEIGHT gives there.
   lassign [site_pitch] site_width row_height
   set die_height [expr { $die_y1 - $die_y0 }]
-  set cut [snap [expr { [env_number TXP_SOUTH_BAND] * $die_height }] $row_height up]
+  set base_height $die_height
+  if { [info exists ::env(TXP_BASE_DIE_HEIGHT)] && $::env(TXP_BASE_DIE_HEIGHT) ne "" } {
+    set base_height [env_number TXP_BASE_DIE_HEIGHT]
+  }
+  set base_y0 [expr { $die_y1 - $base_height }]
+  set cut [snap [expr { [env_number TXP_SOUTH_BAND] * $base_height }] $row_height up]
 
   return [dict create \
     die_x0 $die_x0 die_y0 $die_y0 die_x1 $die_x1 die_y1 $die_y1 \
@@ -106,8 +113,8 @@ proc txp::outline { } {
     core_notch_x [expr { $notch_x - $margin_x }] core_notch_y [expr { $notch_y - $margin_y }] \
     margin_x $margin_x margin_y $margin_y \
     site_width $site_width row_height $row_height \
-    south_cut $cut south_band [expr { $die_y0 + $cut }] \
-    pin_floor [expr { $die_y0 + [env_number TXP_PIN_FLOOR] * $die_height }]]
+    base_y0 $base_y0 south_cut $cut south_band [expr { $base_y0 + $cut }] \
+    pin_floor [expr { $base_y0 + [env_number TXP_PIN_FLOOR] * $base_height }]]
 }
 
 # Lower left corner, size and orientation of every SRAM, from the row rules

@@ -1,0 +1,20 @@
+# REDUCED OUTLINE
+# The late change: the base's scan-stitched netlist, in the base outline less
+# a strip along the south edge. The die keeps the base's frame. SRAM rows and
+# pins are placed by the base's scripts, which measure the rows from the
+# base's south edge, so only the south pins move, with the edge.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export TXP_BASE_DEF = $(abspath $(FLOW_DIR)/../build/flow/placed.def)
+export TXP_BASE_DIE_HEIGHT := $(shell awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+  /^DIEAREA/ { low = $$4; high = $$4; for (i = 8; i < NF; i += 4) { \
+  if ($$i < low) low = $$i; if ($$i > high) high = $$i } print (high - low) / units; exit }' \
+  $(TXP_BASE_DEF) 2>/dev/null)
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/south_floorplan.tcl
+
+# The chains are stitched already.
+export POST_GLOBAL_PLACE_TCL =
+
+# The reduced outline's own targets.
+MEASURE_TARGETS = --aspect 1.73 --notch-width 0.35 --notch-height 0.43 --utilization 55
