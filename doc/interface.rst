@@ -336,3 +336,15 @@ Where requests meet
      - ``vec_in_ready`` and ``vec_out_valid`` stay low until the link has
        reopened; video pairs are ignored for 3 clocks after
        ``pix_rst_n`` rises
+
+Link reopening
+==============
+
+After resets of at least the minimum length, the link reopens a fixed
+number of clock edges after the later reset pin rises. ``vec_in_ready``
+rises at the third rising edge of ``me_clk`` that follows the third rising
+edge of ``pix_clk`` after that release, and ``vec_in_ready`` and
+``vec_out_valid`` are low until then. A synchronizer whose input changes
+within a flop's setup window of its clock edge can resolve one cycle late,
+so the rise may then come one ``me_clk`` cycle later. This count lies well
+inside the 64 ``me_clk`` cycles that the specification allows.

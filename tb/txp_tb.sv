@@ -14,6 +14,9 @@ module txp_tb;
   localparam int LINK_START = 650;        // clocks from the last active pair to the first link word
   localparam int LINK_GUARD = 300;        // clocks from the last accepted word to the next sof
   localparam int REOPEN_LIMIT = 64;       // me_clk cycles from the end of both resets to vec_in_ready
+  localparam int REOPEN_PIX_EDGES = 3;    // pix_clk edges after the later release
+  localparam int REOPEN_ME_EDGES = 3;     // me_clk edges after that to vec_in_ready
+  localparam real SYNC_WINDOW_NS = 0.5;   // a pix_clk edge this close before a me_clk edge may miss it
   localparam int RESET_MIN_NS = 128;      // 16 me_clk cycles
   localparam int STALE_AGE = 1600;        // clocks from the model's word to the block's, at most
 
@@ -115,6 +118,10 @@ module txp_tb;
   int pix_low_edges;                      // me_clk edges seen with pix_rst_n low
   bit reopen_wait;
   int reopen_edges;
+  int release_pix_edges;                  // pix_clk edges since both resets ended, -1 when not counting
+  realtime opening_time;                  // the third pix_clk edge after the release
+  int opening_me_edges;                   // me_clk edges since then, -1 when not counting
+  bit opening_late;                       // that edge came within SYNC_WINDOW_NS of a me_clk edge
   bit settings_lost;                      // configuration back at its defaults
 
   // CONFIGURATION MIRROR
@@ -513,6 +520,54 @@ module txp_tb;
         receive_word(vec_out_data);
       else if (received_words.size() > 0)
         match_received();
+    end
+  end
+
+  // REOPEN EDGE
+  // The link reopens at a fixed count of edges of both clocks after the later release. The value that
+  // vec_in_ready took at a me_clk edge is read at the next one.
+  always @(negedge pix_rst_n or negedge me_rst_n) begin
+    release_pix_edges = -1;
+    opening_me_edges = -1;
+  end
+
+  always @(posedge pix_rst_n or posedge me_rst_n) begin
+    if (pix_rst_n === 1'b1 && me_rst_n === 1'b1) begin
+      release_pix_edges = 0;
+      opening_me_edges = -1;
+    end
+  end
+
+  always @(posedge pix_clk) begin
+    if (release_pix_edges >= 0) begin
+      release_pix_edges++;
+      if (release_pix_edges == REOPEN_PIX_EDGES) begin
+        release_pix_edges = -1;
+        opening_time = $realtime;
+        opening_me_edges = 0;
+      end
+    end
+  end
+
+  always @(posedge me_clk) begin
+    if (opening_me_edges >= 0 && $realtime > opening_time) begin
+      opening_me_edges++;
+      if (opening_me_edges == 1)
+        opening_late = $realtime - opening_time < SYNC_WINDOW_NS;
+      if (opening_me_edges <= REOPEN_ME_EDGES) begin
+        if (vec_in_ready !== 1'b0 || vec_out_valid !== 1'b0)
+          fail($sformatf("link open at me_clk edge %0d after the reopening pix_clk edge (vec_in_ready %b vec_out_valid %b)",
+                         opening_me_edges - 1, vec_in_ready, vec_out_valid));
+      end else if (vec_in_ready === 1'b1) begin
+        opening_me_edges = -1;
+      end else if (opening_me_edges == REOPEN_ME_EDGES + 1 && opening_late) begin
+        if (vec_out_valid !== 1'b0)
+          fail($sformatf("vec_out_valid %b before vec_in_ready after the reset", vec_out_valid));
+      end else begin
+        fail($sformatf("vec_in_ready %b at me_clk edge %0d after the reopening pix_clk edge, expected 1 at edge %0d",
+                       vec_in_ready, opening_me_edges - 1, REOPEN_ME_EDGES));
+        opening_me_edges = -1;
+      end
     end
   end
 
@@ -1801,6 +1856,10 @@ module txp_tb;
     pix_low_edges = 0;
     reopen_wait = 0;
     reopen_edges = 0;
+    release_pix_edges = -1;
+    opening_time = 0.0;
+    opening_me_edges = -1;
+    opening_late = 0;
     settings_lost = 1;
     settings = default_settings();
     send_idle_percent = 10;
