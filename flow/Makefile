@@ -62,7 +62,7 @@ define stage
 $(eval $(call stamp,$(RESULTS)/$(1).odb,$(call hash,$(2),$(3)),$(RESULTS)/.$(1).scripts))
 endef
 $(eval $(call stage,2_1_floorplan,outline.tcl $(notdir $(PRE_FLOORPLAN_TCL)) tracks.tcl scan_swap.tcl pins.tcl $(TXP_BASE_DEF),\
-  TXP_BASE_DIE_HEIGHT TXP_UTILIZATION TXP_ASPECT_RATIO TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
+  TXP_BASE_DIE_HEIGHT REMOVE_ABC_BUFFERS TXP_UTILIZATION TXP_ASPECT_RATIO TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
   TXP_PIN_FLOOR TXP_CHANNEL TXP_GAP TXP_EAST_STRIP TXP_MACRO_SPACING TXP_MACRO_HALO TXP_ROW_3_CEILING \
   ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL))
 $(eval $(call stage,2_2_floorplan_macro,outline.tcl macros.tcl channels.tcl,MACRO_PLACE_HALO))
@@ -75,7 +75,7 @@ $(eval $(call stage,3_5_place_dp,placed.tcl,))
 $(eval $(call stage,4_1_cts,reset_tree.tcl clock_tree.tcl clock_repair.tcl modes.tcl,\
   CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   TNS_END_PERCENT MATCH_CELL_FOOTPRINT))
-$(eval $(call stage,5_1_grt,route_layers.tcl global_routed.tcl modes.tcl,\
+$(eval $(call stage,5_1_grt,route_layers.tcl global_routed.tcl modes.tcl $(filter-out global_routed.tcl,$(notdir $(POST_GLOBAL_ROUTE_TCL))),\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
   CAP_MARGIN SLEW_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
 $(eval $(call stage,5_2_route,,DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED))
