@@ -50,6 +50,40 @@ for { set i 1 } { $i < [llength $xs] } { incr i } {
 }
 puts "Die outline: [llength $points] corners, [llength $outside] cut-outs of the bounding box"
 
+# The reduced outline keeps the base's frame, so its die starts above the
+# origin, and the writer's box still reaches down to it. The abstract is
+# moved so that the die's lower left corner is its origin, and FOREIGN gives
+# where the GDS cell's origin then lies.
+set die_x0 [lindex $xs 0]
+set die_y0 [lindex $ys 0]
+if { $die_y0 > 0 } {
+  lappend outside [list 0 0 [lindex $xs end] $die_y0]
+}
+if { $die_x0 > 0 } {
+  lappend outside [list 0 0 $die_x0 [lindex $ys end]]
+}
+proc shifted { line } {
+  if { $::die_x0 == 0 && $::die_y0 == 0 } {
+    return $line
+  }
+  if { [regexp {^(\s*)SIZE\s} $line -> indent] } {
+    return "${indent}SIZE [microns [expr { [lindex $::xs end] - $::die_x0 }]] BY\
+      [microns [expr { [lindex $::ys end] - $::die_y0 }]] ;"
+  }
+  if { [regexp {^(\s*)FOREIGN\s+(\S+)} $line -> indent name] } {
+    return "${indent}FOREIGN $name [microns [expr { -$::die_x0 }]] [microns [expr { -$::die_y0 }]] ;"
+  }
+  if { [regexp {^(\s*)(RECT|POLYGON)(\s.*);\s*$} $line -> indent kind values] } {
+    set moved {}
+    foreach {x y} [regexp -all -inline {\S+} $values] {
+      lappend moved [microns [expr { round($x * $::units) - $::die_x0 }]] \
+        [microns [expr { round($y * $::units) - $::die_y0 }]]
+    }
+    return "${indent}$kind  [join $moved] ;"
+  }
+  return $line
+}
+
 # A rectangle less a box, as up to four rectangles
 proc subtract { rect box } {
   lassign $rect x1 y1 x2 y2
@@ -93,7 +127,7 @@ while { [gets $source line] >= 0 } {
     continue
   }
   if { !$in_obstruction } {
-    puts $lef $line
+    puts $lef [shifted $line]
     continue
   }
   if { [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
@@ -114,7 +148,7 @@ while { [gets $source line] >= 0 } {
       set layer_open 1
     }
     foreach piece $pieces {
-      puts $lef "     RECT  [join [lmap value $piece { microns $value }]] ;"
+      puts $lef [shifted "     RECT  [join [lmap value $piece { microns $value }]] ;"]
       incr kept
     }
     continue
@@ -122,7 +156,7 @@ while { [gets $source line] >= 0 } {
   if { [regexp {^\s*END\s*$} $line] } {
     set corners [concat {*}[lmap point $points { lmap value $point { microns $value } }]]
     puts $lef "    LAYER OVERLAP ;"
-    puts $lef "     POLYGON  $corners ;"
+    puts $lef [shifted "     POLYGON  $corners ;"]
     puts $lef $line
     set in_obstruction 0
     continue
