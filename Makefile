@@ -9,13 +9,14 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff south clean
+.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff south south-place south-early clean
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources, bench, mutants and coverage, the flow through
 # placement with its checks, equivalence of the placed netlist and the early
-# sign-off of the placed DEF. Each step fails the target on its own.
-ci: signoff-ci checks equiv early
+# sign-off of the placed DEF, for the base and the reduced outline. Each step
+# fails the target on its own.
+ci: signoff-ci checks equiv early south-early
 
 # BENCH
 bench:
@@ -77,5 +78,11 @@ SOUTH_CONFIG = signoff/txp_south.toml
 south: place
 	$(MAKE) -C flow final VARIANT=south BUILD=$(abspath $(BUILD))/south NETLIST=$(abspath $(PLACED_NETLIST))
 
+south-place: place
+	$(MAKE) -C flow place VARIANT=south BUILD=$(abspath $(BUILD))/south NETLIST=$(abspath $(PLACED_NETLIST))
+
+south-early: south-place
+	$(SIGNOFF) run $(SOUTH_CONFIG) --early $(BUILD)/south/placed.def --out $(BUILD)/signoff_south_early
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early

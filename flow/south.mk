@@ -23,6 +23,7 @@ MEASURE_TARGETS = --aspect 1.73 --notch-width 0.35 --notch-height 0.43 --utiliza
 # drive scan-enable nets that are far longer. The func mode holds scan_en
 # constant, so the last repair of slew and capacitance also runs in shift.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/south_global_routed.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
 
 # The first reduced layout met setup in the flow and missed it by 10 ps once
 # extracted at sign-off, so repair after the tree keeps 50 ps in hand.

@@ -1,0 +1,62 @@
+# SLEW AND CAPACITANCE ON THE ROUTED WIRES
+# A net whose pins lie on both sides of an SRAM row goes round the row
+# through the crossing gap, and can be millimetres longer than its estimate.
+# Slew and capacitance are repaired once more on the extracted wires, with
+# the test inputs free as in the global-route repair, and only the nets that
+# the repair touches are routed again.
+# Extraction reaches timing only through a SPEF that is read back.
+proc txp_extract { name } {
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+txp_extract 5_2_route_extracted
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+
+# Every net of a new, moved or resized cell loses its wires.
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $places $name] && [dict get $places $name] eq \
+         [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets routed again after the repair: [dict size $nets]"
+global_route -end_incremental
+
+set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_repair.rpt -verbose 1]
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne "" } {
+  lappend eco_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$eco_args
+
+txp_extract 5_2_route_repaired
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 $test_inputs
