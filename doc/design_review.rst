@@ -71,14 +71,16 @@ Findings of the first review
      - serious
      - Only TopMetal1 segments above the 8% line are supply pins, and every
        assumed feed point lies above it.
-     - floorplan check; the reduced layout's pin comparison (not built yet)
+     - floorplan check; the frozen pins of the reduced layout against the
+       base (sign-off of ``txp_south``, R08)
    * - 7
      - A reduced outline built from the pre-scan netlist re-stitches scan
        in another order and fails its frozen logic check.
      - serious
      - The reduced outline starts from the base's scan-stitched netlist.
-     - not built yet; the scan-stitched netlist is kept as a build product,
-       and the scan shift run (``make -f tools/sim.mk scan-check``) traces
+     - the frozen logic of the reduced layout against the base's
+       scan-stitched placed netlist (sign-off of ``txp_south``, R08), and
+       the scan shift run on the reduced layout's netlist, which traces
        and flushes all 8 chains
    * - 8
      - A configuration packet across ``sof`` ran one frame half-written.
@@ -117,7 +119,8 @@ Findings of the first review
        estimator less than 7%.
      - minor
      - The cut is rounded up to whole rows.
-     - outline check of the reduced layout (not built yet)
+     - layout measurements of the reduced layout: 117.18 um cut, 31 rows
+       (R08)
    * - 14
      - The setup budget left out the scan flop's setup.
      - minor
@@ -133,7 +136,7 @@ Findings of the first review
      - The reduced outline has another aspect ratio and notch share.
      - minor
      - It carries its own outline targets.
-     - not built yet
+     - goals of ``txp_south`` and the layout measurements (R08)
    * - 17
      - Read literally, row 0 took row 67 as its upper neighbour.
      - minor

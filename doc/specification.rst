@@ -747,6 +747,43 @@ gap of 100 um, which fits.
   the top level. Static drop stays within 3% per rail.
 - Routing: signals on Metal1 to Metal5.
 
+Reduced outline
+---------------
+
+The late change gives the motion estimator a strip along the south edge, on
+the same frozen RTL. We build it from the base's scan-stitched netlist after
+placement (``build/flow/placed.v``), so logic and scan order stay as they
+are, and place, clock, repair and route it again:
+
+- The south edge moves north by the cut, 31 rows or 117.18 um, across the
+  full width. The die keeps the base's frame, so its lower left corner lies
+  at y = 117.18 um.
+- SRAMs, the crossing gap, the channels and every pin but the south ones
+  keep their coordinates, because the scripts measure them from the base's
+  south edge and the unchanged north and east edges. The south pins keep
+  their x positions and order.
+- The supply pins and the assumed feed points lie above the base's 8% line,
+  so both outlines have the same ones.
+
+.. list-table:: Reduced outline targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - Die
+     - 2,642.40 x 1,546.02 um
+     - base height less the cut
+   * - Aspect ratio
+     - about 1.73:1 (1.709)
+     - 2,642.40 / 1,546.02
+   * - Notch
+     - 43% of the height
+     - 665.28 / 1,546.02
+   * - Utilization over the L
+     - about 55%
+     - the same cells over an L that is 309,000 um2 smaller
+
 Clock trees
 -----------
 

@@ -81,3 +81,30 @@ the worst hold slack in ns, area is standard-cell area in um2.
      - 0
      - NW and LU decks not ended
      - 624,286
+   * - R08 reduced outline
+     - a922579
+     - GDS; slack, electrical and routing passed
+     - +0.463
+     - 0
+     - +0.042
+     - 0
+     - 0 (router)
+     - 618,279
+   * - R09 feed points
+     - 23377a5
+     - sign-off of the static drop, base layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R10 mutant tests
+     - 84b9014
+     - sign-off of bench, mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
