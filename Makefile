@@ -9,7 +9,7 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff south south-place south-early clean
+.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff south south-own-checks south-signoff south-place south-early clean
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources, bench, mutants and coverage, the flow through
@@ -77,6 +77,18 @@ handoff:
 SOUTH_CONFIG = signoff/txp_south.toml
 south: place
 	$(MAKE) -C flow final VARIANT=south BUILD=$(abspath $(BUILD))/south NETLIST=$(abspath $(PLACED_NETLIST))
+
+south-own-checks: south
+	$(MAKE) -f tools/sim.mk reset-x RESET_X_NETLIST=$(BUILD)/south/final.v RESET_X_DIR=$(abspath $(BUILD))/reset_x/south
+	$(MAKE) -f tools/sim.mk scan-check SCAN_NETLIST=$(abspath $(BUILD))/south/final.v SCAN_DIR=$(abspath $(BUILD))/scan_check/south
+	$(MAKE) -C flow clock-report VARIANT=south BUILD=$(abspath $(BUILD))/south
+	$(MAKE) -C flow measure VARIANT=south BUILD=$(abspath $(BUILD))/south
+
+south-signoff: south
+	status=0; \
+	$(SIGNOFF) run $(SOUTH_CONFIG) --out $(BUILD)/signoff_south || status=1; \
+	$(MAKE) south-own-checks || status=1; \
+	exit $$status
 
 south-place: place
 	$(MAKE) -C flow place VARIANT=south BUILD=$(abspath $(BUILD))/south NETLIST=$(abspath $(PLACED_NETLIST))

@@ -96,13 +96,13 @@ cts grt route: stage-inputs
 
 # FINAL VIEWS
 # The database and DEF are written before any extraction, the GDS by the
-# flow's KLayout merge.
+# flow's KLayout merge. A view is copied only when it has changed, so that a
+# sign-off run that reads it is never disturbed by a call that rebuilt nothing.
 final: stage-inputs
 	$(ORFS) finish
-	cp $(RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(RESULTS)/6_final.v $(BUILD)/final.v
-	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	for view in def odb v gds; do \
+	  cmp -s $(RESULTS)/6_final.$$view $(BUILD)/final.$$view || cp $(RESULTS)/6_final.$$view $(BUILD)/final.$$view || exit 1; \
+	done
 
 # CLOCK REPORT
 # Skew and insertion delay of the port registers and SRAM clock pins on the
