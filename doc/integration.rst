@@ -93,10 +93,10 @@ Clocks, resets and test
 =======================
 
 - ``pix_clk`` (7.212 ns) and ``me_clk`` (8.0 ns) are asynchronous to each
-  other. The block's own trees start at the pins. The mean arrival at the
-  port registers is about 2.41 ns for ``pix_clk`` and 0.76 ns for
-  ``me_clk`` at slow_1p08V_125C (run R06), and the port budgets count from
-  that arrival.
+  other. The block's own trees start at the pins. Sign-off gives a clock
+  arrival of 2.41 ns for ``pix_clk`` and 0.76 ns for ``me_clk`` at
+  slow_1p08V_125C (run R06). The port budgets count from the mean arrival
+  at the port registers, which lie within 300 ps of it.
 - ``pix_rst_n`` and ``me_rst_n`` are asserted asynchronously and released
   through a synchronizer in each domain. Each must be held low for at least
   16 ``me_clk`` cycles, with both clocks running.
