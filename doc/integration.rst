@@ -35,8 +35,10 @@ Outlines
 
 The cut is 7% of the base height rounded up to whole rows of 3.78 um, which
 is 31 rows or 117.18 um. The die's lower left corner then lies at
-y = 117.18 um in the block's frame, and the abstract and DEF of the reduced
-outline carry that offset.
+y = 117.18 um in the block's frame, which the DEF and GDS of the reduced
+outline keep. Its abstract has its origin at the die's lower left corner
+instead, and its ``FOREIGN`` statement puts the GDS cell's origin at
+(0, -117.18) um.
 
 Pins
 ====
