@@ -108,3 +108,12 @@ the worst hold slack in ns, area is standard-cell area in um2.
      - -
      - -
      - -
+   * - R11 whole sign-off
+     - 59c1dbe
+     - whole run; all checks but DRC passed, DRC not ended
+     - passed
+     - 0
+     - passed
+     - 0
+     - NW and LU decks not ended
+     - 624,286

@@ -113,3 +113,32 @@ Layout measurements (``make -C flow measure VARIANT=south``):
    * - Utilization over the L
      - about 55%
      - 53.2% (base 48.9%)
+
+Whole run
+---------
+
+``signoff run signoff/txp_south.toml --record`` on that layout at commit
+a922579, in the project's own checkout. Every check but DRC passed, lock and
+frozen included:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 187 s
+    PASS  frozen       4 of 4 items passed, 310 s
+            note: pins: frozen.except allows 70 changes
+    PASS  mutants      2 of 2 items passed, 1074 s
+    PASS  ir           2 of 2 items passed, 1225 s
+    PASS  rtl          7 of 7 items passed, 1246 s
+    PASS  lvs          14 of 14 items passed, 1583 s
+
+design, size, structure, bench, equiv, crossings, coverage, placement,
+antenna, electrical, parasitics, grid, corners, exceptions, clocks,
+constrained, sdc, power, macros, gatesim and routing passed as well. The
+seven decks front, back, wells, extra1, extra2, extra3 and extra5 ended with
+no marker. The kit's NW and LU decks had not ended when this record was
+written, so DRC stands in ``signoff/pending``.
+
+The goals of ``txp_south`` (``--only placement,size,goals,slack``):
+utilization over the L 53.2% (50 to 60), aspect ratio 1.709 (1.68 to
+1.78), notch 43.0% of the height (42% to 44%).
