@@ -29,7 +29,15 @@ DRC
 
 A DRC run of the same layout (``--only drc``, configuration of commit
 4f4049b) was started two hours before R11. In both, the seven decks front,
-back, wells, extra1, extra2, extra3 and extra5 ended with no marker. The
-kit's NW deck (extra0) and LU deck (extra4) run on one core each and had not
-ended when this record was written, so DRC stands in ``signoff/pending`` and
-the base is not signed off.
+back, wells, extra1, extra2, extra3 and extra5 ended with no marker. In the
+DRC run the kit's NW deck (extra0) ended after 12,961 s (3 hours 36
+minutes) with no marker:
+
+::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 12961.41 seconds
+
+The LU deck (extra4), which also runs on one core, had not ended when this
+record was written, so DRC stands in ``signoff/pending`` and the base is not
+signed off.
