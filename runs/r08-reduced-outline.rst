@@ -136,8 +136,16 @@ design, size, structure, bench, equiv, crossings, coverage, placement,
 antenna, electrical, parasitics, grid, corners, exceptions, clocks,
 constrained, sdc, power, macros, gatesim and routing passed as well. The
 seven decks front, back, wells, extra1, extra2, extra3 and extra5 ended with
-no marker. The kit's NW and LU decks had not ended when this record was
-written, so DRC stands in ``signoff/pending``.
+no marker, and so did the kit's NW deck (extra0), after 9,083 s (2 hours
+31 minutes):
+
+::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 9083.13 seconds
+
+The LU deck (extra4) had not ended when this record was written, so DRC
+stands in ``signoff/pending``.
 
 The goals of ``txp_south`` (``--only placement,size,goals,slack``):
 utilization over the L 53.2% (50 to 60), aspect ratio 1.709 (1.68 to
