@@ -144,8 +144,9 @@ no marker, and so did the kit's NW deck (extra0), after 9,083 s (2 hours
     Number of DRC errors for maximum rule set: 0
     KLayout DRC run for maximum ruleSet completed in 9083.13 seconds
 
-The LU deck (extra4) had not ended when this record was written, so DRC
-stands in ``signoff/pending``.
+The LU deck (extra4) had not ended after 3 hours 49 minutes when this
+record was written, so DRC stands in ``signoff/pending`` and the reduced
+outline is not signed off.
 
 The goals of ``txp_south`` (``--only placement,size,goals,slack``):
 utilization over the L 53.2% (50 to 60), aspect ratio 1.709 (1.68 to

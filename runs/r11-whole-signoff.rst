@@ -38,6 +38,8 @@ minutes) with no marker:
     Number of DRC errors for maximum rule set: 0
     KLayout DRC run for maximum ruleSet completed in 12961.41 seconds
 
-The LU deck (extra4), which also runs on one core, had not ended when this
-record was written, so DRC stands in ``signoff/pending`` and the base is not
-signed off.
+In R11 the NW deck ended with no marker too, after 10,975 s. The LU deck
+(extra4), which also runs on one core, had not ended after 5 hours 13
+minutes in the DRC run and 3 hours 16 minutes in R11 when this record was
+written, so DRC stands in ``signoff/pending`` and the base is not signed
+off.
