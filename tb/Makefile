@@ -33,10 +33,13 @@ RUNS = \
   test=cadence,seed=8 \
   test=reset_alone,seed=9,verilator+rand+reset+2,verilator+seed+9 \
   test=reset_min,seed=10,verilator+rand+reset+2,verilator+seed+10
+# Frames of 848 lines reach history memory 3 and take far longer than the main runs, so they run apart from
+# them, as sign-off's extra bench.
+EXTRA_RUNS = test=deep,seed=12
 plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)
 logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 
-.PHONY: verilator simulator clean
+.PHONY: verilator simulator extra extra-simulator clean
 .DEFAULT_GOAL := verilator
 
 # VERILATOR
@@ -76,6 +79,13 @@ simulator:
 	  printf '%-44s %s\n' "$$run" "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# EXTRA RUNS
+extra:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) verilator RUNS="$(EXTRA_RUNS)"
+
+extra-simulator:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) simulator RUNS="$(EXTRA_RUNS)"
 
 clean:
 	rm -rf $(BUILD)

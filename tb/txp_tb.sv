@@ -1327,6 +1327,24 @@ module txp_tb;
         scene.add(scene.noise_patch(0, 130, 128, 1, 0, 104));
       end
 
+      // History memory 3 holds words 768 and up, that is row 51 from block column 24 on and rows 52 to 67,
+      // and an unwritten row reads as zero, so its words are written in one frame and read in a later one.
+      // Static noise locks blocks 16 to 39 of row 51, the first 8 of them in memory 2. Two noise lines under
+      // blocks 24 to 39 lock row 52 there only from above, with block 23 left unlocked so that no lock comes
+      // from the left. A dense crawl in row 52 is reported after the first frame and locks to its slot in
+      // the third.
+      "deep": begin
+        frames = 3;
+        settings.height = 848;
+        settings.lock_count = 1;
+        settings.density_threshold = 2;
+        ticker_speed[0] = 5;
+        scene.background_speed = 0;
+        scene.add(scene.noise_patch(256, 816, 384, 16, 0, 121));
+        scene.add(scene.noise_patch(384, 836, 256, 2, 0, 122));
+        scene.add(scene.texture_band(1024, 832, 768, 16, ticker_speed[0], 123));
+      end
+
       // Configuration packet applied half-written across sof; also ALIGN_ERROR
       "config": begin
         frames = 7;
@@ -1537,6 +1555,11 @@ module txp_tb;
 
       "cadence": cadence_blanking(next_frame);
 
+      "deep": begin
+        if (next_frame == 1)
+          ticker_vectors(52, 64, 111, ticker_speed[0]);
+      end
+
       "reset_alone", "reset_min": begin
         send_idempotent(random_range(STREAM_TEST, 10, 16));
         if (test == "reset_alone" && next_frame == 5)
@@ -1619,6 +1642,7 @@ module txp_tb;
 
   // After frame done has ended
   function automatic void frame_checks(int done);
+    int density;
     case (test)
       "config": begin
         if (done == 1)
@@ -1641,6 +1665,38 @@ module txp_tb;
         if (done == 2)
           require(model.statistics_slot_valid(2) && model.statistics_slot_vector(2) == ticker_speed[0],
                   "the crawl at -3 holds slot 2");
+      end
+      "deep": begin
+        if (done == 0) begin
+          require(keyed_in(0, 51) == 0 && keyed_in(0, 52) == 0, "rows 51 and 52 not keyed before they are written");
+          for (int c = 16; c < 40; c++)
+            require(model.is_locked(model.history_byte(51, c), model.active_config()),
+                    $sformatf("block %0d of row 51 locked in the first frame", c));
+          require(!model.is_locked(model.history_byte(52, 23), model.active_config()),
+                  "block 23 of row 52 unlocked, so that row 52 takes no lock from the left");
+          // row 52 is the last row, so the partial statistics still hold its density
+          for (int c = 24; c < 40; c++) begin
+            density = model.block_density(c) / 16 > 7 ? 7 : model.block_density(c) / 16;
+            require(model.is_locked(model.history_byte(52, c), model.active_config()) &&
+                    (density + (density > 0 ? 1 : 0)) >> 1 < model.active_config().density_threshold,
+                    $sformatf("block %0d of row 52 locked only from row 51 in memory 3", c));
+          end
+          for (int c = 65; c < 111; c++)
+            require(model.history_byte(52, c)[2:0] >= model.active_config().density_threshold,
+                    $sformatf("block %0d of the crawl in row 52 text-like for the scroll lookup", c));
+        end
+        if (done == 1) begin
+          require(keyed_in(1, 51) > 0 && keyed_in(1, 52) > 0, "rows 51 and 52 keyed in the frame after they were written");
+          for (int c = 24; c < 40; c++)
+            require(model.history_byte(51, c)[5:3] == 2, $sformatf("count of block %0d of row 51 read back from memory 3", c));
+        end
+        if (done == 2) begin
+          require(model.statistics_slot_valid(1) && model.statistics_slot_vector(1) == ticker_speed[0],
+                  "vectors of row 52 counted through the scroll lookup");
+          for (int c = 65; c < 111; c++)
+            require(model.is_locked(model.history_byte(52, c), model.active_config()) &&
+                    model.history_byte(52, c)[7:6] == 2, $sformatf("block %0d of the crawl in row 52 locked to slot 1", c));
+        end
       end
       "menu": begin
         if (done == 3) begin

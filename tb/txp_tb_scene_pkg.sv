@@ -11,7 +11,8 @@ package txp_tb_scene_pkg;
   typedef enum int {
     LAYER_TEXT,
     LAYER_LOGO,
-    LAYER_NOISE
+    LAYER_NOISE,
+    LAYER_TEXTURE
   } layer_kind_t;
 
   typedef struct {
@@ -132,6 +133,14 @@ package txp_tb_scene_pkg;
       return layer;
     endfunction
 
+    // Noise that moves as a whole, dense enough to be text-like in every block
+    function layer_t texture_band(int left, int top, int width, int height, int speed, int seed);
+      layer_t layer;
+      layer = text_band(left, top, width, height, speed, seed);
+      layer.kind = LAYER_TEXTURE;
+      return layer;
+    endfunction
+
     // BACKGROUND
     function void background(int frame, int x, int y, output int luma, output int chroma);
       int u;
@@ -175,6 +184,11 @@ package txp_tb_scene_pkg;
         LAYER_LOGO: begin
           if (u >= 0 && u < LOGO_WIDTH && v < LOGO_ROWS)
             lit = logo[v][LOGO_WIDTH - 1 - u];
+        end
+        LAYER_TEXTURE: begin
+          luma = int'(mix(layer.seed, u, v, 0) % 1024);
+          chroma = 256 + int'(mix(layer.seed + 5, u, v, 0) % 512);
+          return 1;
         end
         default: begin
           luma = int'(mix(layer.seed, u, y, layer.speed == 0 ? 0 : frame) % 1024);
