@@ -57,6 +57,7 @@ own-checks: final
 	$(MAKE) -f tools/sim.mk scan-check SCAN_NETLIST=$(abspath $(BUILD))/flow/final.v SCAN_DIR=$(abspath $(BUILD))/scan_check/final
 	$(MAKE) -C flow clock-report
 	$(MAKE) -C flow measure
+	$(MAKE) -C flow lu-windows
 
 signoff: final
 	status=0; \
@@ -83,6 +84,7 @@ south-own-checks: south
 	$(MAKE) -f tools/sim.mk scan-check SCAN_NETLIST=$(abspath $(BUILD))/south/final.v SCAN_DIR=$(abspath $(BUILD))/scan_check/south
 	$(MAKE) -C flow clock-report VARIANT=south BUILD=$(abspath $(BUILD))/south
 	$(MAKE) -C flow measure VARIANT=south BUILD=$(abspath $(BUILD))/south
+	$(MAKE) -C flow lu-windows VARIANT=south BUILD=$(abspath $(BUILD))/south
 
 south-signoff: south
 	status=0; \

@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(foreach script,$(wildcard $(CURDIR)/*.tcl) $(FASTROUTE_TCL),-o $(script))
 LAYOUT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: place floorplan cts grt route final clock-report layout-picture measure power-sources check-place check-floorplan picture ci clean FORCE
+.PHONY: place floorplan cts grt route final clock-report layout-picture measure lu-windows power-sources check-place check-floorplan picture ci clean FORCE
 place: $(BUILD)/placed.def
 
 # CONTENT STAMPS
@@ -132,6 +132,13 @@ MEASURE_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 MEASURE_TARGETS ?= --aspect 1.6 --notch-width 0.35 --notch-height 0.40
 measure:
 	python3 measure_layout.py $(MEASURE_DEF) $(MEASURE_LEFS) $(MEASURE_TARGETS)
+
+# LATCH-UP RULES ON WINDOWS
+# The kit's rules LU.c and LU.c1 on windows of the routed GDS, which stand in
+# for the sign-off command's whole-die run of them (signoff/pending).
+LU_JOBS ?= 6
+lu-windows: $(BUILD)/final.gds lu_windows.py
+	python3 lu_windows.py $(BUILD)/final.gds --work $(BUILD)/lu_windows --jobs $(LU_JOBS)
 
 # FEED POINTS
 # Sign-off feeds the supply nets where an assumed TopMetal2 grid of the top
