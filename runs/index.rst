@@ -117,3 +117,21 @@ the worst hold slack in ns, area is standard-cell area in um2.
      - 0
      - NW and LU decks not ended
      - 624,286
+   * - R12 deep bench run
+     - ca3a3f3
+     - sign-off of bench, mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R13 whole sign-off, LU deck on windows
+     - 57309e7, f9207db
+     - whole runs of both outlines; all checks but DRC passed, LU deck not ended
+     - passed
+     - 0
+     - passed
+     - 0
+     - eight decks 0; LU.c, LU.c1 on windows 0
+     - 624,286

@@ -54,3 +54,5 @@ from its report:
     lines    99.728 % (at least 90), 1469 of 1473 covered
     all      90 % (at least 85), 27 of 30 caught (4 others proved equivalent, 1 set aside)
     control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+R12 later adds the deep run of the extra bench, which catches mutant 12.
