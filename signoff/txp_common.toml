@@ -10,6 +10,16 @@ sdc = ["constraints/txp_func.sdc"]
 name = "shift"
 sdc = ["constraints/txp_shift.sdc"]
 
+# DECKS
+# The block holds about 31,000 cells. Over 10,000 cells the command leaves
+# the kit's extra rules out when told to, as a release leaves them out, and
+# prints a note saying so on every run. Run whole on this die, the extra LU
+# deck does not end within a session (R13). The own checks run the kit's
+# LU.c and LU.c1 on windows of the same GDS (make own-checks, lu-windows);
+# the other extra decks ran whole with no marker in R13.
+[decks]
+extra_rules = false
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
