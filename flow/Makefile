@@ -134,8 +134,10 @@ measure:
 	python3 measure_layout.py $(MEASURE_DEF) $(MEASURE_LEFS) $(MEASURE_TARGETS)
 
 # LATCH-UP RULES ON WINDOWS
-# The kit's rules LU.c and LU.c1 on windows of the routed GDS, which stand in
-# for the sign-off command's whole-die run of them (signoff/pending).
+# The kit's rules LU.c and LU.c1 on windows of the routed GDS. Sign-off
+# leaves the kit's extra rules out on this block of over 10,000 cells
+# (decks.extra_rules = false), since its whole-die run of the LU deck does
+# not end in a session (R13); these windows run the two latch-up rules.
 LU_JOBS ?= 6
 lu-windows: $(BUILD)/final.gds lu_windows.py
 	python3 lu_windows.py $(BUILD)/final.gds --work $(BUILD)/lu_windows --jobs $(LU_JOBS)

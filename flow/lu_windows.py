@@ -1,12 +1,13 @@
 """Latch-up rules LU.c and LU.c1 of the kit's extra rule deck, run on windows.
 
 The sign-off command runs these two rules over the whole die at once, on one
-core, and on this die that run has not ended in a session (signoff/pending).
-This script cuts the routed GDS into windows with a margin, runs the kit's
+core, and on this die that run has not ended in a session (R13), so sign-off
+leaves the kit's extra rules out (decks.extra_rules = false). This script cuts the routed GDS into windows with a margin, runs the kit's
 extra rule deck, unchanged and from the kit, on each window, and counts a
 marker only when its centre lies in the window's core. The kit's macros are
-black boxes, as in sign-off. Markers of the other rules are left to the
-sign-off command's own decks, which ended on the whole die.
+black boxes, as in sign-off. Markers of the other rules are not counted
+here: the other extra decks ended on the whole die with no marker in R13,
+and the main decks run in every whole sign-off run.
 
 Usage: lu_windows.py GDS --work DIR [--jobs N] [--window UM] [--margin UM]
 Exit status 0 only when every window ran to its end and no core holds a
