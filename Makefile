@@ -4,6 +4,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 SIGNOFF ?= signoff
+# Cores of each whole sign-off run, so that the base and the reduced outline
+# can run side by side on the machine's 15 cores.
+SIGNOFF_JOBS ?= 7
 CONFIG = signoff/txp.toml
 BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
@@ -61,7 +64,7 @@ own-checks: final
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -88,7 +91,7 @@ south-own-checks: south
 
 south-signoff: south
 	status=0; \
-	$(SIGNOFF) run $(SOUTH_CONFIG) --out $(BUILD)/signoff_south || status=1; \
+	$(SIGNOFF) run $(SOUTH_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_south || status=1; \
 	$(MAKE) south-own-checks || status=1; \
 	exit $$status
 
