@@ -107,6 +107,19 @@ Clocks, resets and test
   ``scan_in[7:0]`` to ``scan_out[7:0]``, of 793 or 794 flops. Chain 0 ends
   with the ``me_clk`` flops behind a lockup latch.
 
+Fill and density
+================
+
+The block holds filler cells in every free place of its rows but no Activ,
+GatPoly or metal fill shapes, and it leaves TopMetal2 free. The kit's
+density rules, which bound the density over the whole chip and over every
+800 x 800 um window, are not judged on the block. Run on the block's GDS,
+measured over its bounding box with the empty notch, they fail on Activ and
+on Metal1 to TopMetal2 (run R14: global Activ 24.8%, global Metal2 12.7%,
+windows over the notch below 1%). The chip's fill must therefore reach into
+the block's area, on every layer from Activ to TopMetal2, keeping the kit's
+spacing to the block's shapes, and the chip's density check covers it.
+
 Hand-off views
 ==============
 

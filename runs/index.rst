@@ -5,6 +5,8 @@ Runs
 One line per run that decided something. Timing is at slow_1p08V_125C
 unless a column says otherwise; WNS and TNS are pix_clk setup in ns, hold is
 the worst hold slack in ns, area is standard-cell area in um2.
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` and
+holds the figures of the last recorded whole run of each outline.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +137,12 @@ the worst hold slack in ns, area is standard-cell area in um2.
      - 0
      - eight decks 0; LU.c, LU.c1 on windows 0
      - 624,286
+   * - R14 whole sign-off, SIGNOFF PASS
+     - 17d27f8
+     - whole runs of both outlines, SIGNOFF PASS, the kit's extra rules left out
+     - +0.441 (reduced +0.463)
+     - 0
+     - +0.037 (reduced +0.042)
+     - 0
+     - 0 (590 rules)
+     - 624,286 (reduced 618,279)
