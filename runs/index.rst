@@ -146,3 +146,12 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 624,286 (reduced 618,279)
+   * - R15 make signoff from a clean checkout
+     - ea3983c
+     - rebuild of both outlines, whole runs SIGNOFF PASS, own checks passed
+     - +0.441 (reduced +0.463)
+     - 0
+     - +0.037 (reduced +0.042)
+     - 0
+     - 0 (590 rules)
+     - 624,286 (reduced 618,279)
