@@ -155,3 +155,12 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 624,286 (reduced 618,279)
+   * - R16 release runs
+     - ea3983c
+     - release runs of both outlines, SIGNOFF PASS
+     - +0.441 (reduced +0.463)
+     - 0
+     - +0.037 (reduced +0.042)
+     - 0
+     - 0 (590 rules)
+     - 624,286 (reduced 618,279)
