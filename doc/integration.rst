@@ -155,6 +155,17 @@ folder, ``make -C flow handoff`` writes those of the reduced outline.
      - ``txp_func.sdc``, ``txp_shift.sdc``
      - self-contained copies of the mode constraints
 
+``make handoff`` ends with ``flow/handoff_check.py``, which holds the pins
+of the netlist, the abstract and the three timing models to one another, and
+reads every clock-to-output and clock-insertion table of the models at an
+input slew of 0.1 ns and a load of 0.1 pF: each must be shorter at typical
+than at slow, and at fast than at typical. A fast model written with the
+slow corner's libraries also loaded would take the slow delays and hide hold
+misses at the top; the bad-input case ``tests/cases/handoff_check_bad.sh``
+gives the check such a model, and it fails. On the views of the base and of
+the reduced outline, the typical tables are 0.58 to 0.67 of the slow ones
+and the fast 0.61 to 0.70 of the typical ones.
+
 The timing models ignore exceptions with ``-to`` or ``-through``, so they
 can be tighter than the block. In particular ``scan_out`` keeps its
 clock-to-output arcs in the ``func`` model, although ``func`` does not time
