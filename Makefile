@@ -61,6 +61,7 @@ own-checks: final
 	$(MAKE) -C flow clock-report
 	$(MAKE) -C flow measure
 	$(MAKE) -C flow lu-windows
+	$(MAKE) -C flow handoff
 
 signoff: final
 	status=0; \
@@ -70,7 +71,8 @@ signoff: final
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of the routed layout in
-# build/handoff, with a check that their pins agree
+# build/handoff, with a check that their pins agree and that the timing
+# models' delays fall from slow to typical to fast; part of own-checks
 .PHONY: handoff
 handoff:
 	$(MAKE) -C flow handoff
@@ -88,6 +90,7 @@ south-own-checks: south
 	$(MAKE) -C flow clock-report VARIANT=south BUILD=$(abspath $(BUILD))/south
 	$(MAKE) -C flow measure VARIANT=south BUILD=$(abspath $(BUILD))/south
 	$(MAKE) -C flow lu-windows VARIANT=south BUILD=$(abspath $(BUILD))/south
+	$(MAKE) -C flow handoff VARIANT=south BUILD=$(abspath $(BUILD))/south
 
 south-signoff: south
 	status=0; \

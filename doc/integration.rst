@@ -163,8 +163,8 @@ than at slow, and at fast than at typical. A fast model written with the
 slow corner's libraries also loaded would take the slow delays and hide hold
 misses at the top; the bad-input case ``tests/cases/handoff_check_bad.sh``
 gives the check such a model, and it fails. On the views of the base and of
-the reduced outline, the typical tables are 0.58 to 0.67 of the slow ones
-and the fast 0.61 to 0.70 of the typical ones.
+the reduced outline (R17), the typical tables are 0.61 to 0.67 of the slow
+ones and the fast 0.64 to 0.70 of the typical ones.
 
 The timing models ignore exceptions with ``-to`` or ``-through``, so they
 can be tighter than the block. In particular ``scan_out`` keeps its

@@ -164,3 +164,13 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 624,286 (reduced 618,279)
+   * - R17 hand-off views, corner order
+     - e53d59e
+     - hand-off views of both outlines written again, byte for byte as
+       before; timing models' delays fall from slow to typical to fast
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
