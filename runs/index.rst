@@ -174,3 +174,13 @@ holds the figures of the last recorded whole run of each outline.
      - -
      - -
      - -
+   * - R18 make signoff from a clean checkout, with hand-off views
+     - f3a3518
+     - rebuild of both outlines, whole runs SIGNOFF PASS, own checks and
+       hand-off check passed
+     - +0.441 (reduced +0.463)
+     - 0
+     - +0.037 (reduced +0.042)
+     - 0
+     - 0 (590 rules)
+     - 624,286 (reduced 618,279)
