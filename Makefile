@@ -12,18 +12,24 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench signoff-ci synth place checks equiv early picture final own-checks signoff south south-own-checks south-signoff south-place south-early clean
+.PHONY: ci bench candidates signoff-ci synth place checks equiv early picture final own-checks signoff south south-own-checks south-signoff south-place south-early clean
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources, bench, mutants and coverage, the flow through
-# placement with its checks, equivalence of the placed netlist and the early
-# sign-off of the placed DEF, for the base and the reduced outline. Each step
-# fails the target on its own.
-ci: signoff-ci checks equiv early south-early
+# Sign-off of the sources, bench, mutants and coverage, the menu run with one
+# scroll candidate, the flow through placement with its checks, equivalence
+# of the placed netlist and the early sign-off of the placed DEF, for the base
+# and the reduced outline. Each step fails the target on its own.
+ci: signoff-ci candidates checks equiv early south-early
 
 # BENCH
 bench:
 	$(MAKE) -C tb verilator
+
+# The menu run again with one scroll candidate, in both simulators (second
+# review, case S5); the bench of sign-off builds txp with two.
+candidates:
+	$(MAKE) -C tb candidates
+	$(MAKE) -C tb candidates-simulator
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci

@@ -201,7 +201,9 @@ changed for each.
      - The zero bin is excluded from the pick, and a slot without a
        nonzero bin is invalid.
      - ``menu`` (a static menu of 100 blocks with a ticker of 60 blocks,
-       the same proportions at a height of 24 lines)
+       the same proportions at a height of 24 lines), run with two scroll
+       candidates in the bench and with one in ``make -C tb candidates``
+       and ``candidates-simulator`` (R19)
    * - S6
      - Offsets across a line end read unrelated pixels from the window.
      - serious

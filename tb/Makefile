@@ -36,20 +36,26 @@ RUNS = \
 # Frames of 848 lines reach history memory 3 and take far longer than the main runs, so they run apart from
 # them, as sign-off's extra bench.
 EXTRA_RUNS = test=deep,seed=12
+# The main runs build txp with its default of two scroll candidates. The menu run, a large static menu over a
+# smaller ticker, runs again with one candidate, where the zero bin must not take the only slot (second review,
+# case S5).
+CANDIDATE_RUNS = test=menu,seed=4
 plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)
 logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 
-.PHONY: verilator simulator extra extra-simulator clean
+.PHONY: verilator simulator extra extra-simulator candidates candidates-simulator clean
 .DEFAULT_GOAL := verilator
 
 # VERILATOR
 # The kit's SRAM models run with -DFUNCTIONAL, beside the kit's cell library for the clock gates.
 VERILATOR_DIR = $(BUILD)/verilator
+VERILATOR_PARAMS =
+VERILATOR = verilator
 VERILATOR_BIN = $(VERILATOR_DIR)/txp_tb
 
 $(VERILATOR_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN)
 	mkdir -p $(VERILATOR_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL $(VERILATOR_PARAMS) \
 	  --build-jobs $(THREADS) --top-module txp_tb -Mdir $(VERILATOR_DIR) -o txp_tb \
 	  $(BENCH_FILES) $(RTL_FILES) $(MODELS) > $(VERILATOR_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(VERILATOR_DIR)/build.log | head -40; exit 1; }
@@ -69,12 +75,15 @@ verilator: $(VERILATOR_BIN)
 # The command and its options stand in the tools' make include.
 include $(PROJECT_ROOT)/tools/sim.mk
 
+SIM_DIR = $(BUILD)/simulator
+SIM_PARAMS =
+
 simulator:
-	@mkdir -p $(BUILD)/simulator
+	@mkdir -p $(SIM_DIR)
 	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
-	  log=$(BUILD)/simulator/$(call logname,$$run); \
+	  log=$(SIM_DIR)/$(call logname,$$run); \
 	  case $$run in *rand+reset*) start="$(SIM_RANDOM_START)";; *) start="";; esac; \
-	  $(SIM_BENCH) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; \
+	  $(SIM_BENCH) $(SIM_PARAMS) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  printf '%-44s %s\n' "$$run" "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
@@ -86,6 +95,15 @@ extra:
 
 extra-simulator:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) simulator RUNS="$(EXTRA_RUNS)"
+
+# ONE SCROLL CANDIDATE
+candidates:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) verilator RUNS="$(CANDIDATE_RUNS)" \
+	  VERILATOR_DIR=$(BUILD)/verilator_candidates1 VERILATOR_PARAMS=-GSCROLL_CANDIDATES=1
+
+candidates-simulator:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) simulator RUNS="$(CANDIDATE_RUNS)" \
+	  SIM_DIR=$(BUILD)/simulator_candidates1 SIM_PARAMS="$(SIM_ONE_CANDIDATE)"
 
 clean:
 	rm -rf $(BUILD)

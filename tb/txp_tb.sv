@@ -1,11 +1,12 @@
 `timescale 1ns/1ps
 
-module txp_tb;
+module txp_tb #(
+  parameter int SCROLL_CANDIDATES = 2    // default of txp; the bench's candidates run sets 1
+);
 
   import txp_model_pkg::*;
   import txp_tb_scene_pkg::*;
 
-  localparam int SCROLL_CANDIDATES = 2;   // default of txp
   localparam int PAIRS = txp_model_pkg::PAIRS;
   localparam real ME_PERIOD = 8.0;
   localparam int LATENCY = 6;
@@ -54,7 +55,7 @@ module txp_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  txp dut (.*);
+  txp #(.SCROLL_CANDIDATES(SCROLL_CANDIDATES)) dut (.*);
 
   // RUN SETTINGS
   string test;
@@ -1965,7 +1966,8 @@ module txp_tb;
     scene.background_seed = seed;
 
     idle_inputs();
-    $display("txp_tb: test %s seed %0d pix_clk %0.3f ns me_clk phase %0.3f ns", test, seed, pix_period, me_phase);
+    $display("txp_tb: test %s seed %0d pix_clk %0.3f ns me_clk phase %0.3f ns, %0d scroll candidates", test, seed, pix_period,
+             me_phase, SCROLL_CANDIDATES);
     start_clocks();
 
     // the watchdog allows half as long again as the run's frames at their longest lines and blanking
