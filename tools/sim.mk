@@ -4,8 +4,6 @@ POPPY ?= poppy
 POPPY_THREADS ?= 4
 SIM_BENCH = $(POPPY) sim --top txp_tb --threads $(POPPY_THREADS) --timescale 1ns/1ps -DFUNCTIONAL
 SIM_RANDOM_START = --two-state=random:7 --two-state-module txp
-# The bench's top parameter for the run with one scroll candidate.
-SIM_ONE_CANDIDATE = -GSCROLL_CANDIDATES=1
 
 # FOUR-STATE RESET RUN
 # The RTL and its own bench start from power-up with every register and
