@@ -200,10 +200,12 @@ changed for each.
      - serious
      - The zero bin is excluded from the pick, and a slot without a
        nonzero bin is invalid.
-     - ``menu`` (a static menu of 100 blocks with a ticker of 60 blocks,
-       the same proportions at a height of 24 lines), run with two scroll
-       candidates in the bench and with one in ``make -C tb candidates``
-       and ``candidates-simulator`` (R19)
+     - ``menu`` (a static menu of 100 blocks over a ticker of 60 blocks
+       and a second ticker of 24, the case's proportions at a height of 24
+       lines): with two scroll candidates the tickers hold slots 1 and 2;
+       with one, in a copy of the RTL built with that value
+       (``make -C tb candidates`` and ``candidates-simulator``), the larger
+       ticker holds the only slot (R19)
    * - S6
      - Offsets across a line end read unrelated pixels from the window.
      - serious

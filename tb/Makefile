@@ -38,8 +38,9 @@ RUNS = \
 EXTRA_RUNS = test=deep,seed=12
 # The main runs build txp with its default of two scroll candidates. The menu run, a large static menu over a
 # smaller ticker, runs again with one candidate, where the zero bin must not take the only slot (second review,
-# case S5).
-CANDIDATE_RUNS = test=menu,seed=4
+# case S5). Sign-off's bench may not override the design's parameters, so that run builds a copy of the RTL
+# whose txp has the default 1, and tells the model so.
+CANDIDATE_RUNS = test=menu,seed=4,scroll_candidates=1
 plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)
 logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 
@@ -49,13 +50,12 @@ logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 # VERILATOR
 # The kit's SRAM models run with -DFUNCTIONAL, beside the kit's cell library for the clock gates.
 VERILATOR_DIR = $(BUILD)/verilator
-VERILATOR_PARAMS =
 VERILATOR = verilator
 VERILATOR_BIN = $(VERILATOR_DIR)/txp_tb
 
 $(VERILATOR_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN)
 	mkdir -p $(VERILATOR_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL $(VERILATOR_PARAMS) \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
 	  --build-jobs $(THREADS) --top-module txp_tb -Mdir $(VERILATOR_DIR) -o txp_tb \
 	  $(BENCH_FILES) $(RTL_FILES) $(MODELS) > $(VERILATOR_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(VERILATOR_DIR)/build.log | head -40; exit 1; }
@@ -76,14 +76,13 @@ verilator: $(VERILATOR_BIN)
 include $(PROJECT_ROOT)/tools/sim.mk
 
 SIM_DIR = $(BUILD)/simulator
-SIM_PARAMS =
 
 simulator:
 	@mkdir -p $(SIM_DIR)
 	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
 	  log=$(SIM_DIR)/$(call logname,$$run); \
 	  case $$run in *rand+reset*) start="$(SIM_RANDOM_START)";; *) start="";; esac; \
-	  $(SIM_BENCH) $(SIM_PARAMS) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; \
+	  $(SIM_BENCH) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  printf '%-44s %s\n' "$$run" "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
@@ -97,13 +96,22 @@ extra-simulator:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) simulator RUNS="$(EXTRA_RUNS)"
 
 # ONE SCROLL CANDIDATE
+# The copy is taken from RTL_DIR, so that a bad-input case can hand in its own RTL.
+CANDIDATE_RTL = $(BUILD)/rtl_candidates1
+candidate_rtl = rm -rf $(CANDIDATE_RTL) && mkdir -p $(CANDIDATE_RTL) && cp -r $(RTL_DIR)/rtl $(CANDIDATE_RTL)/rtl \
+  && sed -i 's/^  parameter int SCROLL_CANDIDATES = 2$$/  parameter int SCROLL_CANDIDATES = 1/' $(CANDIDATE_RTL)/rtl/txp.sv \
+  && grep -q '^  parameter int SCROLL_CANDIDATES = 1$$' $(CANDIDATE_RTL)/rtl/txp.sv \
+  || { echo "no default of SCROLL_CANDIDATES to set in txp.sv"; exit 1; }
+
 candidates:
+	@$(candidate_rtl)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) verilator RUNS="$(CANDIDATE_RUNS)" \
-	  VERILATOR_DIR=$(BUILD)/verilator_candidates1 VERILATOR_PARAMS=-GSCROLL_CANDIDATES=1
+	  RTL_DIR=$(CANDIDATE_RTL) VERILATOR_DIR=$(BUILD)/verilator_candidates1
 
 candidates-simulator:
+	@$(candidate_rtl)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) simulator RUNS="$(CANDIDATE_RUNS)" \
-	  SIM_DIR=$(BUILD)/simulator_candidates1 SIM_PARAMS="$(SIM_ONE_CANDIDATE)"
+	  RTL_DIR=$(CANDIDATE_RTL) SIM_DIR=$(BUILD)/simulator_candidates1
 
 clean:
 	rm -rf $(BUILD)

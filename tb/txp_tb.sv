@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module txp_tb #(
-  parameter int SCROLL_CANDIDATES = 2    // default of txp; the bench's candidates run sets 1
-);
+module txp_tb;
 
   import txp_model_pkg::*;
   import txp_tb_scene_pkg::*;
@@ -55,10 +53,11 @@ module txp_tb #(
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  txp #(.SCROLL_CANDIDATES(SCROLL_CANDIDATES)) dut (.*);
+  txp dut (.*);
 
   // RUN SETTINGS
   string test;
+  int scroll_candidates;
   int seed;
   real pix_period;
   real me_phase;
@@ -1278,7 +1277,9 @@ module txp_tb #(
         settings.density_threshold = 1;
         ticker_speed[0] = -4;
         scene.background_speed = 5;
-        // a menu of 100 blocks, its text rows off the block grid, over a ticker of 60 blocks
+        ticker_speed[1] = 9;
+        // a menu of 100 blocks, its text rows off the block grid, over a ticker of 60 blocks and a second one of
+        // 24 blocks, which only a second scroll candidate can protect
         layer = scene.text_band(160, 0, 1600, 16, 0, 51);
         layer.pitch = 14;
         layer.fill_luma = 160;
@@ -1286,6 +1287,9 @@ module txp_tb #(
         layer.fill_cr = 620;
         scene.add(layer);
         layer = scene.text_band(480, 16, 960, 8, ticker_speed[0], 52);
+        layer.pitch = 8;
+        scene.add(layer);
+        layer = scene.text_band(1504, 16, 384, 8, ticker_speed[1], 53);
         layer.pitch = 8;
         scene.add(layer);
       end
@@ -1513,6 +1517,7 @@ module txp_tb #(
       "menu": begin
         ticker_vectors(0, 10, 109, 0);
         ticker_vectors(1, 30, 89, ticker_speed[0]);
+        ticker_vectors(1, 94, 117, ticker_speed[1]);
         for (int i = 0; i < 6; i++)
           send(vector_word(random_range(STREAM_TEST, 0, 1), random_range(STREAM_TEST, 0, 119),
                            random_range(STREAM_TEST, -128, 127), 0));
@@ -1701,9 +1706,22 @@ module txp_tb #(
       end
       "menu": begin
         if (done == 3) begin
-          require(model.statistics_slot_valid(1) && model.statistics_slot_vector(1) == ticker_speed[0] &&
-                  !model.statistics_slot_valid(2), "the ticker holds slot 1 and the zero bin takes no slot");
+          require(model.statistics_slot_valid(1) && model.statistics_slot_vector(1) == ticker_speed[0],
+                  "the larger ticker holds slot 1 and the zero bin takes no slot");
+          if (scroll_candidates == 2)
+            require(model.statistics_slot_valid(2) && model.statistics_slot_vector(2) == ticker_speed[1],
+                    "the smaller ticker holds slot 2");
+          else
+            require(!model.statistics_slot_valid(2), "no slot 2 with one scroll candidate");
           require(keyed_in(3, 0) > 0 && keyed_in(3, 1) > 0, "menu and ticker keyed");
+          // the second ticker's blocks but its left edge lock to slot 2, and with one candidate none locks
+          for (int c = 95; c <= 117; c++)
+            if (scroll_candidates == 2)
+              require(model.is_locked(model.history_byte(1, c), model.active_config()) &&
+                      model.history_byte(1, c)[7:6] == 3, $sformatf("block %0d of the second ticker locked to slot 2", c));
+            else
+              require(!model.is_locked(model.history_byte(1, c), model.active_config()),
+                      $sformatf("block %0d of the second ticker not locked with one candidate", c));
         end
       end
       default: ;
@@ -1897,6 +1915,9 @@ module txp_tb #(
       seed = 1;
     if (!$value$plusargs("period_ns=%f", pix_period))
       pix_period = 7.212;
+    // the model follows txp's SCROLL_CANDIDATES, 2 unless the run builds txp with 1 and says so
+    if (!$value$plusargs("scroll_candidates=%d", scroll_candidates))
+      scroll_candidates = 2;
     verbose = $test$plusargs("verbose");
 
     foreach (random_state[i])
@@ -1960,14 +1981,14 @@ module txp_tb #(
     foreach (malformed[i])
       malformed[i] = END_OF_WORDS;
 
-    model = new(SCROLL_CANDIDATES);
+    model = new(scroll_candidates);
     scene = new();
     load_scene_data();
     scene.background_seed = seed;
 
     idle_inputs();
-    $display("txp_tb: test %s seed %0d pix_clk %0.3f ns me_clk phase %0.3f ns, %0d scroll candidates", test, seed, pix_period,
-             me_phase, SCROLL_CANDIDATES);
+    $display("txp_tb: test %s seed %0d pix_clk %0.3f ns me_clk phase %0.3f ns, model of %0d scroll candidates", test, seed,
+             pix_period, me_phase, scroll_candidates);
     start_clocks();
 
     // the watchdog allows half as long again as the run's frames at their longest lines and blanking
