@@ -15,8 +15,8 @@ PLACED_NETLIST = $(BUILD)/flow/placed.v
 .PHONY: ci bench candidates signoff-ci synth place checks equiv early picture final own-checks signoff south south-own-checks south-signoff south-place south-early clean
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources, bench, mutants and coverage, the menu run with one
-# scroll candidate, the flow through placement with its checks, equivalence
+# Sign-off of the sources, bench, mutants and coverage, the bench's runs with
+# one scroll candidate, the flow through placement with its checks, equivalence
 # of the placed netlist and the early sign-off of the placed DEF, for the base
 # and the reduced outline. Each step fails the target on its own.
 ci: signoff-ci candidates checks equiv early south-early
@@ -25,8 +25,9 @@ ci: signoff-ci candidates checks equiv early south-early
 bench:
 	$(MAKE) -C tb verilator
 
-# The menu run again with one scroll candidate, in both simulators (second
-# review, case S5); the bench of sign-off builds txp with two.
+# The bench's runs but the ticker run again on a copy of the RTL with one
+# scroll candidate, in both simulators (second review, case S5); the bench of
+# sign-off builds txp with two.
 candidates:
 	$(MAKE) -C tb candidates
 	$(MAKE) -C tb candidates-simulator

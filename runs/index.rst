@@ -184,10 +184,11 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 624,286 (reduced 618,279)
-   * - R19 menu case with one scroll candidate
+   * - R19 the bench with one scroll candidate
      - 7ebb7d9
-     - bench, mutants and coverage; the menu case also on a copy of the RTL
-       with SCROLL_CANDIDATES = 1, in both simulators
+     - bench, mutants and coverage; the menu case, and then all runs but
+       the ticker run, also on a copy of the RTL with SCROLL_CANDIDATES =
+       1, in both simulators
      - -
      - -
      - -

@@ -1,5 +1,5 @@
-R19 The menu case at both values of SCROLL_CANDIDATES
-=====================================================
+R19 The bench at both values of SCROLL_CANDIDATES
+=================================================
 
 The second review's case S5 asks for a large static menu together with a
 smaller ticker at both values of ``SCROLL_CANDIDATES``. Until commit 2a15663
@@ -53,8 +53,18 @@ Bad inputs
   gives 51 failed checks. Before the second ticker was added both of these
   passed, since the one ticker took slot 1 either way.
 
-Only the menu case runs with one candidate; the other runs were written for
-two and were not run with one.
+The other runs with one candidate
+---------------------------------
+
+At the next commit the one-candidate targets run every run of the bench but
+the ticker run, with the same tb and RTL as above (``make -C tb candidates``
+with 4 threads, 57 s with its build; ``candidates-simulator``, 60 s): all ten
+pass in both simulators. The ticker run was run once with one candidate in
+Verilator and is left out: its block and model agreed throughout, and only
+its six named cases, which need two candidates (``the crawl at -3 holds slot
+2``, ``both crawls keyed in frame 4``, the tickers at +100 and -127 keyed in
+frames 7 to 9, the crawl at -127 gathered at a previous offset of 97),
+failed with ``run did not reach its case``.
 
 The simulator's Verilator front end
 -----------------------------------

@@ -21,6 +21,7 @@ MODELS = $(SRAM_MODELS) $(CELL_MODELS)
 # RUNS
 # One word a run, its plusargs separated by commas; +period_ns is added last, as sign-off does.
 PERIOD_NS = 7.212
+comma = ,
 RUNS = \
   test=workload,seed=1 \
   test=logo,seed=2 \
@@ -36,11 +37,11 @@ RUNS = \
 # Frames of 848 lines reach history memory 3 and take far longer than the main runs, so they run apart from
 # them, as sign-off's extra bench.
 EXTRA_RUNS = test=deep,seed=12
-# The main runs build txp with its default of two scroll candidates. The menu run, a large static menu over a
-# smaller ticker, runs again with one candidate, where the zero bin must not take the only slot (second review,
-# case S5). Sign-off's bench may not override the design's parameters, so that run builds a copy of the RTL
-# whose txp has the default 1, and tells the model so.
-CANDIDATE_RUNS = test=menu,seed=4,scroll_candidates=1
+# The main runs build txp with its default of two scroll candidates. They run again with one candidate, where
+# the menu run's large static menu must not take the only slot from its tickers (second review, case S5). The
+# ticker run is left out: its named cases need two candidates. Sign-off's bench may not override the design's
+# parameters, so these runs build a copy of the RTL whose txp has the default 1, and tell the model so.
+CANDIDATE_RUNS = $(addsuffix $(comma)scroll_candidates=1,$(filter-out test=ticker$(comma)%,$(RUNS)))
 plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)
 logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 
