@@ -195,3 +195,13 @@ holds the figures of the last recorded whole run of each outline.
      - -
      - -
      - -
+   * - R20 whole sign-off with the bench of R19
+     - a54e865
+     - make signoff and make south-signoff on the routed layouts of R15,
+       SIGNOFF PASS, own checks passed
+     - +0.441 (reduced +0.463)
+     - 0
+     - +0.037 (reduced +0.042)
+     - 0
+     - 0 (590 rules)
+     - 624,286 (reduced 618,279)
