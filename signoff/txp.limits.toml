@@ -82,3 +82,12 @@ max = 960
 [[goal]]
 figure = "bench_latency_clocks"    # clocks from an interpolated pair in to its protected pair out, largest of the workload
 max = 10
+
+[[goal]]
+figure = "bench_class_update_clocks"  # clocks from a block's history read to its class update written, largest of the workload
+max = 8
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L at 46% starting utilization, 2,642.40 x 1,663.20 um with its notch
+max = 4400000
