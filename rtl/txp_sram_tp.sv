@@ -2,7 +2,6 @@
 module txp_sram_tp #(
   parameter int WORDS = 256,
   parameter int WIDTH = 32,
-  parameter bit INVERTED_LAUNCH = 1'b0,   // relaunch the macro inputs on the falling edge
   localparam int ADDR_BITS = $clog2(WORDS)
 ) (
   input  logic                 clk,
@@ -14,38 +13,15 @@ module txp_sram_tp #(
   output logic [WIDTH-1:0]     read_data
 );
 
-  logic                 macro_write;
-  logic [ADDR_BITS-1:0] macro_write_address;
-  logic [WIDTH-1:0]     macro_write_data;
-  logic                 macro_read;
-  logic [ADDR_BITS-1:0] macro_read_address;
-
-  // INPUT LAUNCH
-  if (INVERTED_LAUNCH) begin : g_inverted
-    always_ff @(negedge clk) begin
-      macro_write         <= write;
-      macro_write_address <= write_address;
-      macro_write_data    <= write_data;
-      macro_read          <= read;
-      macro_read_address  <= read_address;
-    end
-  end else begin : g_direct
-    assign macro_write         = write;
-    assign macro_write_address = write_address;
-    assign macro_write_data    = write_data;
-    assign macro_read          = read;
-    assign macro_read_address  = read_address;
-  end
-
   // MACRO
   if (WORDS == 256 && WIDTH == 32) begin : g_256x32
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
       .A_CLK       (clk),
-      .A_MEN       (macro_write),
-      .A_WEN       (macro_write),
+      .A_MEN       (write),
+      .A_WEN       (write),
       .A_REN       (1'b0),
-      .A_ADDR      (macro_write_address),
-      .A_DIN       (macro_write_data),
+      .A_ADDR      (write_address),
+      .A_DIN       (write_data),
       .A_DLY       (1'b1),
       .A_DOUT      (),
       .A_BM        ({WIDTH{1'b1}}),
@@ -58,10 +34,10 @@ module txp_sram_tp #(
       .A_BIST_DIN  ({WIDTH{1'b0}}),
       .A_BIST_BM   ({WIDTH{1'b0}}),
       .B_CLK       (clk),
-      .B_MEN       (macro_read),
+      .B_MEN       (read),
       .B_WEN       (1'b0),
-      .B_REN       (macro_read),
-      .B_ADDR      (macro_read_address),
+      .B_REN       (read),
+      .B_ADDR      (read_address),
       .B_DIN       ({WIDTH{1'b0}}),
       .B_DLY       (1'b1),
       .B_DOUT      (read_data),
@@ -78,11 +54,11 @@ module txp_sram_tp #(
   end else if (WORDS == 256 && WIDTH == 16) begin : g_256x16
     RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
       .A_CLK       (clk),
-      .A_MEN       (macro_write),
-      .A_WEN       (macro_write),
+      .A_MEN       (write),
+      .A_WEN       (write),
       .A_REN       (1'b0),
-      .A_ADDR      (macro_write_address),
-      .A_DIN       (macro_write_data),
+      .A_ADDR      (write_address),
+      .A_DIN       (write_data),
       .A_DLY       (1'b1),
       .A_DOUT      (),
       .A_BM        ({WIDTH{1'b1}}),
@@ -95,10 +71,10 @@ module txp_sram_tp #(
       .A_BIST_DIN  ({WIDTH{1'b0}}),
       .A_BIST_BM   ({WIDTH{1'b0}}),
       .B_CLK       (clk),
-      .B_MEN       (macro_read),
+      .B_MEN       (read),
       .B_WEN       (1'b0),
-      .B_REN       (macro_read),
-      .B_ADDR      (macro_read_address),
+      .B_REN       (read),
+      .B_ADDR      (read_address),
       .B_DIN       ({WIDTH{1'b0}}),
       .B_DLY       (1'b1),
       .B_DOUT      (read_data),
