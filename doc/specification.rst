@@ -788,10 +788,20 @@ Clock trees
 -----------
 
 One tree for each clock, with leaf clusters of 8 at most (the kit's fanout
-limit). The clock gates sit on idle-capable groups: statistics, classifier,
-scroll estimator, configuration and the blend pipeline in blanking. SRAMs
-are balanced against their capture registers, and port registers sit within
-300 ps of the mean clock arrival at every corner.
+limit). SRAMs are balanced against their capture registers, and port
+registers sit within 300 ps of the mean clock arrival at every corner.
+
+Clock gates sit on three groups that idle for long stretches:
+
+- the next-luma delay line of the statistics (gated off in blanking),
+- the blend pipeline (gated off in blanking),
+- each of the blend's 60 class-row words (clocked only when that word is
+  loaded).
+
+The classifier, scroll estimator and configuration decoder have no clock
+gate. Every gate is the kit's integrated clock gate, forced open by
+``scan_en``. The share of registers behind a gate in each unit is measured
+on the final netlist and listed with the results.
 
 Test
 ----
