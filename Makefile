@@ -12,7 +12,7 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench candidates signoff-ci synth place checks equiv early picture final own-checks signoff south south-own-checks south-signoff south-place south-early clean
+.PHONY: ci bench candidates signoff-ci synth place checks equiv early picture final own-checks signoff base-signoff south south-own-checks south-signoff south-place south-early clean
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources, bench, mutants and coverage, the bench's runs with
@@ -70,9 +70,20 @@ own-checks: final
 	$(MAKE) -C flow lu-windows
 	$(MAKE) -C flow handoff
 
-signoff: final
+# Both outlines and both whole runs: the base and the reduced outline are laid
+# out side by side once the base is placed, since the reduced outline starts
+# from the base's placed netlist. Each outline's whole run and own checks then
+# run side by side with the other's, on SIGNOFF_JOBS cores each. Any failure
+# fails the target, after both have ended. SIGNOFF_FLAGS=--release holds the
+# release bars.
+SIGNOFF_FLAGS ?=
+signoff: place
+	$(MAKE) -k -j2 final south
+	$(MAKE) -k -j2 base-signoff south-signoff
+
+base-signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -101,7 +112,7 @@ south-own-checks: south
 
 south-signoff: south
 	status=0; \
-	$(SIGNOFF) run $(SOUTH_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_south || status=1; \
+	$(SIGNOFF) run $(SOUTH_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_south || status=1; \
 	$(MAKE) south-own-checks || status=1; \
 	exit $$status
 
