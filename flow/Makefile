@@ -133,6 +133,30 @@ MEASURE_TARGETS ?= --aspect 1.6 --notch-width 0.35 --notch-height 0.40
 measure:
 	python3 measure_layout.py $(MEASURE_DEF) $(MEASURE_LEFS) $(MEASURE_TARGETS)
 
+# LAYOUT REPORTS
+# Each reads the routed layout named by its variables and writes into a
+# folder of its own. A report session runs on 4 threads. Where REPORT_SPEF_DIR
+# names sign-off's parasitics folder of the same layout, its SPEF of each
+# corner is read, else the session extracts the wires with the kit's rules.
+.PHONY: test-nets
+REPORT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4
+REPORT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+REPORT_SPEF_DIR ?=
+spef_of = $(if $(REPORT_SPEF_DIR),$(REPORT_SPEF_DIR)/$(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(1)))).spef)
+
+# Slew, capacitance and fanout of the scan_en and test_mode trees at the
+# slow corner, with their case constants lifted
+TEST_NETS_DEF ?= $(BUILD)/final.def
+TEST_NETS_DIR ?= $(BUILD)/test_nets
+TEST_NETS_SDC ?= $(ROOT)/constraints/txp_func.sdc
+test-nets:
+	mkdir -p $(TEST_NETS_DIR)
+	TEST_NETS_DEF=$(TEST_NETS_DEF) TEST_NETS_DIR=$(TEST_NETS_DIR) \
+	  TEST_NETS_SDC=$(TEST_NETS_SDC) TEST_NETS_SPEF=$(call spef_of,$(SLOW_LIB_FILES)) \
+	  TEST_NETS_RCX_RULES=$(REPORT_RCX_RULES) \
+	  $(REPORT_TOOL) test_nets.tcl > $(TEST_NETS_DIR)/test_nets.log 2>&1 || { tail -30 $(TEST_NETS_DIR)/test_nets.log; exit 1; }
+	cat $(TEST_NETS_DIR)/test_nets.txt
+
 # LATCH-UP RULES ON WINDOWS
 # The kit's rules LU.c and LU.c1 on windows of the routed GDS. Sign-off
 # leaves the kit's extra rules out on this block of over 10,000 cells
