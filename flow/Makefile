@@ -138,7 +138,7 @@ measure:
 # folder of its own. A report session runs on 4 threads. Where REPORT_SPEF_DIR
 # names sign-off's parasitics folder of the same layout, its SPEF of each
 # corner is read, else the session extracts the wires with the kit's rules.
-.PHONY: test-nets
+.PHONY: test-nets gated-registers
 REPORT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4
 REPORT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 REPORT_SPEF_DIR ?=
@@ -156,6 +156,13 @@ test-nets:
 	  TEST_NETS_RCX_RULES=$(REPORT_RCX_RULES) \
 	  $(REPORT_TOOL) test_nets.tcl > $(TEST_NETS_DIR)/test_nets.log 2>&1 || { tail -30 $(TEST_NETS_DIR)/test_nets.log; exit 1; }
 	cat $(TEST_NETS_DIR)/test_nets.txt
+
+# Registers of each unit, and how many take their clock through a clock gate
+GATED_NETLIST ?= $(BUILD)/final.v
+GATED_DIR ?= $(BUILD)/gated_registers
+gated-registers:
+	python3 gated_registers.py $(GATED_NETLIST) --rtl $(ROOT)/rtl/txp.sv --out $(GATED_DIR) \
+	  $(addprefix --liberty ,$(SLOW_LIB_FILES))
 
 # LATCH-UP RULES ON WINDOWS
 # The kit's rules LU.c and LU.c1 on windows of the routed GDS. Sign-off
