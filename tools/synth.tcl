@@ -45,7 +45,10 @@ set parameters {}
 foreach assignment [setting SYNTH_PARAMETERS ""] {
   lappend parameters -parameter $assignment
 }
-read_rtl -top $design {*}$parameters {*}$argv
+# Bits of unpacked arrays are counted over the whole array with element 0 on
+# top (late_terms[31], not late_terms[0][7]), as sign-off's RTL reader names
+# them, so that the RTL check pairs every register by name.
+read_rtl -top $design -arrays bits {*}$parameters {*}$argv
 link_design $design
 
 # CONSTRAINTS
