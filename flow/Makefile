@@ -138,7 +138,7 @@ measure:
 # folder of its own. A report session runs on 4 threads. Where REPORT_SPEF_DIR
 # names sign-off's parasitics folder of the same layout, its SPEF of each
 # corner is read, else the session extracts the wires with the kit's rules.
-.PHONY: test-nets gated-registers
+.PHONY: test-nets gated-registers worst-paths unit-picture
 REPORT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4
 REPORT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 REPORT_SPEF_DIR ?=
@@ -163,6 +163,33 @@ GATED_DIR ?= $(BUILD)/gated_registers
 gated-registers:
 	python3 gated_registers.py $(GATED_NETLIST) --rtl $(ROOT)/rtl/txp.sv --out $(GATED_DIR) \
 	  $(addprefix --liberty ,$(SLOW_LIB_FILES))
+
+# Worst setup paths of each clock at slow and worst hold paths at fast, and
+# the clock latency of every mode and corner, a session each
+WORST_DEF ?= $(BUILD)/final.def
+WORST_DIR ?= $(BUILD)/worst_paths
+WORST_RUNS = func:slow func:typ func:fast shift:slow shift:typ shift:fast
+worst_run = WORST_MODE=$(word 1,$(subst :, ,$(1))) WORST_CORNER=$(word 2,$(subst :, ,$(1))) \
+  $(REPORT_TOOL) worst_paths.tcl > $(WORST_DIR)/$(subst :,_,$(1)).log 2>&1 || { tail -30 $(WORST_DIR)/$(subst :,_,$(1)).log; exit 1; }
+worst-paths:
+	mkdir -p $(WORST_DIR)
+	rm -f $(WORST_DIR)/worst_paths.txt
+	export WORST_DEF=$(WORST_DEF) WORST_DIR=$(WORST_DIR) WORST_SPEF_DIR=$(REPORT_SPEF_DIR) \
+	  WORST_FUNC_SDC=$(ROOT)/constraints/txp_func.sdc WORST_SHIFT_SDC=$(ROOT)/constraints/txp_shift.sdc \
+	  WORST_RCX_RULES=$(REPORT_RCX_RULES); \
+	$(foreach run,$(WORST_RUNS),$(call worst_run,$(run));)
+	cat $(foreach run,$(WORST_RUNS),$(WORST_DIR)/$(subst :,_,$(run)).txt) > $(WORST_DIR)/worst_paths.txt
+	cat $(WORST_DIR)/worst_paths.txt
+
+# Placement picture with each unit's cells in a colour of their own
+UNIT_DEF ?= $(BUILD)/final.def
+UNIT_PNG ?= $(BUILD)/unit_picture.png
+unit-picture:
+	mkdir -p $(dir $(UNIT_PNG))
+	rm -f $(UNIT_PNG)
+	UNIT_DEF=$(UNIT_DEF) UNIT_PNG=$(UNIT_PNG) UNIT_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" UNIT_RTL=$(ROOT)/rtl/txp.sv \
+	  QT_QPA_PLATFORM=offscreen timeout 600 klayout -zz -r unit_picture.py
+	test -s $(UNIT_PNG)
 
 # LATCH-UP RULES ON WINDOWS
 # The kit's rules LU.c and LU.c1 on windows of the routed GDS. Sign-off
