@@ -51,7 +51,7 @@ foreach clock [all_clocks] {
     set instance [$pin instance]
     dict lappend launch_pins [get_full_name $instance] $pin
     set cell [get_cells -of_objects $pin]
-    if { [get_property $cell is_macro] || [string match sg13g2_*lgcp* [get_property $cell ref_name]] } {
+    if { [[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match sg13g2_*lgcp* [get_property $cell ref_name]] } {
       continue
     }
     dict lappend register_pins [get_name $clock] $pin
