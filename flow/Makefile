@@ -232,11 +232,11 @@ clean:
 	  $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/clock_report
 
 # HAND-OFF VIEWS
-# GDS, netlist, abstract, parasitics, timing models and mode constraints of the
-# routed layout. The parasitics are extracted once, in the layout session. Each
-# timing model is written in a session that loads its own corner alone,
-# because with several corners loaded the fast model takes the slow corner's
-# clock-to-output.
+# GDS, netlist, abstract, pin order, parasitics, timing models and mode
+# constraints of the routed layout. The parasitics are extracted once, in the
+# layout session. Each timing model is written in a session that loads its own
+# corner alone, because with several corners loaded the fast model takes the
+# slow corner's clock-to-output.
 HANDOFF_DIR ?= $(ROOT)/build/handoff$(addprefix _,$(VARIANT))
 HANDOFF_WORK ?= $(ROOT)/build/handoff$(addprefix _,$(VARIANT))_work
 HANDOFF_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4
@@ -246,24 +246,39 @@ TYP_VIEW = $(call view_name,$(TYP_LIB_FILES))
 FAST_VIEW = $(call view_name,$(FAST_LIB_FILES))
 HANDOFF_SPEFS = $(foreach view,$(SLOW_VIEW) $(TYP_VIEW) $(FAST_VIEW),$(HANDOFF_DIR)/$(view).spef)
 HANDOFF_MODELS = $(HANDOFF_SPEFS:.spef=.lib)
+SHIFT_MODELS = $(foreach view,$(SLOW_VIEW) $(FAST_VIEW),$(HANDOFF_DIR)/$(view:txp_%=txp_shift_%).lib)
+HANDOFF_PINS = $(HANDOFF_DIR)/txp.pins.csv $(HANDOFF_DIR)/txp.pins.tcl
 HANDOFF_SDCS = $(HANDOFF_DIR)/txp_func.sdc $(HANDOFF_DIR)/txp_shift.sdc
 HANDOFF_CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
 HANDOFF_ARCS = pix_clk:src_prev_data[0] pix_clk:src_next_data[0] pix_clk:interp_data[0] pix_clk:out_data[0] \
   me_clk:vec_in_data[0] me_clk:vec_out_data[0]
+SHIFT_ARCS = pix_clk:scan_in[0] pix_clk:scan_out[1] me_clk:scan_out[0] pix_clk:out_data[0] me_clk:vec_out_data[0]
 handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }; \
-  grep -E '^(Wrote|Die|Abstract|txp_|Timing session|Layout views)' $(HANDOFF_WORK)/$(1).log
+  grep -E '^(Wrote|Die|Abstract|txp_|Timing session|Layout views|Pin )' $(HANDOFF_WORK)/$(1).log
+
+# The reduced outline's pins are held to the base's, so its check reads the
+# base's abstract and pin order, which are made first where they are missing
+# or older than the base's layout. A lock on each hand-off folder keeps two
+# calls, such as the sign-off of both outlines side by side, from writing one
+# folder at once.
+HANDOFF_REFERENCE ?= $(if $(VARIANT),$(ROOT)/build/handoff)
 
 .PHONY: handoff handoff-views
 handoff:
+	@mkdir -p $(dir $(HANDOFF_DIR)) $(dir $(HANDOFF_REFERENCE))
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j3 handoff-views || exit 1; \
+	flock $(HANDOFF_DIR).lock $(MAKE) --no-print-directory -j3 handoff-views || exit 1; \
 	echo "Hand-off views built in $$(( $$(date +%s) - start )) s"
+	$(if $(HANDOFF_REFERENCE),flock $(HANDOFF_REFERENCE).lock $(MAKE) --no-print-directory VARIANT= \
+	  BUILD=$(ROOT)/build/flow HANDOFF_DIR=$(HANDOFF_REFERENCE) HANDOFF_WORK=$(HANDOFF_REFERENCE)_work \
+	  $(HANDOFF_REFERENCE)/txp.lef $(HANDOFF_REFERENCE)/txp.pins.csv)
 	python3 handoff_check.py --netlist $(HANDOFF_DIR)/txp.v --lef $(HANDOFF_DIR)/txp.lef \
-	  $(addprefix --liberty ,$(HANDOFF_MODELS))
+	  $(addprefix --liberty ,$(HANDOFF_MODELS)) $(addprefix --shift-liberty ,$(SHIFT_MODELS)) \
+	  --pins $(HANDOFF_DIR)/txp.pins.csv $(addprefix --reference ,$(HANDOFF_REFERENCE))
 	@ls -l $(HANDOFF_DIR)
 
-handoff-views: $(HANDOFF_DIR)/txp.gds $(HANDOFF_DIR)/txp.v $(HANDOFF_DIR)/txp.lef $(HANDOFF_SPEFS) \
-  $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+handoff-views: $(HANDOFF_DIR)/txp.gds $(HANDOFF_DIR)/txp.v $(HANDOFF_DIR)/txp.lef $(HANDOFF_PINS) \
+  $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(SHIFT_MODELS) $(HANDOFF_SDCS)
 
 $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v:
 	@echo "$@ is missing: the hand-off views need the routed layout (make final)"
@@ -287,12 +302,25 @@ $(HANDOFF_DIR)/txp.lef $(HANDOFF_SPEFS) &: $(BUILD)/final.odb handoff.tcl
 	  HANDOFF_CORNERS="slow:$(SLOW_VIEW) typ:$(TYP_VIEW) fast:$(FAST_VIEW)" \
 	  $(HANDOFF_TOOL) handoff.tcl $(call handoff_log,layout)
 
+# Pin order
+$(HANDOFF_PINS) &: $(BUILD)/final.odb pin_order.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_DESIGN=$< HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_TOOL) pin_order.tcl $(call handoff_log,pins)
+
 # Timing model of one corner, named after its cell library's corner
 $(HANDOFF_DIR)/%.lib: $(HANDOFF_DIR)/%.spef $(BUILD)/final.odb handoff_timing.tcl $(HANDOFF_CONSTRAINTS)
 	HANDOFF_DESIGN=$(BUILD)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_CORNERS=$(word 2,$(subst _, ,$*)):$* HANDOFF_SDC=$(ROOT)/constraints/txp_func.sdc \
 	  HANDOFF_LIBERTY=$@ HANDOFF_ARCS="$(HANDOFF_ARCS)" \
 	  $(HANDOFF_TOOL) handoff_timing.tcl $(call handoff_log,$*)
+
+# Timing model of scan shift at one corner, on that corner's parasitics
+$(HANDOFF_DIR)/txp_shift_%.lib: $(HANDOFF_DIR)/txp_%.spef $(BUILD)/final.odb handoff_timing.tcl \
+  $(HANDOFF_CONSTRAINTS)
+	HANDOFF_DESIGN=$(BUILD)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_CORNERS=$(firstword $(subst _, ,$*)):txp_$* HANDOFF_SDC=$(ROOT)/constraints/txp_shift.sdc \
+	  HANDOFF_LIBERTY=$@ HANDOFF_ARCS="$(SHIFT_ARCS)" \
+	  $(HANDOFF_TOOL) handoff_timing.tcl $(call handoff_log,txp_shift_$*)
 
 # Mode constraints, with the port budgets taken from the mean clock arrival
 # at both sign-off corners

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import collections
+import csv
+import os
 import re
 import sys
 
@@ -224,6 +227,246 @@ def corner_order(paths):
     return faults
 
 
+# PIN ORDER
+# Coordinates are compared in database units of 1 nm, so that a pin that is
+# off by one unit is told apart.
+PIN_COLUMNS = ["pin", "direction", "use", "edge", "index", "layer", "x", "y", "width", "height"]
+UPRIGHT_EDGES = ("west", "east", "notch_west", "notch_east")
+EDGE_REACH = 1000
+
+
+def units(value):
+    return round(float(value) * 1000)
+
+
+def box(centre_x, centre_y, width, height):
+    """A pin's rectangle from its centre and size, in database units."""
+    return (round((float(centre_x) - float(width) / 2) * 1000), round((float(centre_y) - float(height) / 2) * 1000),
+            round((float(centre_x) + float(width) / 2) * 1000), round((float(centre_y) + float(height) / 2) * 1000))
+
+
+def pin_view(path):
+    with open(path, newline="") as file:
+        reader = csv.reader(file)
+        header = next(reader, None)
+        if header != PIN_COLUMNS:
+            sys.exit(f"{path}: columns {header}, where {','.join(PIN_COLUMNS)} is expected")
+        rows = []
+        for number, fields in enumerate(reader, 2):
+            if len(fields) != len(PIN_COLUMNS):
+                sys.exit(f"{path}, line {number}: {len(fields)} fields")
+            row = dict(zip(PIN_COLUMNS, fields))
+            try:
+                row["index"] = int(row["index"])
+                row["box"] = box(row["x"], row["y"], row["width"], row["height"])
+            except ValueError:
+                sys.exit(f"{path}, line {number}: a number is not readable")
+            rows.append(row)
+    if not rows:
+        sys.exit(f"{path}: no pins")
+    return rows
+
+
+def pin_script(path):
+    """The pins made by the script, in its order: name, layer and rectangle."""
+    pins = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line.startswith(("place_pin ", "txp_supply_pin ")):
+            continue
+        signal = re.fullmatch(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                              r"-pin_size \{(\S+) (\S+)\}", line)
+        supply = re.fullmatch(r"txp_supply_pin (\S+) (?:POWER|GROUND) (\S+) \{(\S+) (\S+)\} \{(\S+) (\S+)\}", line)
+        match = signal or supply
+        if not match:
+            sys.exit(f"{path}, line {number}: not read: {line}")
+        pins.append((match.group(1), match.group(2), box(*match.group(3, 4, 5, 6))))
+    return pins
+
+
+def lef_geometry(path, top):
+    """Origin of the die in the block's frame, the size, the outline in the
+    block's frame and every pin rectangle in the block's frame."""
+    text = open(path).read()
+    macro = re.search(r"^\s*MACRO\s+" + re.escape(top) + r"\s*$(.*?)^\s*END\s+" + re.escape(top) + r"\s*$",
+                      text, re.S | re.M)
+    if not macro:
+        sys.exit(f"{path}: no macro {top}")
+    body = macro.group(1)
+    foreign = re.search(r"^\s*FOREIGN\s+\S+\s+(\S+)\s+(\S+)\s*;", body, re.M)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    overlap = re.search(r"LAYER\s+OVERLAP\s*;\s*POLYGON\s+([^;]+);", body)
+    if not (foreign and size and overlap):
+        sys.exit(f"{path}: FOREIGN, SIZE or the overlap polygon of {top} is missing")
+    # FOREIGN gives where the GDS cell's origin, the block frame's, lies
+    origin = (-units(foreign.group(1)), -units(foreign.group(2)))
+    values = [units(value) for value in overlap.group(1).split()]
+    outline = [(x + origin[0], y + origin[1]) for x, y in zip(values[0::2], values[1::2])]
+    shapes = collections.Counter()
+    for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+        for port in re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin, re.S | re.M):
+            layer = None
+            for line in port.splitlines():
+                fields = line.replace(";", " ").split()
+                if not fields:
+                    continue
+                if fields[0] == "LAYER":
+                    layer = fields[1]
+                elif fields[0] == "RECT" and layer and len(fields) == 5:
+                    x1, y1, x2, y2 = (units(value) for value in fields[1:])
+                    shapes[(name, layer, (min(x1, x2) + origin[0], min(y1, y2) + origin[1],
+                                          max(x1, x2) + origin[0], max(y1, y2) + origin[1]))] += 1
+                else:
+                    sys.exit(f"{path}: pin {name} has a shape that is not read: {line.strip()}")
+    return {"origin": origin, "size": (units(size.group(1)), units(size.group(2))),
+            "outline": outline, "shapes": shapes}
+
+
+def inside(outline, x, y):
+    crossings = 0
+    for (ax, ay), (bx, by) in zip(outline, outline[1:] + outline[:1]):
+        if ax == bx and ax > x and min(ay, by) < y < max(ay, by):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def outline_edges(outline):
+    """Each side of the outline, named as the pin order names it."""
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
+    edges = []
+    for (ax, ay), (bx, by) in zip(outline, outline[1:] + outline[:1]):
+        if ax == bx:
+            if ax == min(xs):
+                name = "west"
+            elif ax == max(xs):
+                name = "east"
+            else:
+                name = "notch_west" if inside(outline, ax - 1, (ay + by) / 2) else "notch_east"
+        else:
+            if ay == min(ys):
+                name = "south"
+            elif ay == max(ys):
+                name = "north"
+            else:
+                name = "notch_south" if inside(outline, (ax + bx) / 2, ay - 1) else "notch_north"
+        edges.append((name, (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))))
+    return edges
+
+
+def nearest_edge(edges, rectangle):
+    x1, y1, x2, y2 = rectangle
+    best, best_gap = None, EDGE_REACH
+    for name, (ex1, ey1, ex2, ey2) in edges:
+        gap = max(0, ex1 - x2, x1 - ex2) ** 2 + max(0, ey1 - y2, y1 - ey2) ** 2
+        if gap ** 0.5 <= best_gap:
+            best, best_gap = name, gap ** 0.5
+    return best
+
+
+def pin_order(path, rows, script, geometry, ports, supplies):
+    """The pin order against the netlist's ports, the abstract's pins and the
+    outline, and the pin script against the table."""
+    faults = []
+    signals = collections.Counter(row["pin"] for row in rows if row["use"] == "signal")
+    for name in sorted(set(ports) - set(signals)):
+        faults.append(f"{path}: port {name} has no pin")
+    for name, count in sorted(signals.items()):
+        if name not in ports:
+            faults.append(f"{path}: pin {name} is not a port of the netlist")
+        elif count != 1:
+            faults.append(f"{path}: port {name} has {count} pins")
+    for row in rows:
+        name = row["pin"]
+        if row["use"] == "signal":
+            if name in ports and row["direction"] != ports[name]:
+                faults.append(f"{path}: pin {name} is {row['direction']}, the netlist has {ports[name]}")
+        elif supplies.get(name) != row["use"] or row["direction"] != "inout" or row["edge"] != "face":
+            faults.append(f"{path}: supply pin {name} ({row['use']}, {row['direction']}, {row['edge']}) "
+                          "is not an inout supply pin of the abstract on the face")
+
+    # Shapes against the abstract
+    shapes = collections.Counter((row["pin"], row["layer"], row["box"]) for row in rows)
+    for name, layer, rectangle in sorted(shapes - geometry["shapes"]):
+        faults.append(f"{path}: pin {name} on {layer} at {rectangle} nm is not in the abstract")
+    for name, layer, rectangle in sorted(geometry["shapes"] - shapes):
+        faults.append(f"{path}: the abstract's pin {name} on {layer} at {rectangle} nm is missing")
+
+    # Edges and order along each edge
+    edges = outline_edges(geometry["outline"])
+    for row in rows:
+        if row["use"] != "signal":
+            continue
+        edge = nearest_edge(edges, row["box"])
+        if edge != row["edge"]:
+            faults.append(f"{path}: pin {row['pin']} lies on {edge or 'no edge'}, not on {row['edge']}")
+    for edge in sorted(set(row["edge"] for row in rows)):
+        members = [row for row in rows if row["edge"] == edge]
+        if edge in UPRIGHT_EDGES:
+            members.sort(key=lambda row: (row["box"][1], row["box"][0]))
+        else:
+            members.sort(key=lambda row: (row["box"][0], row["box"][1]))
+        for position, row in enumerate(members, 1):
+            if row["index"] != position:
+                faults.append(f"{path}: pin {row['pin']} is number {position} along {edge}, "
+                              f"not {row['index']}")
+
+    # The script makes the table's pins, in its order
+    listed = [(row["pin"], row["layer"], row["box"]) for row in rows]
+    if script != listed:
+        differ = sum(1 for made, wanted in zip(script, listed) if made != wanted)
+        faults.append(f"{path}: the pin script makes {len(script)} pins against {len(listed)} in the table, "
+                      f"{differ + abs(len(script) - len(listed))} of them differ")
+    return faults
+
+
+def kept_pins(name, rows, geometry, reference_name, reference_rows, reference_geometry):
+    """The reduced outline against the base: the same die but for a strip along
+    the south edge, every pin off the south edge where it was, and the south
+    pins in the base's order and x positions, moved north by the cut."""
+    faults = []
+    width, height = geometry["size"]
+    base_width, base_height = reference_geometry["size"]
+    cut = base_height - height
+    north = geometry["origin"][1] + height
+    base_north = reference_geometry["origin"][1] + base_height
+    if width != base_width or geometry["origin"][0] != reference_geometry["origin"][0] or north != base_north:
+        faults.append(f"{name}: the die is not the base's less a strip along the south edge")
+    if geometry["origin"][1] - reference_geometry["origin"][1] != cut:
+        faults.append(f"{name}: the south edge lies {geometry['origin'][1] - reference_geometry['origin'][1]} nm "
+                      f"north of the base's, where the height is {cut} nm less")
+    print(f"Cut of the reduced outline: {cut / 1000:.3f} um, from the two abstracts")
+
+    def key(row):
+        return row["pin"], row["layer"], row["box"], row["edge"], row["index"]
+
+    kept = collections.Counter(key(row) for row in reference_rows if row["edge"] != "south")
+    present = collections.Counter(key(row) for row in rows if row["edge"] != "south")
+    for pin, layer, rectangle, edge, index in sorted(kept - present):
+        faults.append(f"{name}: kept pin {pin} ({edge} {index}, {layer} at {rectangle} nm in {reference_name}) "
+                      "is not where it was")
+    for pin, layer, rectangle, edge, index in sorted(present - kept):
+        faults.append(f"{name}: pin {pin} ({edge} {index}, {layer} at {rectangle} nm) is not a kept pin "
+                      f"of {reference_name}")
+
+    south = sorted((row for row in rows if row["edge"] == "south"), key=lambda row: row["index"])
+    base_south = sorted((row for row in reference_rows if row["edge"] == "south"), key=lambda row: row["index"])
+    if [row["pin"] for row in south] != [row["pin"] for row in base_south]:
+        wrong = [f"{row['index']} {row['pin']}" for row, base in zip(south, base_south) if row["pin"] != base["pin"]]
+        faults.append(f"{name}: the south pins are not in the order of {reference_name}: "
+                      f"{len(south)} against {len(base_south)}, differing at " + ", ".join(wrong[:6]))
+    for row, base in zip(south, base_south):
+        x1, y1, x2, y2 = base["box"]
+        moved = (x1, y1 + cut, x2, y2 + cut)
+        if row["pin"] == base["pin"] and (row["layer"], row["box"]) != (base["layer"], moved):
+            faults.append(f"{name}: south pin {row['pin']} on {row['layer']} at {row['box']} nm, where "
+                          f"{reference_name} moved north by the cut puts it on {base['layer']} at {moved} nm")
+    if not faults:
+        print(f"{len(kept)} kept pin shapes where they were in {reference_name}, and {len(south)} south pins "
+              f"in its order, moved north by the cut")
+    return faults
+
+
 def compare(reference_name, reference, name, other, what):
     faults = []
     for pin in sorted(set(reference) - set(other)):
@@ -242,8 +485,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", action="append", required=True,
-                        help="a timing model; several are given from the slowest corner to the fastest")
+                        help="a timing model of the func mode; several are given from the slowest corner "
+                             "to the fastest")
+    parser.add_argument("--shift-liberty", action="append", default=[],
+                        help="a timing model of the shift mode, held as the func models are")
+    parser.add_argument("--pins", help="the pin order table, with its pin script beside it")
+    parser.add_argument("--reference",
+                        help="the base outline's hand-off folder, whose pins the reduced outline keeps")
     arguments = parser.parse_args()
+    if arguments.reference and not arguments.pins:
+        parser.error("--reference needs --pins")
 
     ports = netlist_ports(arguments.netlist, arguments.top)
     if not ports:
@@ -252,12 +503,32 @@ def main():
     faults = compare(arguments.netlist, ports, arguments.lef, lef_signals, "pin")
     if not lef_supplies:
         faults.append(f"{arguments.lef}: no supply pins")
-    for path in arguments.liberty:
+    models = arguments.liberty + arguments.shift_liberty
+    for path in models:
         signals, supplies = liberty_pins(path, arguments.top)
         faults += compare(arguments.netlist, ports, path, signals, "pin")
         faults += compare(arguments.lef, lef_supplies, path, supplies, "supply pin")
-    if len(arguments.liberty) > 1:
-        faults += corner_order(arguments.liberty)
+    ordered = [paths for paths in (arguments.liberty, arguments.shift_liberty) if len(paths) > 1]
+    for paths in ordered:
+        faults += corner_order(paths)
+
+    rows = []
+    if arguments.pins:
+        rows = pin_view(arguments.pins)
+        script = os.path.splitext(arguments.pins)[0] + ".tcl"
+        geometry = lef_geometry(arguments.lef, arguments.top)
+        faults += pin_order(arguments.pins, rows, pin_script(script), geometry, ports, lef_supplies)
+    if arguments.reference:
+        reference_pins = os.path.join(arguments.reference, os.path.basename(arguments.pins))
+        reference_lef = os.path.join(arguments.reference, os.path.basename(arguments.lef))
+        reference_rows = pin_view(reference_pins)
+        reference_geometry = lef_geometry(reference_lef, arguments.top)
+        reference_script = pin_script(os.path.splitext(reference_pins)[0] + ".tcl")
+        reference_faults = pin_order(reference_pins, reference_rows, reference_script, reference_geometry,
+                                     ports, lef_supplies)
+        faults += reference_faults
+        if not reference_faults:
+            faults += kept_pins(arguments.pins, rows, geometry, reference_pins, reference_rows, reference_geometry)
 
     for fault in faults:
         print(fault)
@@ -265,8 +536,9 @@ def main():
         print("FAIL: the hand-off views disagree as above")
         return 1
     print(f"{len(ports)} ports and {len(lef_supplies)} supply pins agree in the netlist, the abstract "
-          f"and the timing models ({len(arguments.liberty)})"
-          + (", whose delays fall from corner to corner" if len(arguments.liberty) > 1 else ""))
+          f"and the timing models ({len(models)})"
+          + (", whose delays fall from corner to corner" if ordered else "")
+          + (f", and with the pin order of {len(rows)} pin shapes" if rows else ""))
     return 0
 
 

@@ -45,14 +45,16 @@ report_checks -path_delay min_max -format end -group_path_count 1
 
 if { $model } {
   # TIMING MODEL
-  lassign [split [lindex $pairs 0] :] corner view
+  # The library takes the model's file name, which gives mode and corner.
+  set corner [lindex [split [lindex $pairs 0] :] 0]
   set liberty $::env(HANDOFF_LIBERTY)
-  write_timing_model -corner $corner -library_name $view $liberty
+  set library [file rootname [file tail $liberty]]
+  write_timing_model -corner $corner -library_name $library $liberty
   check_written $liberty
 
   # The model read back: one pin for each port, and the arcs asked for
   read_liberty $liberty
-  set cell [get_lib_cells -quiet $view/txp]
+  set cell [get_lib_cells -quiet $library/txp]
   if { [llength $cell] != 1 } {
     utl::error FLW 994 "$liberty has no cell txp."
   }
@@ -63,7 +65,7 @@ if { $model } {
     }
   }
   set ports [lsort $ports]
-  set pins [lsort [lmap pin [get_lib_pins $view/txp/*] { get_name $pin }]]
+  set pins [lsort [lmap pin [get_lib_pins $library/txp/*] { get_name $pin }]]
   if { $pins ne $ports } {
     utl::error FLW 995 "$liberty has [llength $pins] pins against [llength $ports] ports."
   }
@@ -76,7 +78,7 @@ if { $model } {
       utl::error FLW 996 "$liberty has no arc from [string map {: " to "} $wanted]."
     }
   }
-  puts "$view: cell txp with [llength $pins] pins and [llength $arcs] arcs"
+  puts "$library: cell txp with [llength $pins] pins and [llength $arcs] arcs"
 } else {
   # MODE CONSTRAINTS
   # The file names the first corner's library in each set_driving_cell. That
