@@ -140,33 +140,137 @@ folder, ``make -C flow handoff`` writes those of the reduced outline.
      - ``txp.lef``
      - pins and obstructions, cut back to the L, with the L as an overlap
        polygon
+   * - Pin order
+     - ``txp.pins.csv``, ``txp.pins.tcl``
+     - every signal and supply pin shape with its edge and place along it,
+       as a table and as a script for OpenROAD
    * - Netlist
      - ``txp.v``
      - the final netlist, scan stitched
    * - Parasitics
      - ``txp_<corner>.spef``
-     - extracted with the kit's nominal rules; capacitance scaled by 1.12
-       at slow and 0.88 at fast, as sign-off takes the corners
-   * - Timing
+     - one extraction with the kit's nominal rules; capacitance scaled by
+       1.12 at slow and 0.88 at fast
+   * - Timing, ``func``
      - ``txp_<corner>.lib``
-     - one model a corner, each written in a session with only that
-       corner's libraries, from the ``func`` constraints
+     - slow, typical and fast, from ``txp_func.sdc``
+   * - Timing, ``shift``
+     - ``txp_shift_<corner>.lib``
+     - slow and fast, from ``txp_shift.sdc``
    * - Constraints
      - ``txp_func.sdc``, ``txp_shift.sdc``
      - self-contained copies of the mode constraints
 
-``make handoff`` ends with ``flow/handoff_check.py``, which holds the pins
-of the netlist, the abstract and the three timing models to one another, and
-reads every clock-to-output and clock-insertion table of the models at an
-input slew of 0.1 ns and a load of 0.1 pF: each must be shorter at typical
-than at slow, and at fast than at typical. A fast model written with the
-slow corner's libraries also loaded would take the slow delays and hide hold
-misses at the top; the bad-input case ``tests/cases/handoff_check_bad.sh``
-gives the check such a model, and it fails. On the views of the base and of
-the reduced outline (R17), the typical tables are 0.61 to 0.67 of the slow
-ones and the fast 0.64 to 0.70 of the typical ones.
+Each timing model is written in a session with only its own corner's
+libraries and parasitics, since a model written with several corners loaded
+takes the slow corner's clock-to-output into the fast one.
 
-The timing models ignore exceptions with ``-to`` or ``-through``, so they
-can be tighter than the block. In particular ``scan_out`` keeps its
-clock-to-output arcs in the ``func`` model, although ``func`` does not time
-it.
+Pin order
+---------
+
+The pin order is read from the routed database. It has one row for each pin
+shape, 332 in either outline: 262 signal pins and 35 ``TopMetal1`` shapes
+each of ``VDD`` and ``VSS``. Coordinates are in the block's frame, which is
+the frame of the DEF and GDS. The reduced outline's abstract has its origin
+at the die's lower left corner, so its pins lie 117.18 um lower there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``pin``
+     - port name, bus bits written out (``out_data[5]``)
+   * - ``direction``, ``use``
+     - ``input``, ``output`` or ``inout``, and ``signal``, ``power`` or
+       ``ground``
+   * - ``edge``
+     - ``west``, ``south``, ``east``, ``notch_south`` (the notch's south
+       side) or ``face`` for the supply pins
+   * - ``index``
+     - place along the edge from 1, counted south to north on ``west`` and
+       ``east`` and west to east elsewhere
+   * - ``layer``
+     - ``Metal2``, ``Metal3`` or ``TopMetal1``
+   * - ``x``, ``y``, ``width``, ``height``
+     - centre and size in um
+
+Both outlines have 106 pins on ``west``, 43 on ``notch_south``, 43 on
+``east`` and 70 on ``south``. ``txp.pins.tcl`` places each signal pin with
+``place_pin`` and makes each supply pin shape in the database, since
+``place_pin`` gives a net one shape only. The session that writes it takes
+every pin off the loaded design, runs the script, and fails unless every
+shape comes back exactly.
+
+Timing models
+-------------
+
+The ``func`` models are written from ``txp_func.sdc`` without the port
+drivers. What they leave out:
+
+- The false path to ``scan_out``. The models keep its clock-to-output arcs,
+  although ``func`` does not time it. The false paths from ``scan_in`` and
+  the hold false paths from the resets are honoured, so those pins have no
+  such arcs.
+- The 5.0 ns bound on the reset ports, which has no place in a model. The
+  top applies it from ``txp_func.sdc``.
+
+The ``shift`` models are written the same way from ``txp_shift.sdc``, at the
+slow and fast corners. They hold for a top level that drives both clock
+ports from the one 40 ns tester clock and keeps ``scan_en`` and
+``test_mode`` at 1.
+
+- ``scan_en`` and ``test_mode`` have no arcs, since the mode holds them
+  constant.
+- ``scan_in`` has setup and hold arcs to ``pix_clk``. ``scan_out[0]`` is
+  launched by ``me_clk``, because chain 0 ends with the ``me_clk`` flops,
+  and the other seven by ``pix_clk``.
+- The resets bypass their synchronizers and have setup and hold arcs to
+  both clocks.
+- The functional inputs keep their setup and hold arcs, because the kit's
+  scan flop times its data pin whatever the scan enable. In shift they carry
+  nothing, and the top can leave them untimed.
+
+At one corner the clock-to-output and clock insertion tables of the two
+modes agree within 0.3 ps, since both come from the same layout and
+parasitics.
+
+All models and the SPEF come from the flow's own extraction of the routed
+layout with the kit's rules. Slow and fast are that nominal extraction with
+every capacitance scaled by 1.12 and 0.88, as sign-off takes those corners.
+The extraction itself is not sign-off's. On the base layout it gives
+325.3 pF in total against sign-off's 315.6 pF, and the median net over
+2 fF has 5% more capacitance, so the models' delays err on the long side.
+
+Checks
+------
+
+``make handoff`` ends with ``flow/handoff_check.py``. It holds the pins of
+the netlist, the abstract, the pin order and the five timing models to one
+another. The pin order must match the abstract shape for shape, its edges
+and indices must follow from the abstract's outline, and its script must
+make exactly the pins of its table. Every clock-to-output and
+clock-insertion table of the models is read at an input slew of 0.1 ns and a
+load of 0.1 pF, and must be shorter at typical than at slow and at fast than
+at typical, in each mode.
+
+For the reduced outline the check also reads the base's abstract and pin
+order from ``build/handoff``, which the target makes first where they are
+missing or older than the base's layout, so the base's routed layout must
+exist. It takes the cut from the two abstracts (117.18 um), and requires
+that every pin off the south edge, supply pins included, is exactly where
+it is in the base, and that the south pins come in the base's order with the
+base's x positions, moved north by the cut.
+
+The bad-input cases ``tests/cases/handoff_check_bad.sh``,
+``tests/cases/shift_models_bad.sh`` and ``tests/cases/pin_order_bad.sh``
+give the check a model without a pin, a fast model with the slow corner's
+delays in each mode, and pin orders with two pins swapped or one pin moved,
+against their own abstract and against the base. The check fails on each.
+
+On the layouts of R20, the check passes on the base. On the reduced outline
+the signal pins pass, but 51 of the 70 supply pin shapes differ from the
+base's. Most start 7.80 um (``VSS``) or 15.36 um (``VDD``) above the pin
+floor instead of at it, and 28 end 3.78 or 6.04 um away from the base's top
+end, most of them below the notch. Until the power grid gives both outlines
+the same supply pins, the reduced outline's hand-off fails.
