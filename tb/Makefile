@@ -56,7 +56,7 @@ VERILATOR_BIN = $(VERILATOR_DIR)/txp_tb
 
 $(VERILATOR_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN)
 	mkdir -p $(VERILATOR_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -DFUNCTIONAL \
 	  --build-jobs $(THREADS) --top-module txp_tb -Mdir $(VERILATOR_DIR) -o txp_tb \
 	  $(BENCH_FILES) $(RTL_FILES) $(MODELS) > $(VERILATOR_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(VERILATOR_DIR)/build.log | head -40; exit 1; }

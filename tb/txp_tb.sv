@@ -205,26 +205,17 @@ module txp_tb;
   endfunction
 
   function automatic void offer(logic [31:0] word);
-    vec_in_data = word;
-    vec_in_valid = 1;
+    vec_in_data <= word;
+    vec_in_valid <= 1;
     offer_taken = 0;
   endfunction
 
-  always @(negedge me_clk) begin
-    if (vec_in_valid !== 1'b1 || offer_taken) begin
-      offer_taken = 0;
-      if (send_queue.size() > 0 && !random_chance(STREAM_SEND, send_idle_percent)) begin
-        offer(send_queue.pop_front());
-      end else begin
-        vec_in_valid = 0;
-        vec_in_data = random_word(STREAM_IDLE);
-      end
-    end
-  end
-
   bit packet_was_open;
   txp_config_t staged;
+  bit link_scramble;                      // random link inputs before the first reset
 
+  // The sender takes the word and offers the next one at the same rising edge, with nonblocking stores,
+  // so that every reader in that time step sees the word that the block sampled.
   always @(posedge me_clk) begin
     me_cycle++;
     if (vec_in_valid === 1'b1 && vec_in_ready === 1'b1) begin
@@ -239,6 +230,19 @@ module txp_tb;
         if (packet_was_open && !model.packet_open && model.staging.clear_status && model.shadow == staged)
           status_epoch++;
         collect_outbound();
+      end
+    end
+
+    if (link_scramble) begin
+      vec_in_valid <= random_word(STREAM_IDLE);
+      vec_in_data <= random_word(STREAM_IDLE);
+    end else if (vec_in_valid !== 1'b1 || offer_taken) begin
+      offer_taken = 0;
+      if (send_queue.size() > 0 && !random_chance(STREAM_SEND, send_idle_percent)) begin
+        offer(send_queue.pop_front());
+      end else begin
+        vec_in_valid <= 0;
+        vec_in_data <= random_word(STREAM_IDLE);
       end
     end
   end
@@ -256,12 +260,15 @@ module txp_tb;
   logic [31:0] offered_word;
   int outbound_received;
 
-  always @(negedge me_clk) begin
-    case (ready_mode)
-      READY_ALWAYS: vec_out_ready = 1;
-      READY_LOW: vec_out_ready = 0;
-      default: vec_out_ready = random_chance(STREAM_READY, ready_percent);
-    endcase
+  always @(posedge me_clk) begin
+    if (link_scramble)
+      vec_out_ready <= random_word(STREAM_IDLE);
+    else
+      case (ready_mode)
+        READY_ALWAYS: vec_out_ready <= 1;
+        READY_LOW: vec_out_ready <= 0;
+        default: vec_out_ready <= random_chance(STREAM_READY, ready_percent);
+      endcase
   end
 
   // OUTBOUND SCOREBOARD
@@ -681,22 +688,24 @@ module txp_tb;
   end
 
   // VIDEO DRIVER
+  // Every input is stored with <= at a clock edge, like a register, so that no process of that time step
+  // sees it change.
   function automatic void drive_source_idle();
-    src_prev_valid = 0;
-    src_prev_sof = 0;
-    src_prev_sol = 0;
-    src_next_valid = 0;
-    src_next_sof = 0;
-    src_next_sol = 0;
-    src_prev_data = {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
-    src_next_data = {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
+    src_prev_valid <= 0;
+    src_prev_sof <= 0;
+    src_prev_sol <= 0;
+    src_next_valid <= 0;
+    src_next_sof <= 0;
+    src_next_sol <= 0;
+    src_prev_data <= {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
+    src_next_data <= {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
   endfunction
 
   function automatic void drive_interp_idle();
-    interp_valid = 0;
-    interp_sof = 0;
-    interp_sol = 0;
-    interp_data = {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
+    interp_valid <= 0;
+    interp_sof <= 0;
+    interp_sol <= 0;
+    interp_data <= {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
   endfunction
 
   // Source frames of output frame k: previous and next source index
@@ -782,14 +791,14 @@ module txp_tb;
           scene.render_line(prev_source, source_line_index, source_prev);
           scene.render_line(next_source, source_line_index, source_next);
         end
-        src_prev_data = source_prev[source_position];
-        src_next_data = source_next[source_position];
-        src_prev_valid = 1;
-        src_next_valid = 1;
-        src_prev_sof = t == 0;
-        src_next_sof = t == 0;
-        src_prev_sol = source_position == 0;
-        src_next_sol = source_position == 0;
+        src_prev_data <= source_prev[source_position];
+        src_next_data <= source_next[source_position];
+        src_prev_valid <= 1;
+        src_next_valid <= 1;
+        src_prev_sof <= t == 0;
+        src_next_sof <= t == 0;
+        src_prev_sol <= source_position == 0;
+        src_next_sol <= source_position == 0;
       end else begin
         drive_source_idle();
       end
@@ -801,10 +810,10 @@ module txp_tb;
       if (interp_t >= 0 && interp_line_index < lines && interp_position >= 0 && interp_position < PAIRS) begin
         if (interp_position == 0)
           prepare_interp_line(interp_line_index);
-        interp_data = line_interp[interp_position];
-        interp_valid = 1;
-        interp_sof = interp_line_index == 0 && interp_position == 0;
-        interp_sol = interp_position == 0;
+        interp_data <= line_interp[interp_position];
+        interp_valid <= 1;
+        interp_sof <= interp_line_index == 0 && interp_position == 0;
+        interp_sol <= interp_position == 0;
         drive_expected = line_expected[interp_position];
         drive_line = interp_line_index;
         drive_pair = interp_position;
@@ -818,7 +827,7 @@ module txp_tb;
 
       // previous-stream marker that disagrees with the next stream
       if (marker_glitch >= 0 && t == last_active + marker_glitch) begin
-        src_prev_valid = 1;
+        src_prev_valid <= 1;
         if (model_live)
           model.set_align_error();
       end
@@ -876,7 +885,7 @@ module txp_tb;
     checking = 1;
     link_lost = 1;
     send_queue.delete();
-    vec_in_valid = 0;
+    vec_in_valid <= 0;
     offered_held = 0;
     if (pix) begin
       pix_reset_count++;
@@ -904,8 +913,8 @@ module txp_tb;
   // Assert, hold, release and reopen; the first words are offered in the first me_clk cycle after the release
   task automatic reset_pulse(bit pix, bit me, real length_ns);
     logic [31:0] first_words [$];
-    reset_busy++;
     settle_off_edges();
+    reset_busy++;
     if (verbose)
       $display("[%0.1f ns] frame %0d clock %0d: %s%s%s for %0.1f ns", $realtime, frame_number, frame_t,
                pix ? "pix_rst_n" : "", pix && me ? " and " : "", me ? "me_rst_n" : "", length_ns);
@@ -936,8 +945,8 @@ module txp_tb;
         send_queue.push_front(first_words[i]);
     end
     while (reopen_wait)
-      @(posedge me_clk);
-    repeat (4) @(posedge me_clk);
+      step_after_me_edge();
+    repeat (4) step_after_me_edge();
     reset_busy--;
   endtask
 
@@ -995,12 +1004,12 @@ module txp_tb;
   function automatic void idle_inputs();
     drive_source_idle();
     drive_interp_idle();
-    vec_in_valid = 0;
-    vec_in_data = '0;
-    vec_out_ready = 1;
-    scan_en = 0;
-    test_mode = 0;
-    scan_in = '0;
+    vec_in_valid <= 0;
+    vec_in_data <= '0;
+    vec_out_ready <= 1;
+    scan_en <= 0;
+    test_mode <= 0;
+    scan_in <= '0;
   endfunction
 
   task automatic wait_link_quiet();
@@ -1078,6 +1087,11 @@ module txp_tb;
     #0.01;
   endtask
 
+  task automatic step_after_pix_edge();
+    @(negedge pix_clk);
+    #0.01;
+  endtask
+
   task automatic run_actions();
     action_t action;
     logic [31:0] words [$];
@@ -1087,7 +1101,7 @@ module txp_tb;
       action = actions[i];
       if (action.kind == ACTION_RESET_INBOUND) begin
         while (blanking_frame < action.frame)
-          @(negedge pix_clk);
+          step_after_pix_edge();
         reset_busy++;
         send_idempotent(10);
         target = inbound_accepted + send_queue.size() + (vec_in_valid === 1'b1 && !offer_taken ? 1 : 0);
@@ -1098,7 +1112,7 @@ module txp_tb;
           fail($sformatf("frame %0d: inbound words for the reset sweep not taken", action.frame));
       end else begin
         while (!reached(action.frame, action.t))
-          @(negedge pix_clk);
+          step_after_pix_edge();
       end
       case (action.kind)
         ACTION_WORD: send(action.word);
@@ -1793,9 +1807,9 @@ module txp_tb;
     me_rst_n = 0;
     reset_busy++;
     model.reset();
-    repeat (20) @(posedge me_clk);
+    repeat (20) step_after_me_edge();
     checking = 1;
-    repeat (20) @(posedge me_clk);
+    repeat (20) step_after_me_edge();
     settle_off_edges();
     pix_rst_n = 1;
     me_rst_n = 1;
@@ -1807,7 +1821,7 @@ module txp_tb;
     for (int i = 1; i < words.size(); i++)
       send(words[i]);
     while (reopen_wait)
-      @(posedge me_clk);
+      step_after_me_edge();
     reset_busy--;
   endtask
 
@@ -1815,32 +1829,35 @@ module txp_tb;
   task automatic random_start();
     logic [31:0] words [$];
     int variant;
+    logic [2:0] markers;
     // The design's own assertions judge state that only a reset defines.
     $assertoff;
     pix_rst_n = 1;
     me_rst_n = 1;
     model.reset();
+    link_scramble = 1;
     repeat (300) begin
       @(negedge pix_clk);
-      src_prev_valid = random_word(STREAM_IDLE);
-      src_prev_sof = random_word(STREAM_IDLE);
-      src_prev_sol = random_word(STREAM_IDLE);
-      src_next_valid = src_prev_valid;
-      src_next_sof = src_prev_sof;
-      src_next_sol = src_prev_sol;
-      src_prev_data = {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
-      src_next_data = {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
-      interp_valid = random_word(STREAM_IDLE);
-      interp_sof = random_word(STREAM_IDLE);
-      interp_sol = random_word(STREAM_IDLE);
-      interp_data = {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
-      vec_in_valid = random_word(STREAM_IDLE);
-      vec_in_data = random_word(STREAM_IDLE);
-      vec_out_ready = random_word(STREAM_IDLE);
+      markers = random_word(STREAM_IDLE);
+      src_prev_valid <= markers[0];
+      src_prev_sof <= markers[1];
+      src_prev_sol <= markers[2];
+      src_next_valid <= markers[0];
+      src_next_sof <= markers[1];
+      src_next_sol <= markers[2];
+      src_prev_data <= {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
+      src_next_data <= {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
+      markers = random_word(STREAM_IDLE);
+      interp_valid <= markers[0];
+      interp_sof <= markers[1];
+      interp_sol <= markers[2];
+      interp_data <= {random_word(STREAM_IDLE), random_word(STREAM_IDLE)};
     end
     drive_source_idle();
     drive_interp_idle();
-    vec_in_valid = 0;
+    settle_off_edges();
+    link_scramble = 0;
+    vec_in_valid <= 0;
 
     // both together in reset_min; me_rst_n alone and then pix_rst_n alone in reset_alone
     variant = test == "reset_min" ? 0 : 2;
@@ -1878,7 +1895,7 @@ module txp_tb;
           pending = 1;
       if (!pending || waited > 3000)
         break;
-      @(posedge me_clk);
+      step_after_me_edge();
       waited++;
     end
     foreach (expected_words[i]) begin
@@ -1922,7 +1939,11 @@ module txp_tb;
 
     foreach (random_state[i])
       random_state[i] = 32'h1234567 + 32'h9E3779B9 * (seed * STREAM_COUNT + i + 1);
-    me_phase = ME_PERIOD * (random_range(STREAM_TEST, 1, 97) / 100.0);
+    // The pix_clk half period is rounded to whole even picoseconds and me_clk starts on an odd one, so that
+    // no edge of one clock shares a time step with an edge of the other. The two clocks' processes of the
+    // testbench then never run in one time step, whatever order a simulator gives them.
+    pix_period = 0.004 * $rtoi(pix_period * 250.0 + 0.5);
+    me_phase = ME_PERIOD * (random_range(STREAM_TEST, 1, 97) / 100.0) + 0.001;
 
     failures = 0;
     pix_cycle = 0;
@@ -1942,6 +1963,7 @@ module txp_tb;
     settings = default_settings();
     send_idle_percent = 10;
     offer_taken = 0;
+    link_scramble = 0;
     last_accept_cycle = 0;
     inbound_accepted = 0;
     status_epoch = 0;
