@@ -90,11 +90,6 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "the scan chain that holds the me_clk flops ends on this flop; scan_out carries data only in shift, where one tester clock drives both clock ports, and is cut from timing in func"
 
-# NAMES THAT SYNTHESIS GIVES OTHERWISE
-[[retimed]]
-registers = ["u_window.*", "u_stats.late_terms", "u_stats.late_pair_sad", "u_stats.late_block_sad", "u_classify.stage3_product1", "u_classify.stage3_product2", "blk_sad1", "blk_sad2"]
-reason = "synthesis numbers the elements of the unpacked register arrays of the windows (two sources, two slots) in the other order from the RTL reader, and names these statistics and classifier registers otherwise, so they cannot be paired by name; the equivalence check of the flow proves the netlist equal to the RTL with registers free, and what they feed rests on the random runs"
-
 # EXTRA BENCH
 # Three frames of 848 lines reach history memory 3 (rows 51 and up). They take about 50 s,
 # more than the 40 s that the main bench has for all its runs.
