@@ -284,15 +284,40 @@ a full outbound FIFO, or a closed link, is dropped and counted in ``DROPS``.
 Timing of the update
 --------------------
 
-Each block's update, history read included, finishes within its own 8
-clocks on the row's last line. One 64-bit history word holds 8 blocks, so
-one read of the row's old word, one read of the upper row's word and one
-write serve 8 blocks. Only step 6 is in the loop with the left neighbour,
-and its decision is ready 8 clocks after the left one's.
+On the row's last line the statistics of one block reach the classifier every
+8 clocks, in column order, and each block's update, history read included,
+must finish within its own 8 clocks. The update time of a block is the number
+of clocks from its start to its end, both included. It starts in the clock in
+which its statistics are presented to the classifier (``blk_valid``), the
+first of its 8 clocks. It ends in the clock at whose edge its new byte (class,
+count and average) is registered in the history word, from where step 6 of
+the block to its right takes it.
+
+The statistics are registered in the first clock, steps 1 to 5 take the next
+four, and step 6 is decided in the sixth, which registers the byte. The update
+time is therefore 6 clocks against the limit of 8. Only step 6 is in the loop
+with the left neighbour, whose byte is registered 8 clocks before it is used.
+
+The history read is not timed from its issue, because one 64-bit word holds
+8 blocks. The row's old word and the upper row's word are read once for the 8
+blocks while the previous word is in use, at least 57 clocks before the word's
+first block starts, so a time counted from the read would grow with the
+block's place in the word and say nothing about whether the update keeps
+pace. The read is held to a deadline instead. Both words must be captured in
+the classifier by the end of the 3rd clock of the word's first block, because
+they are taken over for the word's 8 blocks at the end of its 4th clock. What
+remains of the read for each block is the choice of its byte from the word
+taken over, which falls inside the counted clocks. The new word is written to
+history once, in the first write slot after its last byte.
 
 The history port is shared by a fixed schedule of 4 clocks: classifier read,
 classifier write, blend class-row load and scroll lookup, one slot each. No
 requester waits more than 4 clocks.
+
+The bench sees only the ports, so an assertion in the classifier checks both
+rules for every block of every run. It stops the run when a block takes over
+8 clocks or a word is captured late, and prints the longest update time so
+far as ``FIGURE class_update_clocks N`` each time it grows.
 
 History addressing
 ------------------
@@ -634,8 +659,8 @@ Pipeline and sizes
      - 6 clocks (limit 10)
      - input register, two blend stages, output register, with 2 spare
    * - Class update
-     - 8 clocks a block
-     - one block column per 8 pairs
+     - 6 clocks a block (limit 8)
+     - statistics register, four clocks of steps 1 to 5, step 6 and the byte register
 
 Timing budgets
 --------------
