@@ -845,4 +845,31 @@ module txp_classify (
     end
   end
 
+  // CLASS UPDATE CHECK
+  // The bench sees only the ports, so each block's update is timed here and
+  // the longest time is printed for sign-off, one line each time it grows.
+  // Nothing here drives logic, so synthesis keeps none of it.
+  default clocking @(posedge clk); endclocking
+
+  let started(back) = $past({blk_valid & frame_new_pair, blk_row, blk_col}, back) == {1'b1, stage5_row, stage5_col};
+  // At most one of the last 7 clocks presented the block, and 9 stands for
+  // any longer time.
+  let update_clocks = 9 - 7 * started(1) - 6 * started(2) - 5 * started(3) - 4 * started(4) - 3 * started(5) - 2 * started(6) - started(7);
+
+  int update_clocks_longest = 0;
+
+  always_ff @(posedge clk) begin
+    if (word_advance)
+      assert (fetch_row == stage3_row && fetch_word == stage3_col[6:3] && !fetch_old_needed && !fetch_upper_needed
+              && !(issue_valid && !issue_kind[1]) && !(access_valid && !access_kind[1]) && !(capture_valid && !capture_kind[1]))
+      else $error("history of row %0d word %0d not captured before its first block", stage3_row, stage3_col[6:3]);
+    if (stage5_valid)
+      assert (update_clocks <= 8)
+      else $error("class update of row %0d column %0d over 8 clocks", stage5_row, stage5_col);
+    if (stage5_valid && update_clocks > update_clocks_longest) begin
+      update_clocks_longest <= update_clocks;
+      assert (update_clocks <= 8) $display("FIGURE class_update_clocks %0d", update_clocks);
+    end
+  end
+
 endmodule
