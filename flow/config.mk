@@ -90,6 +90,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

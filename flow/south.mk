@@ -13,17 +13,15 @@ export TXP_BASE_DIE_HEIGHT := $(shell awk '/^UNITS DISTANCE MICRONS/ { units = $
 
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/south_floorplan.tcl
 
+# The reduced outline is laid out beside the base, which takes 8 of the
+# machine's 15 cores.
+export NUM_CORES = 7
+
 # The chains are stitched already.
 export POST_GLOBAL_PLACE_TCL =
 
 # The reduced outline's own targets.
 MEASURE_TARGETS = --aspect 1.73 --notch-width 0.35 --notch-height 0.43 --utilization 55
-
-# The netlist carries the base's placement buffers, and some of them now
-# drive scan-enable nets that are far longer. The func mode holds scan_en
-# constant, so the last repair of slew and capacitance also runs in shift.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/south_global_routed.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
 
 # The first reduced layout met setup in the flow and missed it by 10 ps once
 # extracted at sign-off, so repair after the tree keeps 50 ps in hand.
