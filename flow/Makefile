@@ -66,7 +66,7 @@ $(eval $(call stage,2_1_floorplan,outline.tcl $(notdir $(PRE_FLOORPLAN_TCL)) tra
   TXP_PIN_FLOOR TXP_CHANNEL TXP_GAP TXP_EAST_STRIP TXP_MACRO_SPACING TXP_MACRO_HALO TXP_ROW_3_CEILING \
   ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL))
 $(eval $(call stage,2_2_floorplan_macro,outline.tcl macros.tcl channels.tcl,MACRO_PLACE_HALO))
-$(eval $(call stage,2_3_floorplan_tapcell,rows.tcl,))
+$(eval $(call stage,2_3_floorplan_tapcell,outline.tcl rows.tcl,))
 $(eval $(call stage,2_4_floorplan_pdn,outline.tcl pdn.tcl supply_pins.tcl,))
 $(eval $(call stage,3_1_place_gp_skip_io,,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN))
 $(eval $(call stage,3_3_place_gp,outline.tcl scan.tcl $(notdir $(POST_GLOBAL_PLACE_TCL)),TXP_SCAN_CHAINS))

@@ -1,10 +1,15 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # SUPPLY PINS
-# Only the TopMetal1 straps above the pin floor become pins, so that the pins
-# keep their shapes when the south strip is cut away. Below it the straps stay
-# plain special wiring.
+# The TopMetal1 straps become pins between the pin floor and one row below
+# the core's top edge, so that both outlines give the same pins. Below the
+# floor the straps stay plain special wiring, and their ends near the core's
+# edges, which follow the last rail that each strap meets, are left out.
 set outline [txp::outline]
+set row_height [dict get $outline row_height]
+set notch_ceiling [txp::dbu [expr { [dict get $outline core_notch_y] - $row_height }]]
+set ceiling [txp::dbu [expr { [dict get $outline core_y1] - $row_height }]]
+set notch_x [txp::dbu [dict get $outline core_notch_x]]
 
 # The floor is rounded up to the manufacturing grid, because a pin edge at
 # exactly 8% of the height lies off the 5 nm grid and breaks the kit's rules.
@@ -22,17 +27,25 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
   $bterm setIoType INOUT
   $bterm setSpecial
   set pins 0
+  set extended 0
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if { [$sbox isVia] || [$sbox getTechLayer] ne $layer || [$sbox yMax] <= $floor } {
         continue
       }
+      set top [expr { [$sbox xMax] <= $notch_x ? $ceiling : $notch_ceiling }]
+      set top [expr { min([$sbox yMax], $top) }]
+
+      # A strap that the grid ends above the floor is carried down to it.
+      if { [$sbox yMin] > $floor } {
+        odb::dbSBox_create $swire $layer [$sbox xMin] $floor [$sbox xMax] [$sbox yMin] STRIPE
+        incr extended
+      }
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $layer [$sbox xMin] [expr { max([$sbox yMin], $floor) }] \
-        [$sbox xMax] [$sbox yMax]
+      odb::dbBox_create $bpin $layer [$sbox xMin] $floor [$sbox xMax] $top
       $bpin setPlacementStatus FIRM
       incr pins
     }
   }
-  puts "Supply pins of $net_name on TopMetal1: $pins"
+  puts "Supply pins of $net_name on TopMetal1: $pins, straps carried down to the floor: $extended"
 }
