@@ -110,6 +110,24 @@ module txp_tb;
   longint me_cycle;
   bit checking;
 
+  // CLOCKS APART
+  // The testbench's processes of the two clocks share no state safely within one time step, so an edge of
+  // one clock must never fall in the time step of an edge of the other.
+  realtime pix_edge_time = -1.0;
+  realtime me_edge_time = -1.0;
+
+  always @(pix_clk) begin
+    pix_edge_time = $realtime;
+    if (me_edge_time == $realtime && $realtime > 0.0)
+      fail("pix_clk and me_clk edges in one time step");
+  end
+
+  always @(me_clk) begin
+    me_edge_time = $realtime;
+    if (pix_edge_time == $realtime && $realtime > 0.0)
+      fail("pix_clk and me_clk edges in one time step");
+  end
+
   // RESET STATE
   bit model_live;                         // the model follows the block's frames
   int pix_reset_count;                    // resets of the pix_clk domain so far
