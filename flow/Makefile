@@ -74,10 +74,10 @@ $(eval $(call stage,3_4_place_resized,,CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stage,3_5_place_dp,placed.tcl,))
 $(eval $(call stage,4_1_cts,reset_tree.tcl clock_tree.tcl clock_repair.tcl modes.tcl,\
   CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  TNS_END_PERCENT MATCH_CELL_FOOTPRINT))
+  TNS_END_PERCENT MATCH_CELL_FOOTPRINT TXP_KEEP_LOGIC))
 $(eval $(call stage,5_1_grt,route_layers.tcl global_routed.tcl modes.tcl $(filter-out global_routed.tcl,$(notdir $(POST_GLOBAL_ROUTE_TCL))),\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
-  CAP_MARGIN SLEW_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+  CAP_MARGIN SLEW_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TXP_KEEP_LOGIC))
 $(eval $(call stage,5_2_route,$(notdir $(POST_DETAIL_ROUTE_TCL)),DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED))
 $(eval $(call stage,5_3_fillcell,,FILL_CELLS))
 

@@ -22,3 +22,10 @@ foreach mode {func shift} {
   set_clock_uncertainty -hold 0.15 [get_pins -hierarchical {*/A_CLK */B_CLK}]
 }
 set_mode func
+
+# FROZEN LOGIC
+# The reduced outline keeps the base's logic, so its repairs size, buffer,
+# clone and swap pins, and rebuild no cone of logic.
+if { [info exists ::env(TXP_KEEP_LOGIC)] && $::env(TXP_KEEP_LOGIC) } {
+  set_opt_config -keep_logic 1
+}

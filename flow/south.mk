@@ -23,6 +23,9 @@ export POST_GLOBAL_PLACE_TCL =
 # The reduced outline's own targets.
 MEASURE_TARGETS = --aspect 1.73 --notch-width 0.35 --notch-height 0.43 --utilization 55
 
+# Sign-off holds the reduced outline's logic to the base's.
+export TXP_KEEP_LOGIC = 1
+
 # The first reduced layout met setup in the flow and missed it by 10 ps once
 # extracted at sign-off, so repair after the tree keeps 50 ps in hand.
 export SETUP_SLACK_MARGIN = 0.05
