@@ -98,8 +98,15 @@ cts grt route: stage-inputs
 # The database and DEF are written before any extraction, the GDS by the
 # flow's KLayout merge. A view is copied only when it has changed, so that a
 # sign-off run that reads it is never disturbed by a call that rebuilt nothing.
+# The flow's make reads the dates of some files before the steps that
+# rewrite them as a side product: the SDC that global routing writes, of
+# which the routed SDC is a copy, and the final DEF, from which the GDS is
+# merged. In one call an older copy or GDS can then stay in place, so
+# routing, the final views and the GDS are made in calls of their own.
 final: stage-inputs
+	$(ORFS) route
 	$(ORFS) finish
+	$(ORFS) gds
 	for view in def odb v gds; do \
 	  cmp -s $(RESULTS)/6_final.$$view $(BUILD)/final.$$view || cp $(RESULTS)/6_final.$$view $(BUILD)/final.$$view || exit 1; \
 	done
