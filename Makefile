@@ -69,6 +69,8 @@ own-checks: final
 	$(MAKE) -C flow measure
 	$(MAKE) -C flow lu-windows
 	$(MAKE) -C flow handoff
+	$(MAKE) -C flow gated-registers
+	$(MAKE) -C flow test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff/parasitics
 
 # Both outlines and both whole runs: the base and the reduced outline are laid
 # out side by side once the base is placed, since the reduced outline starts
@@ -102,13 +104,16 @@ SOUTH_CONFIG = signoff/txp_south.toml
 south: place
 	$(MAKE) -C flow final VARIANT=south BUILD=$(abspath $(BUILD))/south NETLIST=$(abspath $(PLACED_NETLIST))
 
-south-own-checks: south
+south-own-checks: south final
 	$(MAKE) -f tools/sim.mk reset-x RESET_X_NETLIST=$(BUILD)/south/final.v RESET_X_DIR=$(abspath $(BUILD))/reset_x/south
 	$(MAKE) -f tools/sim.mk scan-check SCAN_NETLIST=$(abspath $(BUILD))/south/final.v SCAN_DIR=$(abspath $(BUILD))/scan_check/south
 	$(MAKE) -C flow clock-report VARIANT=south BUILD=$(abspath $(BUILD))/south
 	$(MAKE) -C flow measure VARIANT=south BUILD=$(abspath $(BUILD))/south
 	$(MAKE) -C flow lu-windows VARIANT=south BUILD=$(abspath $(BUILD))/south
 	$(MAKE) -C flow handoff VARIANT=south BUILD=$(abspath $(BUILD))/south
+	$(MAKE) -C flow gated-registers VARIANT=south BUILD=$(abspath $(BUILD))/south
+	$(MAKE) -C flow test-nets worst-paths VARIANT=south BUILD=$(abspath $(BUILD))/south \
+	  REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south/parasitics
 
 south-signoff: south
 	status=0; \
