@@ -212,3 +212,81 @@ changed for each.
      - Positions outside 0 to 1919 are outside the reach, left out of the
        candidate SADs, and the threshold is scaled to the pixels left.
      - ``ticker`` (full-width tickers in both directions)
+
+Findings of the closure reading
+===============================
+
+A reading of the signed-off hand-off (R14 to R20) found the items below.
+Each row gives the fix, or the reason that the item stays open, and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The class update of 8 clocks a block had no measured figure.
+     - moderate
+     - The specification defines the update's start (statistics presented)
+       and end (new byte registered), and a deadline for the history read.
+       Assertions in the classifier check both for every block and print the
+       longest update as ``FIGURE class_update_clocks``: 6 clocks.
+     - every bench run; ``tests/cases/class_update_bad.sh`` (an update 3
+       clocks longer and a late prefetch both fail); R21
+   * - C2
+     - Sign-off's RTL check rested the window unit, two statistics sums, two
+       classifier products and the block SADs on random runs, because
+       synthesis named and ordered their registers otherwise.
+     - moderate
+     - Synthesis names the bits of unpacked arrays as the RTL reader does,
+       and the retimed list is gone: every register is paired by name.
+     - R21 (RTL check: 6,348 of 6,348 registers paired, 17 product bits on
+       random runs)
+   * - C3
+     - The bench stored ``vec_in_valid`` and ``vec_in_data`` with blocking
+       assignments on the falling edge of ``me_clk``, and
+       ``sender_idle()`` could see either value where that edge met one of
+       ``pix_clk`` (91 to 146 shared time steps a run).
+     - minor
+     - Every input is stored with nonblocking assignments on the sender's
+       own clock, ``pix_clk`` edges fall on even and ``me_clk`` edges on odd
+       picoseconds, and the bench fails a run in which two edges share a
+       time step.
+     - every bench run, in both simulators; the check failed on the old
+       clock phases
+   * - C4
+     - The specification put clock gates on the classifier, scroll estimator
+       and configuration decoder, which have none.
+     - minor
+     - The specification names the gated groups that the RTL has. The share
+       of registers behind a gate is measured on the final netlist.
+     - ``make -C flow gated-registers`` (41.0% of all registers, R21);
+       ``tests/cases/gated_registers_bad.sh``
+   * - C5
+     - The base flow never repaired the ``scan_en`` and ``test_mode`` nets
+       with their constants lifted, while the reduced outline's flow did.
+     - minor
+     - Both flows repair those nets on the global routes and again on the
+       extracted wires with the constants lifted.
+     - ``make -C flow test-nets``, before (R20) and after (R21)
+   * - C6
+     - No worst path of the final layouts was recorded.
+     - minor
+     - The worst setup and hold paths, clock latencies and a placement
+       picture by unit are reported from the routed layout.
+     - ``make -C flow worst-paths unit-picture``; R21 record
+   * - C7
+     - Two mutants were caught only outside the main bench.
+     - minor
+     - None that the specification allows. A read enable of history memory 3
+       held low shows only in frames of at least 817 lines, about 14 s more
+       than the main bench's 40 s holds. Mutant 97 (a class-row load
+       condition) shows only through the clock gates' scan enable in
+       shift, where the specification defines no output. Both stay listed.
+     - ``tests/cases/history_read_bad.sh`` (the deep run of the extra bench
+       fails on it); R21 (mutants)

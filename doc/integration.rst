@@ -80,9 +80,12 @@ Power
 
 The supply nets are ``VDD`` and ``VSS`` at 1.2 V. The block has Metal1
 rails, horizontal Metal5 straps and vertical TopMetal1 straps 3.0 um wide,
-one of each net every 75.6 um. Only the TopMetal1 segments above the 8%
-line of the base height (y = 133.06 um) are supply pins, 35 a net, so they
-have the same shapes in both outlines. TopMetal2 is free for the top level.
+one of each net every 75.6 um. The TopMetal1 straps are supply pins, 35 a
+net, from the 8% line of the base height (y = 133.06 um) to one row below
+the core's top edge, so that they have the same shapes in both outlines.
+Below that line the straps are plain special wiring. Rows have the base's
+orientation at every height in both outlines, so each rail carries the same
+supply in both. TopMetal2 is free for the top level.
 
 The static drop is judged with an assumed TopMetal2 grid of the top level:
 horizontal straps of each net every 100 um, the lowest ``VDD`` strap at
@@ -268,9 +271,7 @@ give the check a model without a pin, a fast model with the slow corner's
 delays in each mode, and pin orders with two pins swapped or one pin moved,
 against their own abstract and against the base. The check fails on each.
 
-On the layouts of R20, the check passes on the base. On the reduced outline
-the signal pins pass, but 51 of the 70 supply pin shapes differ from the
-base's. Most start 7.80 um (``VSS``) or 15.36 um (``VDD``) above the pin
-floor instead of at it, and 28 end 3.78 or 6.04 um away from the base's top
-end, most of them below the notch. Until the power grid gives both outlines
-the same supply pins, the reduced outline's hand-off fails.
+On the layouts of R20 the reduced outline's supply pins differed from the
+base's in 51 of 70 shapes, because its rows, cut by an odd count, had the
+other orientation at each height, and its straps ended elsewhere. With the
+rows and pins of R21 the check passes on both outlines.
