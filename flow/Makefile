@@ -18,11 +18,13 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/txp/base
 LOGS = $(BUILD)/logs/ihp-sg13g2/txp/base
 REPORTS = $(BUILD)/reports/ihp-sg13g2/txp/base
 
-# The stamps below stand in for the dates of the netlist, the constraints and
-# the scripts, so that the flow's own rules never remake a stage on account of
-# a file that was only laid out again. The flow's KLayout check is a phony
+# The flow's own make runs one step at a time (-j1), whatever job count the
+# calling make passes down, since some steps write files that others read
+# without a rule that says so. The stamps below stand in for the dates of the
+# netlist, the constraints and the scripts, so that the flow's own rules never
+# remake a stage on account of a file that was only laid out again. The flow's KLayout check is a phony
 # prerequisite of the GDS merge, which would otherwise run on every call.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(DESIGN_SETTINGS) WORK_HOME=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o check-klayout \
   $(foreach script,$(wildcard $(CURDIR)/*.tcl) $(FASTROUTE_TCL),-o $(script))
