@@ -205,3 +205,25 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 624,286 (reduced 618,279)
+   * - R21 both outlines rebuilt for the closure findings
+     - eea8767
+     - synthesis with the RTL's register names, both layouts rebuilt, whole
+       sign-off: every check passed but the record of figures, which was
+       then renewed; own checks passed
+     - +0.321 (reduced +0.602)
+     - 0
+     - +0.088 (reduced +0.046)
+     - 0
+     - 0 (590 rules)
+     - 619,864 (reduced 619,766)
+   * - R22 release 1.0
+     - 05fbe76
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone,
+       SIGNOFF PASS txp and txp_south at the release bars, own checks
+       passed, DEFs byte for byte those of R21
+     - +0.321 (reduced +0.602)
+     - 0
+     - +0.088 (reduced +0.046)
+     - 0
+     - 0 (590 rules)
+     - 619,864 (reduced 619,766)
