@@ -84,10 +84,15 @@ figure = "bench_latency_clocks"    # clocks from an interpolated pair in to its 
 max = 10
 
 [[goal]]
-figure = "bench_class_update_clocks"  # clocks from a block's history read to its class update written, largest of the workload
+figure = "bench_class_update_clocks"  # clocks from a block's statistics to its new class written, its history word read by then, largest of the workload
 max = 8
 
 # OUTLINE
 [[goal]]
 figure = "die_area_um2"            # bounding box of the L at 46% starting utilization, 2,642.40 x 1,663.20 um with its notch
 max = 4400000
+
+# POWER
+[[goal]]
+figure = "power_mw"                # workload at the typical corner, both outlines
+max = 60.0
