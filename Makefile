@@ -71,6 +71,7 @@ own-checks: final
 	$(MAKE) -C flow handoff
 	$(MAKE) -C flow gated-registers
 	$(MAKE) -C flow test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff/parasitics
+	$(MAKE) -C flow power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff
 
 # Both outlines and both whole runs: the base and the reduced outline are laid
 # out side by side once the base is placed, since the reduced outline starts
@@ -114,6 +115,8 @@ south-own-checks: south final
 	$(MAKE) -C flow gated-registers VARIANT=south BUILD=$(abspath $(BUILD))/south
 	$(MAKE) -C flow test-nets worst-paths VARIANT=south BUILD=$(abspath $(BUILD))/south \
 	  REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south/parasitics
+	$(MAKE) -C flow power-groups VARIANT=south BUILD=$(abspath $(BUILD))/south \
+	  POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south
 
 south-signoff: south
 	status=0; \

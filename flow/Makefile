@@ -147,7 +147,7 @@ measure:
 # folder of its own. A report session runs on 4 threads. Where REPORT_SPEF_DIR
 # names sign-off's parasitics folder of the same layout, its SPEF of each
 # corner is read, else the session extracts the wires with the kit's rules.
-.PHONY: test-nets gated-registers worst-paths unit-picture
+.PHONY: test-nets gated-registers worst-paths unit-picture power-groups
 REPORT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4
 REPORT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 REPORT_SPEF_DIR ?=
@@ -189,6 +189,14 @@ worst-paths:
 	$(foreach run,$(WORST_RUNS),$(call worst_run,$(run));)
 	cat $(foreach run,$(WORST_RUNS),$(WORST_DIR)/$(subst :,_,$(run)).txt) > $(WORST_DIR)/worst_paths.txt
 	cat $(WORST_DIR)/worst_paths.txt
+
+# Sign-off's per-instance power of the workload, by kind, unit and register
+# group, with the share of clock edges that reach each group and the enable
+# of every clock gate
+POWER_SIGNOFF_DIR ?= $(ROOT)/build/signoff
+POWER_GROUPS_DIR ?= $(BUILD)/power_groups
+power-groups:
+	python3 power_groups.py $(POWER_SIGNOFF_DIR) --out $(POWER_GROUPS_DIR)
 
 # Placement picture with each unit's cells in a colour of their own
 UNIT_DEF ?= $(BUILD)/final.def

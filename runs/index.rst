@@ -227,3 +227,13 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 619,864 (reduced 619,766)
+   * - R23 power baseline
+     - 93ef205
+     - sign-off's power of R22 grouped by kind, unit and register group
+       (``flow/power_groups.py``), no layout run
+     - +0.321 (reduced +0.602)
+     - 0
+     - +0.088 (reduced +0.046)
+     - 0
+     - 0 (590 rules)
+     - 619,864 (reduced 619,766)
