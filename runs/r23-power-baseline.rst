@@ -56,9 +56,12 @@ A register that is clocked on every edge costs about 5.9 uW whether its
 value moves or not, nearly all of it the internal power of its clock pin.
 The 960 registers behind the blend's 60 class-row gates cost 0.1 mW
 together. The macros are dominated by writes, which happen on every active
-clock: a gather bank write costs 33.4 pJ and a read 26.0 pJ, and the
-gather banks are read only for keyed pixels (9.0% of clocks on the
-workload), so their 13.65 mW are 88% writes.
+clock: a gather bank write costs 33.4 pJ and a read 26.0 pJ in the kit's
+typical model, every bank's write port is enabled on 84.7% of the workload's
+clocks, the gather read ports on 9.0% (keyed pixels only) and the candidate
+read ports on 28.1%. Most of the macros' 24.44 mW is therefore writes, and
+the candidate banks are written in every active clock although a slot is
+valid on only about a third of them.
 
 Release 1.0 by unit, base outline
 ---------------------------------
