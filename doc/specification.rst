@@ -169,8 +169,9 @@ Stroke-edge count
 Why the streams are used this way: the zero-offset SAD and the stroke-edge
 count are taken straight from the registered streams, so no gather bank port
 is shared with the statistics. The candidate SADs compare the next frame's
-luma, carried in a register delay line of about 70 clocks, with the previous
-frame's luma read from the four candidate banks at ``x - v[k]``. The delay
+luma, carried in a delay line of 68 clocks (a circular buffer of registers,
+see Power), with the previous frame's luma read from the four candidate
+banks at ``x - v[k]``. The delay
 puts ``x + 128`` safely in the window before pixel ``x`` is scored, so both
 signs of vector are in reach. The two kinds of statistic fall in different
 block columns at any moment, so each has its own partial-statistics memory
@@ -816,17 +817,87 @@ One tree for each clock, with leaf clusters of 8 at most (the kit's fanout
 limit). SRAMs are balanced against their capture registers, and port
 registers sit within 300 ps of the mean clock arrival at every corner.
 
-Clock gates sit on three groups that idle for long stretches:
+Power
+-----
 
-- the next-luma delay line of the statistics (gated off in blanking),
-- the blend pipeline (gated off in blanking),
-- each of the blend's 60 class-row words (clocked only when that word is
-  loaded).
+Workload power at typical must stay at or under 60.0 mW in both outlines.
+A register that is clocked costs about 5.9 uW at typical whether its value
+moves or not, and a macro costs its access energy only in clocks where it is
+enabled, so power is saved by stopping the clock of registers that hold and
+by enabling a macro only where its data is used.
 
-The classifier, scroll estimator and configuration decoder have no clock
-gate. Every gate is the kit's integrated clock gate, forced open by
-``scan_en``. The share of registers behind a gate in each unit is measured
-on the final netlist and listed with the results.
+Clock gates stop the clock of every register group that holds its value in
+most clocks. Each gate is ``txp_clock_gate``, the kit's integrated clock
+gate with its test enable on ``scan_en``, so every gate is open in ``shift``
+and every gated register is part of a chain as before. A gated register
+keeps its asynchronous reset, which needs no clock. The gate's enable comes
+from a register or from a small decode of registers, because the gate sits
+at the root of its group and its enable must meet setup against the clock
+at the gate, which arrives earlier than at the registers. A group shares
+one enable and holds 8 registers or more, since a gate costs about the clock
+power of two registers. Every group below keeps its outputs exactly as
+before, clock for clock.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Gate enable
+   * - statistics
+     - each of the 68 stages of the next-luma delay line
+     - the stage is the write stage and the line is running
+   * - statistics
+     - delay-line write pointer and read registers
+     - a pair enters the statistics or a candidate read is under way
+   * - blend
+     - pipeline
+     - active video
+   * - blend
+     - each of the 60 class-row words
+     - the word is loaded
+   * - link
+     - each word of the inbound and outbound FIFOs
+     - the word is written
+   * - classifier
+     - history capture registers
+     - a history read was issued in the clock before
+   * - classifier
+     - class rows, history words and update stages
+     - the group's load condition
+   * - scroll estimator
+     - histogram capture registers
+     - a histogram read was issued in the clock before
+   * - scroll estimator
+     - histogram data and candidate registers
+     - the group's load condition
+   * - configuration
+     - staging and shadow registers, vector data and counters
+     - a configuration word is taken, or the frame's shadow load
+   * - window
+     - gather and candidate address pipelines
+     - a gather request or a valid candidate slot one stage earlier
+
+The share of active clocks in which each gate is open on the workload, and
+the share of registers behind a gate in each unit, are measured on the final
+netlist with sign-off's activity and listed with the results.
+
+Delay line. The next-luma delay line is a circular buffer of 68 stages of
+20 bits, not a shift register. A 7-bit write pointer advances on every clock
+of the line (the old shift clock) and wraps from 67 to 0. In each such clock
+the stage at the pointer is read into the read register of each slot and
+written with the new pair on the same edge, so the read gives the pair
+written 68 line clocks earlier, exactly what the last stage of the shift
+register gave. Reset clears every stage and the pointer, so the first 68
+reads give zero as before. Only one stage in 68 is clocked in each clock.
+
+Memory enables. A macro is enabled only in clocks whose data some output
+uses. The candidate banks of a slot are written only while that slot is
+valid, since the candidate reads of a line read only words written in that
+line, and a slot's validity does not change between the first write of a
+line and its last candidate read. The gather banks are written on every
+active clock, because any pair may be keyed later, and read only for keyed
+pixels.
 
 Test
 ----
