@@ -815,7 +815,9 @@ Clock trees
 
 One tree for each clock, with leaf clusters of 8 at most (the kit's fanout
 limit). SRAMs are balanced against their capture registers, and port
-registers sit within 300 ps of the mean clock arrival at every corner.
+registers sit within 300 ps of the mean clock arrival at every corner. Where
+an SRAM's capture registers are behind a clock gate, the SRAM is balanced
+against the gate instead, because no SRAM clock may pass a gate.
 
 Power
 -----

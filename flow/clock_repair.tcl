@@ -37,6 +37,29 @@ proc txp::port_registers { macro port } {
   return [expr { [llength $captures] > 0 ? $captures : $launches }]
 }
 
+# A register behind a clock gate must not lend its leaf to an SRAM, whose
+# clock would then stop with the gate. The gate's own leaf, on the free tree,
+# stands in for it.
+proc txp::clock_gate_of { sink } {
+  set net [$sink getNet]
+  while { $net ne "NULL" } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_slgcp_* $master] } {
+      return $inst
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 proc txp::load_count { net } {
   return [llength [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? 1 : [continue] } }]]
 }
@@ -53,7 +76,12 @@ foreach entry $::txp_sram_clocks {
   # above them and not yet taken by another SRAM port
   set leaves {}
   foreach register [lsort -unique [txp::port_registers $macro $port]] {
-    set leaf [txp::net_driver [[$register findITerm CLK] getNet]]
+    set sink [$register findITerm CLK]
+    set gate [txp::clock_gate_of $sink]
+    if { $gate ne "" } {
+      set sink [$gate findITerm CLK]
+    }
+    set leaf [txp::net_driver [$sink getNet]]
     if { $leaf eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$leaf getInst] getMaster] getName]] } {
       continue
     }
