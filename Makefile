@@ -12,14 +12,14 @@ BUILD = build
 PLACED_DEF = $(BUILD)/flow/placed.def
 PLACED_NETLIST = $(BUILD)/flow/placed.v
 
-.PHONY: ci bench candidates signoff-ci synth place checks equiv early picture final own-checks signoff base-signoff south south-own-checks south-signoff south-place south-early clean
+.PHONY: ci bench candidates lockstep signoff-ci synth place checks equiv early picture final own-checks signoff base-signoff south south-own-checks south-signoff south-place south-early clean
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources, bench, mutants and coverage, the bench's runs with
-# one scroll candidate, the flow through placement with its checks, equivalence
+# one scroll candidate and in lockstep with release 1.0, the flow through placement with its checks, equivalence
 # of the placed netlist and the early sign-off of the placed DEF, for the base
 # and the reduced outline. Each step fails the target on its own.
-ci: signoff-ci candidates checks equiv early south-early
+ci: signoff-ci candidates lockstep checks equiv early south-early
 
 # BENCH
 bench:
@@ -31,6 +31,11 @@ bench:
 candidates:
 	$(MAKE) -C tb candidates
 	$(MAKE) -C tb candidates-simulator
+
+# The bench's runs with release 1.0's RTL beside the current one, every
+# output compared on every clock
+lockstep:
+	$(MAKE) -C tb lockstep
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci

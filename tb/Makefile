@@ -45,7 +45,7 @@ CANDIDATE_RUNS = $(addsuffix $(comma)scroll_candidates=1,$(filter-out test=ticke
 plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)
 logname = $$(echo $(1) | cut -d, -f1-2 | tr '=,' '_-').log
 
-.PHONY: verilator simulator extra extra-simulator candidates candidates-simulator clean
+.PHONY: verilator simulator extra extra-simulator candidates candidates-simulator lockstep clean
 .DEFAULT_GOAL := verilator
 
 # VERILATOR
@@ -113,6 +113,40 @@ candidates-simulator:
 	@$(candidate_rtl)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) simulator RUNS="$(CANDIDATE_RUNS)" \
 	  RTL_DIR=$(CANDIDATE_RTL) SIM_DIR=$(BUILD)/simulator_candidates1
+
+# LOCKSTEP WITH RELEASE 1.0
+# The bench's runs drive a txp that holds the current RTL (its top renamed
+# txp_next) and release 1.0's RTL side by side, and stop at the first clock
+# where any output differs. A run passes with the bench's own pass, no
+# mismatch and a count of compared edges.
+LOCKSTEP_DIR = $(BUILD)/lockstep
+LOCKSTEP_BIN = $(LOCKSTEP_DIR)/txp_tb
+LOCKSTEP_NEXT = $(LOCKSTEP_DIR)/txp_next.sv
+LOCKSTEP_RELEASE = $(sort $(wildcard $(PROJECT_ROOT)/tb/lockstep/release/*.sv))
+LOCKSTEP_RTL = $(filter-out %/txp.sv,$(RTL_FILES)) $(LOCKSTEP_NEXT) $(LOCKSTEP_RELEASE) $(PROJECT_ROOT)/tb/lockstep/txp.sv
+
+$(LOCKSTEP_NEXT): $(RTL_DIR)/rtl/txp.sv
+	mkdir -p $(LOCKSTEP_DIR)
+	sed 's/^module txp #($$/module txp_next #(/' $< > $@
+	grep -q '^module txp_next #($$' $@ || { echo "no module txp to rename"; rm -f $@; exit 1; }
+
+$(LOCKSTEP_BIN): $(LOCKSTEP_RTL) $(BENCH_FILES) $(DESIGN)
+	@[ $(words $(LOCKSTEP_RELEASE)) -eq 14 ] || { echo "release 1.0 RTL missing in tb/lockstep/release"; exit 1; }
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -DFUNCTIONAL \
+	  --build-jobs $(THREADS) --top-module txp_tb -Mdir $(LOCKSTEP_DIR) -o txp_tb \
+	  $(BENCH_FILES) $(LOCKSTEP_RTL) $(MODELS) > $(LOCKSTEP_DIR)/build.log 2>&1 \
+	  || { grep -A4 '%Error' $(LOCKSTEP_DIR)/build.log | head -40; exit 1; }
+
+lockstep: $(LOCKSTEP_BIN)
+	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
+	  log=$(LOCKSTEP_DIR)/$(call logname,$$run); \
+	  $(LOCKSTEP_BIN) $(call plusargs,$$run) > $$log 2>&1; \
+	  compared=$$(sed -n 's/^LOCKSTEP \([0-9]*\) pix_clk and \([0-9]*\) me_clk edges compared.*/\1 \2/p' $$log); \
+	  verdict="$$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log || echo 'no bench verdict')"; \
+	  mismatch=$$(grep -m1 'LOCKSTEP MISMATCH' $$log || true); \
+	  printf '%-44s %s, edges %s %s\n' "$$run" "$$verdict" "$${compared:-none}" "$$mismatch"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ -z "$$mismatch" ] && [ -n "$$compared" ] && [ "$${compared%% *}" -gt 0 ] || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)
