@@ -64,7 +64,7 @@ define stage
 $(eval $(call stamp,$(RESULTS)/$(1).odb,$(call hash,$(2),$(3)),$(RESULTS)/.$(1).scripts))
 endef
 $(eval $(call stage,2_1_floorplan,outline.tcl $(notdir $(PRE_FLOORPLAN_TCL)) tracks.tcl scan_swap.tcl pins.tcl $(TXP_BASE_DEF),\
-  TXP_BASE_DIE_HEIGHT REMOVE_ABC_BUFFERS TXP_UTILIZATION TXP_ASPECT_RATIO TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
+  TXP_BASE_DIE_HEIGHT REMOVE_ABC_BUFFERS TXP_CORE_WIDTH TXP_CORE_HEIGHT TXP_UTILIZATION TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
   TXP_PIN_FLOOR TXP_CHANNEL TXP_GAP TXP_EAST_STRIP TXP_MACRO_SPACING TXP_MACRO_HALO TXP_ROW_3_CEILING \
   ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL))
 $(eval $(call stage,2_2_floorplan_macro,outline.tcl macros.tcl channels.tcl,MACRO_PLACE_HALO))

@@ -40,7 +40,7 @@ proc fail { message } {
 }
 
 # SETTINGS
-foreach {name wanted} [list TXP_UTILIZATION $target_utilization TXP_ASPECT_RATIO $target_aspect_ratio \
+foreach {name wanted} [list TXP_UTILIZATION $target_utilization \
     TXP_NOTCH_WIDTH $target_notch_width TXP_NOTCH_HEIGHT $target_notch_height \
     TXP_SOUTH_BAND $south_band_share TXP_PIN_FLOOR $pin_floor_share TXP_SCAN_CHAINS $chain_count] {
   if { abs($::env($name) - $wanted) > 1e-6 } {

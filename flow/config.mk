@@ -29,8 +29,13 @@ export TYP_LIB_FILES = $(CELL_LIBS)_typ_1p20V_25C.lib $(call sram_views,lib,_typ
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
+# The core keeps release 1.0's size, 5,463 sites by 434 rows, since a top
+# level places the block by its pins. Release 1.0 sized it for 46% over the L
+# at 1.6:1 from 1,699,945 um2 of cells with scan flops and macros. Later
+# netlists are reported against the 46% but do not move the outline.
+export TXP_CORE_WIDTH = 2622.24
+export TXP_CORE_HEIGHT = 1640.52
 export TXP_UTILIZATION = 46
-export TXP_ASPECT_RATIO = 1.6
 export TXP_NOTCH_WIDTH = 0.35
 export TXP_NOTCH_HEIGHT = 0.40
 export TXP_CORE_MARGIN = 10.08

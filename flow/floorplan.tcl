@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # AREAS
-# The core is sized for the cells as they stand after the scan swap, which
-# runs here ahead of the outline.
+# Cells are counted as synthesized and again after the scan swap, which runs
+# here ahead of the outline.
 proc txp::areas { } {
   set cell_area 0.0
   set macro_area 0.0
@@ -21,46 +21,7 @@ set synthesized_area [lindex [txp::areas] 0]
 source [file join [file dirname [info script]] scan_swap.tcl]
 lassign [txp::areas] cell_area macro_area
 
-# CORE OF THE L
-# Core area of the L is width x height x (1 - notch share), and the
-# utilization counts cells and macros over it.
-set utilization [expr { [txp::env_number TXP_UTILIZATION] / 100.0 }]
-set aspect [txp::env_number TXP_ASPECT_RATIO]
-set notch_width [txp::env_number TXP_NOTCH_WIDTH]
-set notch_height [txp::env_number TXP_NOTCH_HEIGHT]
-set l_area [expr { ($cell_area + $macro_area) / $utilization }]
-set height [expr { sqrt($l_area / ($aspect * (1.0 - $notch_width * $notch_height))) }]
-set width [expr { $aspect * $height }]
-
-# Least width that takes the SRAM rows: rows 4 and 5 up to the gap, the gap,
-# the widest group east of it, and the east strip of the blend zone.
-set spacing [txp::env_number TXP_MACRO_SPACING]
-foreach group $txp::macro_rows {
-  lassign $group row facing side wrappers
-  set group_width [expr { -$spacing }]
-  foreach wrapper $wrappers {
-    set master [[txp::find_macro $wrapper] getMaster]
-    set group_width [expr { $group_width + [txp::um [$master getWidth]] + $spacing }]
-  }
-  set key [expr { $row >= 4 ? "north" : $side }]
-  if { ![info exists widest($key)] || $group_width > $widest($key) } {
-    set widest($key) $group_width
-  }
-}
-set rows_width [expr { $widest(north) + [txp::env_number TXP_GAP] + $widest(east) \
-  + [txp::env_number TXP_EAST_STRIP] + 2.0 }]
-if { $rows_width > $width } {
-  utl::warn FLW 903 [format "Core widened from %.1f to %.1f um to take the SRAM rows;\
-    utilization over the L falls below %s%%." $width $rows_width $::env(TXP_UTILIZATION)]
-  set width $rows_width
-  set height [expr { $width / $aspect }]
-}
-
-# DIE AND CORE POLYGONS
-# The die is a rectilinear L, which the tools take: they keep cells out of
-# the notch and obstruct it on every layer themselves, so no blockage of our
-# own is needed. The core is inset by whole sites and rows, so that rows,
-# tracks and the notch all land on the cells' grid.
+# SITE GRID
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if { $site ne "NULL" } {
@@ -69,6 +30,26 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [txp::um [$site getWidth]]
 set row_height [txp::um [$site getHeight]]
+
+# CORE OF THE L
+# The core keeps release 1.0's size whatever the netlist's area, because a
+# top level places the block by its pins, and the rows, SRAMs and pins are
+# all measured from the outline. The utilization over the L is only reported.
+set width [txp::env_number TXP_CORE_WIDTH]
+set height [txp::env_number TXP_CORE_HEIGHT]
+if { abs($width - [txp::snap $width $site_width]) > 1e-6
+     || abs($height - [txp::snap $height $row_height]) > 1e-6 } {
+  utl::error FLW 904 "The core of $width x $height um is not whole sites of $site_width um\
+    and rows of $row_height um."
+}
+set notch_width [txp::env_number TXP_NOTCH_WIDTH]
+set notch_height [txp::env_number TXP_NOTCH_HEIGHT]
+
+# DIE AND CORE POLYGONS
+# The die is a rectilinear L, which the tools take: they keep cells out of
+# the notch and obstruct it on every layer themselves, so no blockage of our
+# own is needed. The core is inset by whole sites and rows, so that rows,
+# tracks and the notch all land on the cells' grid.
 set margin [txp::env_number TXP_CORE_MARGIN]
 set margin_x [txp::snap $margin $site_width up]
 set margin_y [txp::snap $margin $row_height up]
@@ -90,9 +71,9 @@ set ::env(CORE_AREA) [lmap value [list $margin_x $margin_y $core_x1 $margin_y $c
   $notch_x $notch_y $notch_x $core_y1 $margin_x $core_y1] { format %.3f $value }]
 
 set core_l_area [expr { $core_width * $core_height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y) }]
-puts [format "Cells %.0f um2 synthesized, %.0f um2 with scan flops, macros %.0f um2, L %.0f um2" \
-  $synthesized_area $cell_area $macro_area $l_area]
-puts [format "Core %.2f x %.2f um, notch from %.2f, %.2f in the core" \
-  $core_width $core_height [expr { $notch_x - $margin_x }] [expr { $notch_y - $margin_y }]]
+puts [format "Cells %.0f um2 synthesized, %.0f um2 with scan flops, macros %.0f um2" \
+  $synthesized_area $cell_area $macro_area]
+puts [format "Core %.2f x %.2f um, notch from %.2f, %.2f in the core, L %.0f um2" \
+  $core_width $core_height [expr { $notch_x - $margin_x }] [expr { $notch_y - $margin_y }] $core_l_area]
 puts [format "Utilization over the L %.1f%% (target %s%%)" \
   [expr { 100.0 * ($cell_area + $macro_area) / $core_l_area }] $::env(TXP_UTILIZATION)]
