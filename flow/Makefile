@@ -269,8 +269,10 @@ handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)
 # base's abstract and pin order, which are made first where they are missing
 # or older than the base's layout. A lock on each hand-off folder keeps two
 # calls, such as the sign-off of both outlines side by side, from writing one
-# folder at once.
+# folder at once. The pin order of each outline must also equal release 1.0's,
+# since the top level already places the block.
 HANDOFF_REFERENCE ?= $(if $(VARIANT),$(ROOT)/build/handoff)
+HANDOFF_RELEASE ?= $(CURDIR)/release-1.0/txp$(addprefix _,$(VARIANT)).pins.csv
 
 .PHONY: handoff handoff-views
 handoff:
@@ -283,7 +285,8 @@ handoff:
 	  $(HANDOFF_REFERENCE)/txp.lef $(HANDOFF_REFERENCE)/txp.pins.csv)
 	python3 handoff_check.py --netlist $(HANDOFF_DIR)/txp.v --lef $(HANDOFF_DIR)/txp.lef \
 	  $(addprefix --liberty ,$(HANDOFF_MODELS)) $(addprefix --shift-liberty ,$(SHIFT_MODELS)) \
-	  --pins $(HANDOFF_DIR)/txp.pins.csv $(addprefix --reference ,$(HANDOFF_REFERENCE))
+	  --pins $(HANDOFF_DIR)/txp.pins.csv $(addprefix --reference ,$(HANDOFF_REFERENCE)) \
+	  --release $(HANDOFF_RELEASE)
 	@ls -l $(HANDOFF_DIR)
 
 handoff-views: $(HANDOFF_DIR)/txp.gds $(HANDOFF_DIR)/txp.v $(HANDOFF_DIR)/txp.lef $(HANDOFF_PINS) \

@@ -246,8 +246,10 @@ def box(centre_x, centre_y, width, height):
 
 
 def pin_view(path):
+    """The pin order table. A generated reference begins with comment lines
+    that name its generator."""
     with open(path, newline="") as file:
-        reader = csv.reader(file)
+        reader = csv.reader(line for line in file if not line.startswith("#"))
         header = next(reader, None)
         if header != PIN_COLUMNS:
             sys.exit(f"{path}: columns {header}, where {','.join(PIN_COLUMNS)} is expected")
@@ -467,6 +469,43 @@ def kept_pins(name, rows, geometry, reference_name, reference_rows, reference_ge
     return faults
 
 
+def release_order(name, rows, release_name, release_rows):
+    """Every pin shape, signal and supply, with the edge, index, layer, centre
+    and size that the release gave it. A supply net's shapes are paired in
+    their order along the face."""
+    def label(row, count):
+        return row["pin"] if row["use"] == "signal" else f"{row['pin']} (shape {count})"
+
+    def shapes(table):
+        seen = collections.Counter()
+        keyed = {}
+        for row in table:
+            seen[row["pin"]] += 1
+            keyed[label(row, seen[row["pin"]])] = row
+        return keyed
+
+    def describe(row):
+        return (f"{row['direction']} {row['use']} on {row['edge']} {row['index']}, {row['layer']} "
+                f"at {row['box']} nm")
+
+    def fields(row):
+        return row["direction"], row["use"], row["edge"], row["index"], row["layer"], row["box"]
+
+    faults = []
+    present, released = shapes(rows), shapes(release_rows)
+    for pin in sorted(set(released) - set(present)):
+        faults.append(f"{name}: pin {pin} of the release pin order {release_name} is missing")
+    for pin in sorted(set(present) - set(released)):
+        faults.append(f"{name}: pin {pin} is not in the release pin order {release_name}")
+    for pin in sorted(set(present) & set(released)):
+        if fields(present[pin]) != fields(released[pin]):
+            faults.append(f"{name}: pin {pin} differs from the release pin order {release_name}: "
+                          f"{describe(present[pin])}, where the release has {describe(released[pin])}")
+    if not faults:
+        print(f"{len(rows)} pin shapes equal the release pin order {release_name}")
+    return faults
+
+
 def compare(reference_name, reference, name, other, what):
     faults = []
     for pin in sorted(set(reference) - set(other)):
@@ -492,9 +531,11 @@ def main():
     parser.add_argument("--pins", help="the pin order table, with its pin script beside it")
     parser.add_argument("--reference",
                         help="the base outline's hand-off folder, whose pins the reduced outline keeps")
+    parser.add_argument("--release",
+                        help="the released pin order of the same outline, which the pin order must equal")
     arguments = parser.parse_args()
-    if arguments.reference and not arguments.pins:
-        parser.error("--reference needs --pins")
+    if (arguments.reference or arguments.release) and not arguments.pins:
+        parser.error("--reference and --release need --pins")
 
     ports = netlist_ports(arguments.netlist, arguments.top)
     if not ports:
@@ -529,6 +570,8 @@ def main():
         faults += reference_faults
         if not reference_faults:
             faults += kept_pins(arguments.pins, rows, geometry, reference_pins, reference_rows, reference_geometry)
+    if arguments.release:
+        faults += release_order(arguments.pins, rows, arguments.release, pin_view(arguments.release))
 
     for fault in faults:
         print(fault)
@@ -538,7 +581,8 @@ def main():
     print(f"{len(ports)} ports and {len(lef_supplies)} supply pins agree in the netlist, the abstract "
           f"and the timing models ({len(models)})"
           + (", whose delays fall from corner to corner" if ordered else "")
-          + (f", and with the pin order of {len(rows)} pin shapes" if rows else ""))
+          + (f", and with the pin order of {len(rows)} pin shapes" if rows else "")
+          + (", which equals the release's" if arguments.release else ""))
     return 0
 
 
