@@ -67,9 +67,11 @@ clocks to gather the source pixels that it keys over each interpolated pair.
      - the ``me_clk`` side of both link directions and the two
        asynchronous FIFOs
 
-The RTL is frozen at commit 65e23f1, after the first pass through sign-off.
-A later change to it needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit 65e23f1, after the first pass through sign-off,
+and a later change to it needs a reason from a report, a review or a failing
+test. Release 1.1 changes it for the power goal (see Power), and every output
+stays as in release 1.0, clock for clock, which the bench's runs with release
+1.0's RTL in lockstep show.
 
 Wrappers hold every kit or special cell: ``txp_sram_sp`` and ``txp_sram_tp``
 for the macros, ``txp_clock_gate`` (sg13g2_slgcp_1 with its test enable on
@@ -655,7 +657,7 @@ Pipeline and sizes
      - see Reach derivation
    * - Candidate range
      - -128 to +127 pixels
-     - 8-bit vectors, next luma delayed about 70 clocks
+     - 8-bit vectors, next luma delayed 68 clocks
    * - Latency
      - 6 clocks (limit 10)
      - input register, two blend stages, output register, with 2 spare
@@ -695,36 +697,47 @@ Floorplan
 The outline is an L about 1.6:1, with the northeast corner notched by 35% of
 the width and 40% of the height around the interpolator. Utilization is the
 area of standard cells and macros over the L-shaped core, 46% at the
-floorplan from the first synthesis. The floorplan script computes the core
-from the synthesized areas, counting every flop as its scan twin because the
-scan swap is part of the floorplan:
+floorplan from the first synthesis, counting every flop as its scan twin
+because the scan swap is part of the floorplan.
 
-.. list-table:: Core derivation (runs R02 and R04)
+The outline is fixed at release 1.0's figures. A top level already places
+this block, and the rows, SRAM rows, grid and every pin are measured from the
+outline, so a core sized from each new netlist would move the die and every
+pin with it. The floorplan takes the core size from the settings
+``TXP_CORE_WIDTH`` and ``TXP_CORE_HEIGHT``, derived once from release 1.0's
+synthesis (R22). A later netlist changes only the utilization over the L,
+which the floorplan reports against the 46% target, and the hand-off check
+holds the pin order of both outlines to release 1.0's tables in
+``flow/release-1.0``.
+
+.. list-table:: Core derivation (release 1.0, R22)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Standard cells, synthesized
-     - 428,099 um2
+     - 427,743 um2
    * - Standard cells with scan flops
-     - 520,241 um2 (6,348 flops, 14.5 um2 more each)
+     - 519,885 um2
    * - Macros
      - 1,180,060 um2
    * - L-shaped core at 46%
-     - 3,696,306 um2
+     - 3,695,533 um2
    * - Core height
-     - sqrt(3,696,306 / (1.6 x (1 - 0.35 x 0.40))) = 1,638.9 um
-   * - Core, snapped to the site grid
-     - 2,622.24 x 1,640.52 um
+     - sqrt(3,695,533 / (1.6 x (1 - 0.35 x 0.40))) = 1,638.8 um
+   * - Core, on the site grid
+     - 2,622.24 x 1,640.52 um (5,463 sites by 434 rows)
    * - Die
-     - 2,642.40 x 1,663.20 um (1.589:1), area 3.779 mm2 over the L
+     - 2,642.40 x 1,663.20 um (1.589:1)
    * - Notch
      - 924.96 x 665.28 um, from x = 1,717.44 um and y = 997.92 um of the die
+   * - Utilization over the L
+     - 46.1% of 3,686,480 um2
 
-The plan assumed about 0.55 mm2 of cells. The first synthesis gave 0.43 mm2,
-and 0.52 mm2 with scan flops, so the core is slightly smaller than the plan's
-2,650 x 1,650 um. The SRAM rows need 2,591 um of core width with a crossing
-gap of 100 um, which fits.
+The floorplan check allows the utilization at the floorplan to stray one
+point from 46%, about 36,900 um2 of cells or 7% of the standard cell area,
+before the outline has to be reconsidered. The SRAM rows need 2,591 um of
+core width with a crossing gap of 100 um, which fits.
 
 - Pins: source streams, ``pix_clk``, ``pix_rst_n`` and the test ports on the
   west edge; the interpolated stream on the notch's south-facing edge near
