@@ -189,31 +189,48 @@ module txp_stats #(
   // CANDIDATE TIMING
   // The candidate pipeline runs on its own count because a line may end
   // after the next one has started. The row fields are kept for that line.
+  logic       late_start;
+  logic       row_clk;
   logic       late_first;
   logic       late_last;
   logic [6:0] late_row;
   logic [4:0] late_lines;
 
+  assign late_start = line_clock == LATE_START && line_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_pair  <= '0;
-      late_first      <= 1'b0;
-      late_last       <= 1'b0;
-      late_row        <= '0;
-      late_lines      <= '0;
     end else begin
-      if (line_clock == LATE_START && line_active) begin
+      if (late_start) begin
         candidate_valid <= 1'b1;
         candidate_pair  <= '0;
-        late_first      <= line_in_row == 4'd0;
-        late_last       <= line_row_last;
-        late_row        <= line_row;
-        late_lines      <= line_row_lines;
       end else if (candidate_valid) begin
         candidate_valid <= candidate_pair != 10'd959;
         candidate_pair  <= candidate_pair + 10'd1;
       end
+    end
+  end
+
+  txp_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (late_start),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_first <= 1'b0;
+      late_last  <= 1'b0;
+      late_row   <= '0;
+      late_lines <= '0;
+    end else begin
+      late_first <= line_in_row == 4'd0;
+      late_last  <= line_row_last;
+      late_row   <= line_row;
+      late_lines <= line_row_lines;
     end
   end
 
@@ -243,14 +260,21 @@ module txp_stats #(
   end
 
   // NEXT LUMA DELAY LINE
-  // The clock of the delay line stops in vertical blanking, once the last
-  // pair of the frame has reached the candidate pipeline. Its last stage is
-  // kept per slot in bank order, {odd, even}, so that no select lies between
-  // the read registers and the differences.
-  logic        delay_enable;
-  logic        delay_clk;
-  logic [19:0] delay_line [DELAY];
-  logic [19:0] slot_next [SLOTS];
+  // The line is a ring of DELAY stages, each behind its own clock gate, and
+  // only the stage at the pointer loads on an enabled clock. That stage was
+  // written DELAY enabled clocks before, so it is read into slot_next on the
+  // edge that overwrites it, which gives the delay of a shift line of DELAY
+  // stages from reset on. The ring stops in vertical blanking, once the last
+  // pair of the frame has reached the candidate pipeline.
+  localparam int POINTER_BITS = $clog2(DELAY);
+
+  logic                    delay_enable;
+  logic                    delay_clk;
+  logic [POINTER_BITS-1:0] delay_pointer;
+  logic [DELAY-1:0]        stage_select;
+  logic [19:0]             delay_line [DELAY];
+  logic [19:0]             delay_read;
+  logic [19:0]             slot_next [SLOTS];
 
   assign delay_enable = early_valid || candidate_valid || read_valid || read_valid_1;
 
@@ -263,30 +287,89 @@ module txp_stats #(
 
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < DELAY; stage++) begin
-        delay_line[stage] <= '0;
-      end
+      delay_pointer <= '0;
+    end else if (delay_pointer == POINTER_BITS'(DELAY - 1)) begin
+      delay_pointer <= '0;
     end else begin
-      delay_line[0] <= early_next;
-      for (int stage = 1; stage < DELAY; stage++) begin
-        delay_line[stage] <= delay_line[stage - 1];
-      end
+      delay_pointer <= delay_pointer + 1'b1;
     end
   end
 
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_stage
+    logic        stage_clk;
+    logic [19:0] luma;
+
+    assign stage_select[stage] = delay_pointer == POINTER_BITS'(stage);
+
+    txp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (delay_enable && stage_select[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        luma <= '0;
+      end else begin
+        luma <= early_next;
+      end
+    end
+
+    assign delay_line[stage] = luma;
+  end
+
+  // The read is an AND-OR on the decoded pointer rather than a tree on its
+  // bits, so that only the two stages whose select changes reach the output.
+  always_comb begin
+    delay_read = '0;
+    for (int stage = 0; stage < DELAY; stage++) begin
+      delay_read = delay_read | (delay_line[stage] & {20{stage_select[stage]}});
+    end
+  end
+
+  // Read registers per slot in bank order, {odd, even}, so that no select
+  // lies between them and the differences
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_next
     if (slot < SCROLL_CANDIDATES) begin : g_used
       always_ff @(posedge delay_clk or negedge rst_n) begin
         if (!rst_n) begin
           slot_next[slot] <= '0;
         end else if (candidate_swap[slot]) begin
-          slot_next[slot] <= {delay_line[DELAY-1][9:0], delay_line[DELAY-1][19:10]};
+          slot_next[slot] <= {delay_read[9:0], delay_read[19:10]};
         end else begin
-          slot_next[slot] <= delay_line[DELAY-1];
+          slot_next[slot] <= delay_read;
         end
       end
     end else begin : g_unused
       assign slot_next[slot] = '0;
+    end
+  end
+
+  // Ring check
+  // A shift line of DELAY stages stands in for the ring in simulation, and
+  // every enabled read must equal its last stage. It is judged only after a
+  // reset, since a random start state need not hold the ring's invariant.
+  logic [19:0] shift_model [DELAY];
+  bit          shift_model_reset = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      shift_model_reset = 1'b1;
+      for (int stage = 0; stage < DELAY; stage++) begin
+        shift_model[stage] = '0;
+      end
+    end else if (shift_model_reset) begin
+      assert ($onehot(stage_select))
+      else $error("delay pointer %0d selects no single stage", delay_pointer);
+      if (delay_enable) begin
+        assert (delay_read == shift_model[DELAY-1])
+        else $error("delay stage %0d reads %h, written %0d enabled clocks before as %h", delay_pointer, delay_read, DELAY, shift_model[DELAY-1]);
+        for (int stage = DELAY - 1; stage > 0; stage--) begin
+          shift_model[stage] = shift_model[stage - 1];
+        end
+        shift_model[0] = early_next;
+      end
     end
   end
 
@@ -386,6 +469,9 @@ module txp_stats #(
   logic        early_read;
   logic        early_write;
   logic        final_read;
+  logic        zero_access;
+  logic        write_clk;
+  logic        zero_address_clk;
   logic        write_pending;
   logic [6:0]  write_column;
   logic        zero_select;
@@ -398,41 +484,57 @@ module txp_stats #(
   assign early_read  = early_valid && early_pair[2:0] == 3'd7 && line_active && line_in_row != 4'd0;
   assign early_write = block_done && line_active;
   assign final_read  = late_valid && late_pair[2:0] == 3'd7 && late_last;
+  assign zero_access = final_read || early_write || write_pending || early_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-      write_column  <= '0;
-      zero_data     <= '0;
       zero_select   <= 1'b0;
       zero_write    <= 1'b0;
-      zero_address  <= '0;
     end else begin
-      if (early_write) begin
-        write_column <= block_column;
-        zero_data    <= line_in_row == 4'd0 ? {4'd0, block_dens, 4'd0, block_sad} : {zero_read[24:16] + {4'd0, block_dens}, zero_read[15:0] + {4'd0, block_sad}};
-      end
       write_pending <= (early_write || write_pending) && final_read;
-      if (final_read) begin
-        zero_select  <= 1'b1;
-        zero_write   <= 1'b0;
-        zero_address <= {1'b0, late_pair[9:3]};
-      end else if (early_write) begin
-        zero_select  <= 1'b1;
-        zero_write   <= 1'b1;
-        zero_address <= {1'b0, block_column};
-      end else if (write_pending) begin
-        zero_select  <= 1'b1;
-        zero_write   <= 1'b1;
-        zero_address <= {1'b0, write_column};
-      end else if (early_read) begin
-        zero_select  <= 1'b1;
-        zero_write   <= 1'b0;
-        zero_address <= {1'b0, early_pair[9:3]};
-      end else begin
-        zero_select  <= 1'b0;
-        zero_write   <= 1'b0;
-      end
+      zero_select   <= zero_access;
+      zero_write    <= (early_write || write_pending) && !final_read;
+    end
+  end
+
+  // Write data
+  txp_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (early_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_column <= '0;
+      zero_data    <= '0;
+    end else begin
+      write_column <= block_column;
+      zero_data    <= line_in_row == 4'd0 ? {4'd0, block_dens, 4'd0, block_sad} : {zero_read[24:16] + {4'd0, block_dens}, zero_read[15:0] + {4'd0, block_sad}};
+    end
+  end
+
+  // Address
+  txp_clock_gate u_zero_address_gate (
+    .clk       (clk),
+    .enable    (zero_access),
+    .scan_en   (scan_en),
+    .gated_clk (zero_address_clk)
+  );
+
+  always_ff @(posedge zero_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_address <= '0;
+    end else if (final_read) begin
+      zero_address <= {1'b0, late_pair[9:3]};
+    end else if (early_write) begin
+      zero_address <= {1'b0, block_column};
+    end else if (write_pending) begin
+      zero_address <= {1'b0, write_column};
+    end else begin
+      zero_address <= {1'b0, early_pair[9:3]};
     end
   end
 
@@ -466,6 +568,9 @@ module txp_stats #(
 
   // PARTIAL STATISTICS 1
   // SAD1 and SAD2 per block column, one read-modify-write per block.
+  logic        slot_access;
+  logic        slot_address_clk;
+  logic        slot_data_clk;
   logic        slot_select;
   logic        slot_write;
   logic [7:0]  slot_address;
@@ -473,38 +578,57 @@ module txp_stats #(
   logic [47:0] slot_word;
   logic [15:0] slot_read [SLOTS];
 
+  assign slot_access = late_block_done || (late_valid && late_pair[2:0] == 3'd7 && !late_first);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_select  <= 1'b0;
-      slot_write   <= 1'b0;
-      slot_address <= '0;
+      slot_select <= 1'b0;
+      slot_write  <= 1'b0;
     end else begin
-      if (late_block_done) begin
-        slot_select  <= 1'b1;
-        slot_write   <= 1'b1;
-        slot_address <= {1'b0, late_block_column};
-      end else if (late_valid && late_pair[2:0] == 3'd7 && !late_first) begin
-        slot_select  <= 1'b1;
-        slot_write   <= 1'b0;
-        slot_address <= {1'b0, late_pair[9:3]};
-      end else begin
-        slot_select  <= 1'b0;
-        slot_write   <= 1'b0;
-      end
+      slot_select <= slot_access;
+      slot_write  <= late_block_done;
     end
   end
+
+  txp_clock_gate u_slot_address_gate (
+    .clk       (clk),
+    .enable    (slot_access),
+    .scan_en   (scan_en),
+    .gated_clk (slot_address_clk)
+  );
+
+  always_ff @(posedge slot_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_address <= '0;
+    end else if (late_block_done) begin
+      slot_address <= {1'b0, late_block_column};
+    end else begin
+      slot_address <= {1'b0, late_pair[9:3]};
+    end
+  end
+
+  txp_clock_gate u_slot_data_gate (
+    .clk       (clk),
+    .enable    (late_block_done),
+    .scan_en   (scan_en),
+    .gated_clk (slot_data_clk)
+  );
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_word
     if (slot < SCROLL_CANDIDATES) begin : g_used
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          slot_data[slot] <= '0;
           slot_read[slot] <= '0;
         end else begin
-          if (late_block_done) begin
-            slot_data[slot] <= late_first ? {4'd0, late_block_sad[slot]} : slot_read[slot] + {4'd0, late_block_sad[slot]};
-          end
           slot_read[slot] <= slot_word[16*slot +: 16];
+        end
+      end
+
+      always_ff @(posedge slot_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_data[slot] <= '0;
+        end else begin
+          slot_data[slot] <= late_first ? {4'd0, late_block_sad[slot]} : slot_read[slot] + {4'd0, late_block_sad[slot]};
         end
       end
     end else begin : g_unused
@@ -525,19 +649,35 @@ module txp_stats #(
   // BLOCK OUTPUT
   // On a row's last line each block leaves with its final sums, SAD1 and
   // SAD2 straight from the write register of partial statistics 1.
+  logic block_last;
+  logic block_clk;
+
+  assign block_last = late_block_done && late_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_valid <= 1'b0;
-      blk_col   <= '0;
-      blk_sad0  <= '0;
-      blk_dens  <= '0;
     end else begin
-      blk_valid <= late_block_done && late_last;
-      if (late_block_done && late_last) begin
-        blk_col  <= late_block_column;
-        blk_sad0 <= zero_read[15:0];
-        blk_dens <= zero_read[24:16];
-      end
+      blk_valid <= block_last;
+    end
+  end
+
+  txp_clock_gate u_block_gate (
+    .clk       (clk),
+    .enable    (block_last),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_col  <= '0;
+      blk_sad0 <= '0;
+      blk_dens <= '0;
+    end else begin
+      blk_col  <= late_block_column;
+      blk_sad0 <= zero_read[15:0];
+      blk_dens <= zero_read[24:16];
     end
   end
 
