@@ -364,6 +364,7 @@ module txp #(
     .pix_reset_n   (pix_reset_n),
     .me_reset_n    (me_reset_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .vec_in_data   (vec_in_data),
     .vec_in_valid  (vec_in_valid),
     .vec_in_ready  (vec_in_ready),

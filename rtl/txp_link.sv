@@ -7,6 +7,7 @@ module txp_link (
   input  logic        pix_reset_n,
   input  logic        me_reset_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [31:0] vec_in_data,
   input  logic        vec_in_valid,
   output logic        vec_in_ready,
@@ -142,6 +143,7 @@ module txp_link (
   logic [31:0] port_data;
   logic        port_accept;
   logic [4:0]  in_claimed;
+  logic        in_write;
 
   txp_sync #(.WIDTH(4)) u_in_read_sync (
     .clk   (me_clk),
@@ -155,6 +157,7 @@ module txp_link (
   assign port_accept = vec_in_valid && vec_in_ready;
   assign in_used = in_write_binary - to_binary(in_read_gray_me);
   assign in_claimed = {1'b0, in_used} + {4'b0000, port_valid} + {4'b0000, port_accept};
+  assign in_write = port_valid && !me_closed;
 
   always_ff @(posedge me_clk or negedge me_reset_n) begin
     if (!me_reset_n) begin
@@ -172,15 +175,28 @@ module txp_link (
     if (me_clearing) begin
       in_write_binary <= '0;
       in_write_gray <= '0;
-    end else if (port_valid && !me_closed) begin
+    end else if (in_write) begin
       in_write_binary <= in_write_binary + 4'd1;
       in_write_gray <= to_gray(in_write_binary + 4'd1);
     end
   end
 
-  always_ff @(posedge me_clk) begin
-    if (port_valid && !me_closed)
-      in_storage[in_write_binary[2:0]] <= port_data;
+  // A word is clocked only by the edge that writes it, which is the edge that
+  // moves the write pointer past it, so it holds still while the other side
+  // reads it.
+  for (genvar word = 0; word < DEPTH; word++) begin : g_in_word
+    logic word_clk;
+
+    txp_clock_gate u_gate (
+      .clk       (me_clk),
+      .enable    (in_write && in_write_binary[2:0] == 3'(word)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      in_storage[word] <= port_data;
+    end
   end
 
   // INBOUND FIFO, PIX SIDE
@@ -213,6 +229,7 @@ module txp_link (
   logic [3:0]  out_read_gray_pix;
   logic [3:0]  out_used;
   logic [4:0]  out_claimed;
+  logic        out_write;
 
   txp_sync #(.WIDTH(4)) u_out_read_sync (
     .clk   (pix_clk),
@@ -223,6 +240,7 @@ module txp_link (
 
   assign out_used = out_write_binary - to_binary(out_read_gray_pix);
   assign out_claimed = {1'b0, out_used} + {4'b0000, out_push};
+  assign out_write = out_push && !pix_closed;
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n)
@@ -235,15 +253,26 @@ module txp_link (
     if (pix_clearing) begin
       out_write_binary <= '0;
       out_write_gray <= '0;
-    end else if (out_push && !pix_closed) begin
+    end else if (out_write) begin
       out_write_binary <= out_write_binary + 4'd1;
       out_write_gray <= to_gray(out_write_binary + 4'd1);
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (out_push && !pix_closed)
-      out_storage[out_write_binary[2:0]] <= out_data;
+  // Word clock gates
+  for (genvar word = 0; word < DEPTH; word++) begin : g_out_word
+    logic word_clk;
+
+    txp_clock_gate u_gate (
+      .clk       (pix_clk),
+      .enable    (out_write && out_write_binary[2:0] == 3'(word)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      out_storage[word] <= out_data;
+    end
   end
 
   // OUTBOUND FIFO, ME SIDE
