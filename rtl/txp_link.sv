@@ -277,7 +277,9 @@ module txp_link (
 
   // OUTBOUND FIFO, ME SIDE
   logic [3:0] out_write_gray_me;
+  logic       out_waiting;
   logic       out_load;
+  logic       vec_out_clk;
 
   txp_sync #(.WIDTH(4)) u_out_write_sync (
     .clk   (me_clk),
@@ -286,7 +288,8 @@ module txp_link (
     .q     (out_write_gray_me)
   );
 
-  assign out_load = me_stays_open && out_read_gray != out_write_gray_me && (!vec_out_valid || vec_out_ready);
+  assign out_waiting = out_read_gray != out_write_gray_me;
+  assign out_load = me_stays_open && out_waiting && (!vec_out_valid || vec_out_ready);
 
   always_ff @(posedge me_clk) begin
     if (me_clearing) begin
@@ -299,14 +302,27 @@ module txp_link (
   end
 
   always_ff @(posedge me_clk or negedge me_reset_n) begin
-    if (!me_reset_n) begin
+    if (!me_reset_n)
       vec_out_valid <= 1'b0;
-      vec_out_data <= '0;
-    end else begin
+    else
       vec_out_valid <= me_stays_open && (out_load || (vec_out_valid && !vec_out_ready));
-      if (out_load)
-        vec_out_data <= out_storage[out_read_binary[2:0]];
-    end
+  end
+
+  // The gate opens while a word waits and the link is open, from registers
+  // alone. The load also waits on vec_out_ready, a port that is kept off the
+  // gate's enable, so the register keeps its own load enable.
+  txp_clock_gate u_vec_out_gate (
+    .clk       (me_clk),
+    .enable    (me_open && out_waiting),
+    .scan_en   (scan_en),
+    .gated_clk (vec_out_clk)
+  );
+
+  always_ff @(posedge vec_out_clk or negedge me_reset_n) begin
+    if (!me_reset_n)
+      vec_out_data <= '0;
+    else if (out_load)
+      vec_out_data <= out_storage[out_read_binary[2:0]];
   end
 
 endmodule
