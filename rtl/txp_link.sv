@@ -7,6 +7,7 @@ module txp_link (
   input  logic        pix_reset_n,
   input  logic        me_reset_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [31:0] vec_in_data,
   input  logic        vec_in_valid,
   output logic        vec_in_ready,
@@ -142,6 +143,7 @@ module txp_link (
   logic [31:0] port_data;
   logic        port_accept;
   logic [4:0]  in_claimed;
+  logic        in_write;
 
   txp_sync #(.WIDTH(4)) u_in_read_sync (
     .clk   (me_clk),
@@ -155,6 +157,7 @@ module txp_link (
   assign port_accept = vec_in_valid && vec_in_ready;
   assign in_used = in_write_binary - to_binary(in_read_gray_me);
   assign in_claimed = {1'b0, in_used} + {4'b0000, port_valid} + {4'b0000, port_accept};
+  assign in_write = port_valid && !me_closed;
 
   always_ff @(posedge me_clk or negedge me_reset_n) begin
     if (!me_reset_n) begin
@@ -172,15 +175,28 @@ module txp_link (
     if (me_clearing) begin
       in_write_binary <= '0;
       in_write_gray <= '0;
-    end else if (port_valid && !me_closed) begin
+    end else if (in_write) begin
       in_write_binary <= in_write_binary + 4'd1;
       in_write_gray <= to_gray(in_write_binary + 4'd1);
     end
   end
 
-  always_ff @(posedge me_clk) begin
-    if (port_valid && !me_closed)
-      in_storage[in_write_binary[2:0]] <= port_data;
+  // A word is clocked only by the edge that writes it, which is the edge that
+  // moves the write pointer past it, so it holds still while the other side
+  // reads it.
+  for (genvar word = 0; word < DEPTH; word++) begin : g_in_word
+    logic word_clk;
+
+    txp_clock_gate u_gate (
+      .clk       (me_clk),
+      .enable    (in_write && in_write_binary[2:0] == 3'(word)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      in_storage[word] <= port_data;
+    end
   end
 
   // INBOUND FIFO, PIX SIDE
@@ -213,6 +229,7 @@ module txp_link (
   logic [3:0]  out_read_gray_pix;
   logic [3:0]  out_used;
   logic [4:0]  out_claimed;
+  logic        out_write;
 
   txp_sync #(.WIDTH(4)) u_out_read_sync (
     .clk   (pix_clk),
@@ -223,6 +240,7 @@ module txp_link (
 
   assign out_used = out_write_binary - to_binary(out_read_gray_pix);
   assign out_claimed = {1'b0, out_used} + {4'b0000, out_push};
+  assign out_write = out_push && !pix_closed;
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n)
@@ -235,20 +253,33 @@ module txp_link (
     if (pix_clearing) begin
       out_write_binary <= '0;
       out_write_gray <= '0;
-    end else if (out_push && !pix_closed) begin
+    end else if (out_write) begin
       out_write_binary <= out_write_binary + 4'd1;
       out_write_gray <= to_gray(out_write_binary + 4'd1);
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (out_push && !pix_closed)
-      out_storage[out_write_binary[2:0]] <= out_data;
+  // Word clock gates
+  for (genvar word = 0; word < DEPTH; word++) begin : g_out_word
+    logic word_clk;
+
+    txp_clock_gate u_gate (
+      .clk       (pix_clk),
+      .enable    (out_write && out_write_binary[2:0] == 3'(word)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      out_storage[word] <= out_data;
+    end
   end
 
   // OUTBOUND FIFO, ME SIDE
   logic [3:0] out_write_gray_me;
+  logic       out_waiting;
   logic       out_load;
+  logic       vec_out_clk;
 
   txp_sync #(.WIDTH(4)) u_out_write_sync (
     .clk   (me_clk),
@@ -257,7 +288,8 @@ module txp_link (
     .q     (out_write_gray_me)
   );
 
-  assign out_load = me_stays_open && out_read_gray != out_write_gray_me && (!vec_out_valid || vec_out_ready);
+  assign out_waiting = out_read_gray != out_write_gray_me;
+  assign out_load = me_stays_open && out_waiting && (!vec_out_valid || vec_out_ready);
 
   always_ff @(posedge me_clk) begin
     if (me_clearing) begin
@@ -270,14 +302,27 @@ module txp_link (
   end
 
   always_ff @(posedge me_clk or negedge me_reset_n) begin
-    if (!me_reset_n) begin
+    if (!me_reset_n)
       vec_out_valid <= 1'b0;
-      vec_out_data <= '0;
-    end else begin
+    else
       vec_out_valid <= me_stays_open && (out_load || (vec_out_valid && !vec_out_ready));
-      if (out_load)
-        vec_out_data <= out_storage[out_read_binary[2:0]];
-    end
+  end
+
+  // The gate opens while a word waits and the link is open, from registers
+  // alone. The load also waits on vec_out_ready, a port that is kept off the
+  // gate's enable, so the register keeps its own load enable.
+  txp_clock_gate u_vec_out_gate (
+    .clk       (me_clk),
+    .enable    (me_open && out_waiting),
+    .scan_en   (scan_en),
+    .gated_clk (vec_out_clk)
+  );
+
+  always_ff @(posedge vec_out_clk or negedge me_reset_n) begin
+    if (!me_reset_n)
+      vec_out_data <= '0;
+    else if (out_load)
+      vec_out_data <= out_storage[out_read_binary[2:0]];
   end
 
 endmodule
