@@ -116,9 +116,10 @@ module txp_classify (
   logic [63:0] history_data;      // new word, assembled block by block
   logic [63:0] history_read_data [4];
   logic [63:0] history_capture [4];
+  logic [3:0]  history_clk;
 
   txp_sram_sp #(.WORDS(256), .WIDTH(64)) u_history_0 (
-    .clk        (clk),
+    .clk        (history_clk[0]),
     .select     (history_select[0]),
     .write      (history_write),
     .address    (history_address),
@@ -127,7 +128,7 @@ module txp_classify (
   );
 
   txp_sram_sp #(.WORDS(256), .WIDTH(64)) u_history_1 (
-    .clk        (clk),
+    .clk        (history_clk[1]),
     .select     (history_select[1]),
     .write      (history_write),
     .address    (history_address),
@@ -136,7 +137,7 @@ module txp_classify (
   );
 
   txp_sram_sp #(.WORDS(256), .WIDTH(64)) u_history_2 (
-    .clk        (clk),
+    .clk        (history_clk[2]),
     .select     (history_select[2]),
     .write      (history_write),
     .address    (history_address),
@@ -145,25 +146,13 @@ module txp_classify (
   );
 
   txp_sram_sp #(.WORDS(256), .WIDTH(64)) u_history_3 (
-    .clk        (clk),
+    .clk        (history_clk[3]),
     .select     (history_select[3]),
     .write      (history_write),
     .address    (history_address),
     .write_data (history_data),
     .read_data  (history_read_data[3])
   );
-
-  // Every read data bit goes straight into its own register, because the
-  // macro's clock-to-output leaves only about 1 ns of the cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++)
-        history_capture[i] <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++)
-        history_capture[i] <= history_read_data[i];
-    end
-  end
 
   // REQUESTERS
   logic        fetch_old_needed;
@@ -254,10 +243,19 @@ module txp_classify (
   // ROWS WRITTEN SINCE RESET
   // A row is marked once its last word is written, so a marked row never
   // reads a word that the macro has not been given since power-up.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic written_clk;
+
+  txp_clock_gate u_written_gate (
+    .clk       (clk),
+    .enable    (row_complete),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n)
       row_written <= '0;
-    else if (row_complete)
+    else
       for (int row = 0; row < 68; row++)
         if (write_row == 7'(row))
           row_written[row] <= 1'b1;
@@ -332,6 +330,33 @@ module txp_classify (
     end
   end
 
+  // HISTORY CLOCKS
+  // Each memory is clocked through the same gate as its capture registers,
+  // because the tree takes the macro's clock from their leaf to balance the
+  // two. The gate therefore opens for every access of that memory and in the
+  // clock after a read, when the new read data is taken. Every read data bit
+  // goes straight into its own register, because the macro's clock-to-output
+  // leaves only about 1 ns of the cycle.
+  logic [3:0] history_enable;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_history_clock
+    assign history_enable[bank] = history_select[bank] || (access_valid && access_bank == 2'(bank));
+
+    txp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (history_enable[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (history_clk[bank])
+    );
+
+    always_ff @(posedge history_clk[bank] or negedge rst_n) begin
+      if (!rst_n)
+        history_capture[bank] <= '0;
+      else
+        history_capture[bank] <= history_read_data[bank];
+    end
+  end
+
   // An unwritten row is selected away here, never masked arithmetically, so
   // unknown macro contents stop at the capture registers.
   assign read_word = capture_written ? history_capture[capture_bank] : 64'd0;
@@ -346,10 +371,24 @@ module txp_classify (
   logic [8:0]  stage1_dens;
   logic [15:0] stage1_sad1;
   logic [15:0] stage1_sad2;
+  logic        stage1_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stage1_valid <= 1'b0;
+    else
+      stage1_valid <= blk_valid & frame_new_pair;
+  end
+
+  txp_clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (blk_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1_row <= '0;
       stage1_col <= '0;
       stage1_lines <= '0;
@@ -358,16 +397,13 @@ module txp_classify (
       stage1_sad1 <= '0;
       stage1_sad2 <= '0;
     end else begin
-      stage1_valid <= blk_valid & frame_new_pair;
-      if (blk_valid) begin
-        stage1_row <= blk_row;
-        stage1_col <= blk_col;
-        stage1_lines <= blk_lines;
-        stage1_sad0 <= blk_sad0;
-        stage1_dens <= blk_dens;
-        stage1_sad1 <= blk_sad1;
-        stage1_sad2 <= blk_sad2;
-      end
+      stage1_row <= blk_row;
+      stage1_col <= blk_col;
+      stage1_lines <= blk_lines;
+      stage1_sad0 <= blk_sad0;
+      stage1_dens <= blk_dens;
+      stage1_sad1 <= blk_sad1;
+      stage1_sad2 <= blk_sad2;
     end
   end
 
@@ -382,10 +418,26 @@ module txp_classify (
   logic [4:0]  stage2_width1;
   logic [4:0]  stage2_width2;
   logic [2:0]  stage2_density;
+  logic        stage2_clk;
 
+  // The data of stages 2 to 5 load only with a valid block, because nothing
+  // reads them while their stage is not valid.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stage2_valid <= 1'b0;
+    else
+      stage2_valid <= stage1_valid;
+  end
+
+  txp_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (stage1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_row <= '0;
       stage2_col <= '0;
       stage2_sad0 <= '0;
@@ -396,7 +448,6 @@ module txp_classify (
       stage2_width2 <= '0;
       stage2_density <= '0;
     end else begin
-      stage2_valid <= stage1_valid;
       stage2_row <= stage1_row;
       stage2_col <= stage1_col;
       stage2_sad0 <= stage1_sad0;
@@ -421,10 +472,24 @@ module txp_classify (
   logic        stage3_covered1;
   logic        stage3_covered2;
   logic        stage3_stable_zero;
+  logic        stage3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stage3_valid <= 1'b0;
+    else
+      stage3_valid <= stage2_valid;
+  end
+
+  txp_clock_gate u_stage3_gate (
+    .clk       (clk),
+    .enable    (stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage3_row <= '0;
       stage3_col <= '0;
       stage3_density <= '0;
@@ -436,7 +501,6 @@ module txp_classify (
       stage3_covered2 <= 1'b0;
       stage3_stable_zero <= 1'b0;
     end else begin
-      stage3_valid <= stage2_valid;
       stage3_row <= stage2_row;
       stage3_col <= stage2_col;
       stage3_density <= stage2_density;
@@ -464,6 +528,8 @@ module txp_classify (
   logic [15:0] next_upper;
   logic [63:0] current_old;
   logic [15:0] current_upper;
+  logic        next_old_clk;
+  logic        current_clk;
 
   assign word_advance = stage3_valid && stage3_col[2:0] == 3'd0;
 
@@ -501,26 +567,44 @@ module txp_classify (
     end
   end
 
-  // Row 0 has no upper neighbour, so its upper word is never read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  txp_clock_gate u_next_old_gate (
+    .clk       (clk),
+    .enable    (capture_valid && capture_kind == KIND_OLD),
+    .scan_en   (scan_en),
+    .gated_clk (next_old_clk)
+  );
+
+  always_ff @(posedge next_old_clk or negedge rst_n) begin
+    if (!rst_n)
       next_old <= '0;
-      next_upper <= '0;
-    end else begin
-      if (capture_valid && capture_kind == KIND_OLD)
-        next_old <= read_word;
-      if (fetch_begin && begin_row == 7'd0)
-        next_upper <= '0;
-      else if (capture_valid && capture_kind == KIND_UPPER)
-        next_upper <= read_classes;
-    end
+    else
+      next_old <= read_word;
   end
 
+  // Row 0 has no upper neighbour, so its upper word is never read. The clear
+  // depends on the row-end compare with the configured height, which is too
+  // deep for a gate enable, so these registers stay on the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      next_upper <= '0;
+    else if (fetch_begin && begin_row == 7'd0)
+      next_upper <= '0;
+    else if (capture_valid && capture_kind == KIND_UPPER)
+      next_upper <= read_classes;
+  end
+
+  txp_clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (word_advance),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_old <= '0;
       current_upper <= '0;
-    end else if (word_advance) begin
+    end else begin
       current_old <= next_old;
       current_upper <= next_upper;
     end
@@ -535,6 +619,7 @@ module txp_classify (
   logic [6:0]  stage4_col;
   logic [1:0]  stage4_match;
   logic [2:0]  stage4_density;
+  logic        stage4_clk;
 
   // 16 SADk <= SAD_T L w[k] is compared with the SAD shifted up, exactly.
   assign stable1 = stat_valid[0] && stage3_covered1 && {stage3_sad1, 4'b0000} <= {2'b00, stage3_product1};
@@ -552,14 +637,26 @@ module txp_classify (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stage4_valid <= 1'b0;
+    else
+      stage4_valid <= stage3_valid;
+  end
+
+  txp_clock_gate u_stage4_gate (
+    .clk       (clk),
+    .enable    (stage3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage4_row <= '0;
       stage4_col <= '0;
       stage4_match <= '0;
       stage4_density <= '0;
     end else begin
-      stage4_valid <= stage3_valid;
       stage4_row <= stage3_row;
       stage4_col <= stage3_col;
       stage4_match <= match;
@@ -582,6 +679,7 @@ module txp_classify (
   logic [1:0]  stage5_class;
   logic [2:0]  stage5_count;
   logic [2:0]  stage5_average;
+  logic        stage5_clk;
 
   assign old_byte = current_old[8*stage4_col[2:0] +: 8];
   assign old_class = old_byte[7:6];
@@ -604,15 +702,27 @@ module txp_classify (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stage5_valid <= 1'b0;
+    else
+      stage5_valid <= stage4_valid;
+  end
+
+  txp_clock_gate u_stage5_gate (
+    .clk       (clk),
+    .enable    (stage4_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage5_row <= '0;
       stage5_col <= '0;
       stage5_class <= '0;
       stage5_count <= '0;
       stage5_average <= '0;
     end else begin
-      stage5_valid <= stage4_valid;
       stage5_row <= stage4_row;
       stage5_col <= stage4_col;
       stage5_class <= new_class;
@@ -635,6 +745,7 @@ module txp_classify (
   logic [2:0]  spread_count;
   logic [2:0]  spread_average;
   logic [7:0]  decided_byte;
+  logic        decided_clk;
 
   assign left_class = stage5_col == 7'd0 ? 2'd0 : locked_class(final_byte, cfg_lock_count, cfg_dens_t);
   assign upper_class = current_upper[2*stage5_col[2:0] +: 2];
@@ -644,44 +755,61 @@ module txp_classify (
   assign spread_average = spread && stage5_average < cfg_dens_t ? cfg_dens_t : stage5_average;
   assign decided_byte = {stage5_class, spread_count, spread_average};
 
+  // Every register that takes a decided block shares one gate, the history
+  // word and its write address included.
+  txp_clock_gate u_decided_gate (
+    .clk       (clk),
+    .enable    (stage5_valid),
+    .scan_en   (scan_en),
+    .gated_clk (decided_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       final_valid <= 1'b0;
+    else
+      final_valid <= stage5_valid;
+  end
+
+  always_ff @(posedge decided_clk or negedge rst_n) begin
+    if (!rst_n) begin
       final_byte <= '0;
       final_row <= '0;
       final_col <= '0;
     end else begin
-      final_valid <= stage5_valid;
-      if (stage5_valid) begin
-        final_byte <= decided_byte;
-        final_row <= stage5_row;
-        final_col <= stage5_col;
-      end
+      final_byte <= decided_byte;
+      final_row <= stage5_row;
+      final_col <= stage5_col;
     end
   end
 
   // HISTORY WRITE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decided_clk or negedge rst_n) begin
     if (!rst_n)
       history_data <= '0;
-    else if (stage5_valid)
+    else
       for (int block = 0; block < 8; block++)
         if (stage5_col[2:0] == 3'(block))
           history_data[8*block +: 8] <= decided_byte;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decided_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pending <= 1'b0;
       write_row <= '0;
       write_word <= '0;
-    end else if (stage5_valid && stage5_col[2:0] == 3'd7) begin
-      write_pending <= 1'b1;
+    end else if (stage5_col[2:0] == 3'd7) begin
       write_row <= stage5_row;
       write_word <= stage5_col[6:3];
-    end else if (write_issue) begin
-      write_pending <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_pending <= 1'b0;
+    else if (stage5_valid && stage5_col[2:0] == 3'd7)
+      write_pending <= 1'b1;
+    else if (write_issue)
+      write_pending <= 1'b0;
   end
 
   // FRAME COMPLETION
@@ -729,6 +857,7 @@ module txp_classify (
 
   // CLASS ROW LOADS
   logic [7:0] load_target;
+  logic       row_load_clk;
 
   assign load_target = {1'b0, src_row} + 8'd2;
 
@@ -762,18 +891,28 @@ module txp_classify (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       row_load_valid <= 1'b0;
+    else
+      row_load_valid <= capture_valid && capture_kind == KIND_LOAD;
+  end
+
+  txp_clock_gate u_row_load_gate (
+    .clk       (clk),
+    .enable    (capture_valid && capture_kind == KIND_LOAD),
+    .scan_en   (scan_en),
+    .gated_clk (row_load_clk)
+  );
+
+  always_ff @(posedge row_load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       row_load_row <= '0;
       row_load_word <= '0;
       row_load_class <= '0;
     end else begin
-      row_load_valid <= capture_valid && capture_kind == KIND_LOAD;
-      if (capture_valid && capture_kind == KIND_LOAD) begin
-        row_load_row <= capture_row;
-        row_load_word <= capture_index;
-        row_load_class <= read_classes;
-      end
+      row_load_row <= capture_row;
+      row_load_word <= capture_index;
+      row_load_class <= read_classes;
     end
   end
 
@@ -804,6 +943,10 @@ module txp_classify (
   logic [31:0] locked_word;
   logic        status_pending;
   logic [7:0]  locked_vector;
+  logic        locked_new;
+  logic        status_send;
+  logic        locked_clk;
+  logic        out_clk;
 
   always_comb begin
     case (final_byte[7:6])
@@ -813,36 +956,59 @@ module txp_classify (
     endcase
   end
 
+  assign locked_new = final_valid && locked_class(final_byte, cfg_lock_count, cfg_dens_t) != 2'd0;
+  assign status_send = status_pending && out_space;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       locked_valid <= 1'b0;
-      locked_word <= '0;
-    end else if (final_valid && locked_class(final_byte, cfg_lock_count, cfg_dens_t) != 2'd0) begin
+    else if (locked_new)
       locked_valid <= 1'b1;
-      locked_word <= {2'b10, final_row, final_col, locked_vector, final_byte};
-    end else if (!(status_pending && out_space)) begin
+    else if (!status_send)
       locked_valid <= 1'b0;
-    end
+  end
+
+  txp_clock_gate u_locked_gate (
+    .clk       (clk),
+    .enable    (locked_new),
+    .scan_en   (scan_en),
+    .gated_clk (locked_clk)
+  );
+
+  always_ff @(posedge locked_clk or negedge rst_n) begin
+    if (!rst_n)
+      locked_word <= '0;
+    else
+      locked_word <= {2'b10, final_row, final_col, locked_vector, final_byte};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_pending <= 1'b0;
       out_push <= 1'b0;
-      out_data <= '0;
       drop <= 1'b0;
     end else begin
       out_push <= (status_pending || locked_valid) && out_space;
       drop <= locked_valid & ~out_space;
-      if (status_pending && out_space)
-        out_data <= status_word;
-      else if (locked_valid)
-        out_data <= locked_word;
       if (frame_finished)
         status_pending <= 1'b1;
       else if (out_space)
         status_pending <= 1'b0;
     end
+  end
+
+  txp_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (status_send || locked_valid),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n)
+      out_data <= '0;
+    else
+      out_data <= status_send ? status_word : locked_word;
   end
 
   // CLASS UPDATE CHECK
