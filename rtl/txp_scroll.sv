@@ -59,6 +59,7 @@ module txp_scroll #(
   // HISTOGRAM MEMORY
   logic        histogram_select;
   logic        histogram_write;
+  logic        histogram_read;   // read issued on the last edge
   logic [5:0]  histogram_address;
   logic [63:0] histogram_data;
   logic [63:0] histogram_read_data;
@@ -73,11 +74,35 @@ module txp_scroll #(
     .read_data  (histogram_read_data)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // CLOCK GATES
+  // Every gate is also open in reset. The reset is asynchronous, but a
+  // two-state simulator whose reset starts low applies it only on a clock
+  // edge, and the registers must come out of reset as they did ungated.
+
+  // The capture register is clocked only on the edge after a read, the one
+  // edge on which the macro's output is used.
+  logic        capture_enable;
+  logic        capture_clk;
+  logic [5:0]  pick_access_word;
+  logic [5:0]  pick_capture_word;
+
+  assign capture_enable = histogram_read || !rst_n;
+
+  txp_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_enable),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       histogram_capture <= '0;
-    else
+      pick_capture_word <= '0;
+    end else begin
       histogram_capture <= histogram_read_data;
+      pick_capture_word <= pick_access_word;
+    end
   end
 
   // VECTOR INTAKE
@@ -87,12 +112,24 @@ module txp_scroll #(
   assign text_like = lookup_written && lookup_byte[2:0] >= cfg_dens_t;
   assign lookup_valid = state == LOOKUP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        intake_enable;
+  logic        intake_clk;
+
+  assign intake_enable = vector_accept || !rst_n;
+
+  txp_clock_gate u_intake_gate (
+    .clk       (clk),
+    .enable    (intake_enable),
+    .scan_en   (scan_en),
+    .gated_clk (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_row <= '0;
       lookup_col <= '0;
       vector_bin <= '0;
-    end else if (vector_accept) begin
+    end else begin
       lookup_row <= vec_data[29:23];
       lookup_col <= vec_data[22:16];
       vector_bin <= {~vec_data[15], vec_data[14:8]};
@@ -106,11 +143,27 @@ module txp_scroll #(
 
   logic        pick_access;
   logic        pick_capture;
-  logic [5:0]  pick_access_word;
-  logic [5:0]  pick_capture_word;
+  logic        pair_valid;
+  logic        word_valid;
+
+  // CONTROL GATE
+  // Open outside IDLE, on the IDLE clock that zeroes the step, and for a pick
+  // request or a waiting vector. In the rest of IDLE every register on this
+  // clock holds its value, and the pick pipeline has long drained.
+  logic        control_enable;
+  logic        control_clk;
+
+  assign control_enable = state != IDLE || step != 7'd0 || pick_requested || pick_start || vec_valid || !rst_n;
+
+  txp_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
 
   // CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CLEAR;
       step <= '0;
@@ -164,21 +217,21 @@ module txp_scroll #(
   assign bin_count = histogram_capture[16*vector_bin[1:0] +: 16];
   assign bin_next = bin_count == 16'hFFFF ? bin_count : bin_count + 16'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       histogram_select <= 1'b0;
       histogram_write <= 1'b0;
+      histogram_read <= 1'b0;
       histogram_address <= '0;
-      histogram_data <= '0;
     end else begin
       histogram_select <= 1'b0;
       histogram_write <= 1'b0;
+      histogram_read <= histogram_select && !histogram_write;
       case (state)
         CLEAR: begin
           histogram_select <= 1'b1;
           histogram_write <= 1'b1;
           histogram_address <= step[5:0];
-          histogram_data <= '0;
         end
         LOOKUP: begin
           histogram_select <= lookup_done && text_like;
@@ -189,9 +242,6 @@ module txp_scroll #(
           if (step == 7'd2) begin
             histogram_select <= 1'b1;
             histogram_write <= 1'b1;
-            // Lanes by a compare each, so that no variable part-select is written.
-            for (int lane = 0; lane < 4; lane++)
-              histogram_data[16*lane +: 16] <= vector_bin[1:0] == 2'(lane) ? bin_next : histogram_capture[16*lane +: 16];
           end
         end
         PICK: begin
@@ -204,21 +254,48 @@ module txp_scroll #(
     end
   end
 
+  // Write data
+  logic        data_enable;
+  logic        data_clk;
+
+  assign data_enable = state == CLEAR || (state == COUNT && step == 7'd2) || !rst_n;
+
+  txp_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      histogram_data <= '0;
+    end else if (state == CLEAR) begin
+      histogram_data <= '0;
+    end else begin
+      // Lanes by a compare each, so that no variable part-select is written.
+      for (int lane = 0; lane < 4; lane++)
+        histogram_data[16*lane +: 16] <= vector_bin[1:0] == 2'(lane) ? bin_next : histogram_capture[16*lane +: 16];
+    end
+  end
+
   // The read of a bin completes before the next vector's lookup returns, so
   // consecutive vectors of one bin each see the other's count.
 
   // PICK RANKING
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_access <= 1'b0;
       pick_capture <= 1'b0;
       pick_access_word <= '0;
-      pick_capture_word <= '0;
+      pair_valid <= 1'b0;
+      word_valid <= 1'b0;
     end else begin
       pick_access <= histogram_select && !histogram_write && state == PICK;
       pick_access_word <= histogram_address;
       pick_capture <= pick_access;
-      pick_capture_word <= pick_access_word;
+      pair_valid <= pick_capture;
+      word_valid <= pair_valid;
     end
   end
 
@@ -229,8 +306,6 @@ module txp_scroll #(
   entry_t      word_second;
   entry_t      best_first;
   entry_t      best_second;
-  logic        pair_valid;
-  logic        word_valid;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -241,63 +316,88 @@ module txp_scroll #(
   end
 
   // Pairs of neighbouring word_bins, then the best two of the word, then the best
-  // two so far, one register stage each.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // two so far, one register stage each. Each stage is clocked only when the
+  // stage before it holds a valid word.
+  logic        pair_enable;
+  logic        pair_clk;
+  logic        word_enable;
+  logic        word_clk;
+  logic        best_enable;
+  logic        best_clk;
+
+  assign pair_enable = pick_capture || !rst_n;
+
+  txp_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (pair_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
       pair_winner <= '{default: '0};
       pair_loser <= '{default: '0};
     end else begin
-      pair_valid <= pick_capture;
-      if (pick_capture) begin
-        for (int p = 0; p < 2; p++) begin
-          if (beats(word_bins[2*p+1], word_bins[2*p])) begin
-            pair_winner[p] <= word_bins[2*p+1];
-            pair_loser[p] <= word_bins[2*p];
-          end else begin
-            pair_winner[p] <= word_bins[2*p];
-            pair_loser[p] <= word_bins[2*p+1];
-          end
+      for (int p = 0; p < 2; p++) begin
+        if (beats(word_bins[2*p+1], word_bins[2*p])) begin
+          pair_winner[p] <= word_bins[2*p+1];
+          pair_loser[p] <= word_bins[2*p];
+        end else begin
+          pair_winner[p] <= word_bins[2*p];
+          pair_loser[p] <= word_bins[2*p+1];
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign word_enable = pair_valid || !rst_n;
+
+  txp_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
       word_first <= '0;
       word_second <= '0;
     end else begin
-      word_valid <= pair_valid;
-      if (pair_valid) begin
-        if (beats(pair_winner[1], pair_winner[0])) begin
-          word_first <= pair_winner[1];
-          word_second <= beats(pair_loser[1], pair_winner[0]) ? pair_loser[1] : pair_winner[0];
-        end else begin
-          word_first <= pair_winner[0];
-          word_second <= beats(pair_winner[1], pair_loser[0]) ? pair_winner[1] : pair_loser[0];
-        end
+      if (beats(pair_winner[1], pair_winner[0])) begin
+        word_first <= pair_winner[1];
+        word_second <= beats(pair_loser[1], pair_winner[0]) ? pair_loser[1] : pair_winner[0];
+      end else begin
+        word_first <= pair_winner[0];
+        word_second <= beats(pair_winner[1], pair_loser[0]) ? pair_winner[1] : pair_loser[0];
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The best two are cleared on the clock that leaves IDLE for PICK and
+  // otherwise hold, since they are read only in PICK and ASSIGN.
+  assign best_enable = word_valid || (state == IDLE && pick_requested) || !rst_n;
+
+  txp_clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (best_enable),
+    .scan_en   (scan_en),
+    .gated_clk (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_first <= '0;
       best_second <= '0;
+    end else if (state == IDLE) begin
+      best_first <= '0;
+      best_second <= '0;
+    end else if (beats(word_first, best_first)) begin
+      best_first <= word_first;
+      best_second <= beats(word_second, best_first) ? word_second : best_first;
     end else begin
-      if (state == IDLE) begin
-        best_first <= '0;
-        best_second <= '0;
-      end else if (word_valid) begin
-        if (beats(word_first, best_first)) begin
-          best_first <= word_first;
-          best_second <= beats(word_second, best_first) ? word_second : best_first;
-        end else begin
-          best_second <= beats(word_first, best_second) ? word_first : best_second;
-        end
-      end
+      best_second <= beats(word_first, best_second) ? word_first : best_second;
     end
   end
 
@@ -356,28 +456,58 @@ module txp_scroll #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_ready <= 1'b0;
-      ready_vector <= '{default: '0};
-      ready_valid <= '{default: '0};
-      ready_changed <= '{default: '0};
     end else if (state == ASSIGN) begin
       pick_ready <= 1'b1;
-      ready_vector <= assign_vector;
-      ready_valid <= filled;
-      ready_changed <= assign_changed;
     end else if (frame_start) begin
       pick_ready <= 1'b0;
     end
   end
 
+  logic        ready_enable;
+  logic        ready_clk;
+
+  assign ready_enable = state == ASSIGN || !rst_n;
+
+  txp_clock_gate u_ready_gate (
+    .clk       (clk),
+    .enable    (ready_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_vector <= '{default: '0};
+      ready_valid <= '{default: '0};
+      ready_changed <= '{default: '0};
+    end else begin
+      ready_vector <= assign_vector;
+      ready_valid <= filled;
+      ready_changed <= assign_changed;
+    end
+  end
+
   // CANDIDATE SETS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        candidate_enable;
+  logic        candidate_clk;
+
+  assign candidate_enable = (frame_start && pick_ready) || !rst_n;
+
+  txp_clock_gate u_candidate_gate (
+    .clk       (clk),
+    .enable    (candidate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_vector <= '{default: '0};
       stat_valid <= '0;
       stat_changed <= '0;
       blend_vector <= '{default: '0};
       blend_valid <= '0;
-    end else if (frame_start && pick_ready) begin
+    end else begin
       blend_vector <= stat_vector;
       blend_valid <= stat_valid;
       stat_vector <= ready_vector;
