@@ -63,25 +63,47 @@ module txp_config (
   logic        word_valid;
   logic [31:0] word;
   logic        word_is_vector;
+  logic        word_take;
+  logic        word_enable;
+  logic        word_clk;
 
   assign word_is_vector = word[31:30] == TAG_VECTOR;
   assign in_ready = running && (!word_valid || !word_is_vector);
   assign vec_valid = word_valid && word_is_vector;
   assign vec_data = word;
+  assign word_take = in_valid && in_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       word_valid <= 1'b0;
-      word <= '0;
     end else begin
       running <= 1'b1;
-      if (in_valid && in_ready) begin
+      if (word_take) begin
         word_valid <= 1'b1;
-        word <= in_data;
       end else if (!word_is_vector || vec_ready) begin
         word_valid <= 1'b0;
       end
+    end
+  end
+
+  // Every gate is also open in reset. The reset is asynchronous, but a
+  // two-state simulator whose reset starts low applies it only on a clock
+  // edge, and the registers must come out of reset as they did ungated.
+  assign word_enable = word_take || !rst_n;
+
+  txp_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= in_data;
     end
   end
 
@@ -100,6 +122,7 @@ module txp_config (
   logic        open_packet;
   logic        commit;
   logic        close_packet;
+  logic        data_applied;     // data word written into the staging set
   logic        error;
   logic        shadow_pending;
 
@@ -166,50 +189,100 @@ module txp_config (
     end
   end
 
+  assign data_applied = word_valid && word[31:30] == TAG_DATA && packet_open && !close_packet;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_open <= 1'b0;
       packet_left <= '0;
-      staging <= DEFAULTS;
-      staging_clear <= 1'b0;
     end else if (link_clear) begin
       packet_open <= 1'b0;
     end else if (open_packet) begin
       packet_open <= 1'b1;
       packet_left <= word[2:0];
-      staging <= shadow;
-      staging_clear <= 1'b0;
     end else if (close_packet) begin
       packet_open <= 1'b0;
-    end else if (word_valid && word[31:30] == TAG_DATA && packet_open) begin
+    end else if (data_applied) begin
       packet_left <= packet_left - 3'd1;
+    end
+  end
+
+  // Staging set
+  logic        staging_enable;
+  logic        staging_clk;
+
+  assign staging_enable = (!link_clear && (open_packet || data_applied)) || !rst_n;
+
+  txp_clock_gate u_staging_gate (
+    .clk       (clk),
+    .enable    (staging_enable),
+    .scan_en   (scan_en),
+    .gated_clk (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging <= DEFAULTS;
+      staging_clear <= 1'b0;
+    end else if (open_packet) begin
+      staging <= shadow;
+      staging_clear <= 1'b0;
+    end else begin
       staging <= written;
       staging_clear <= written_clear;
     end
   end
 
   // SHADOW AND ACTIVE SETS
-  logic next_cadence;
+  logic        next_cadence;
+  logic        shadow_enable;
+  logic        shadow_clk;
+  logic        active_enable;
+  logic        active_clk;
 
   assign next_cadence = shadow_pending ? shadow.cadence : active.cadence;
+  assign shadow_enable = commit || !rst_n;
+  assign active_enable = frame_start || !rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow <= DEFAULTS;
       shadow_pending <= 1'b0;
+    end else if (commit) begin
+      shadow_pending <= 1'b1;
+    end else if (frame_start) begin
+      shadow_pending <= 1'b0;
+    end
+  end
+
+  txp_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (shadow_enable),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow <= DEFAULTS;
+    end else begin
+      shadow <= written;
+    end
+  end
+
+  txp_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (active_enable),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
       active <= DEFAULTS;
       frame_new_pair <= 1'b0;
     end else begin
-      if (commit)
-        shadow <= written;
-      if (commit)
-        shadow_pending <= 1'b1;
-      else if (frame_start)
-        shadow_pending <= 1'b0;
-      if (frame_start)
-        active <= shadow;
-      if (frame_start)
-        frame_new_pair <= !next_cadence || (shadow_pending && shadow.new_pair);
+      active <= shadow;
+      frame_new_pair <= !next_cadence || (shadow_pending && shadow.new_pair);
     end
   end
 
@@ -228,6 +301,8 @@ module txp_config (
   logic        align_error_seen;
   logic [15:0] drops;
   logic        clear_status;
+  logic        drops_enable;
+  logic        drops_clk;
 
   assign clear_status = commit && written_clear;
 
@@ -235,14 +310,28 @@ module txp_config (
     if (!rst_n) begin
       config_error <= 1'b0;
       align_error_seen <= 1'b0;
-      drops <= '0;
     end else begin
       config_error <= (config_error && !clear_status) || error;
       align_error_seen <= (align_error_seen && !clear_status) || align_error;
-      if (clear_status)
-        drops <= {15'd0, drop};
-      else if (drop && drops != 16'hFFFF)
-        drops <= drops + 16'd1;
+    end
+  end
+
+  assign drops_enable = clear_status || (drop && drops != 16'hFFFF) || !rst_n;
+
+  txp_clock_gate u_drops_gate (
+    .clk       (clk),
+    .enable    (drops_enable),
+    .scan_en   (scan_en),
+    .gated_clk (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else if (clear_status) begin
+      drops <= {15'd0, drop};
+    end else begin
+      drops <= drops + 16'd1;
     end
   end
 
