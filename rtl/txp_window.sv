@@ -34,6 +34,8 @@ module txp_window #(
 
   localparam int SLOTS = 2;
 
+  logic slot_valid [SLOTS];    // statistics set, registered here
+
   // WRITE REGISTERS
   // Each bank group has its own copy of the stream, placed at its banks, so
   // that the previous frame does not reach six banks as one net.
@@ -44,8 +46,18 @@ module txp_window #(
   logic [7:0]  next_write_address;
   logic [39:0] next_write_data;
   logic        candidate_write;
+  logic        candidate_bank_write [SLOTS];
   logic [7:0]  candidate_write_address;
   logic [19:0] candidate_write_luma;    // {odd pixel, even pixel}
+  logic        candidate_first_pairs;
+
+  // A slot's bank pair is written while the slot is valid, and in the first
+  // three pairs of every line whatever the slot. A validity that changes at
+  // a frame start reaches slot_valid only with pair 3 of line 0, while the
+  // candidate reads of that line can reach pairs 0 to 2. The first pair of
+  // a line always follows a clock without a write, and the next two follow
+  // addresses 0 and 1.
+  assign candidate_first_pairs = !candidate_write || candidate_write_address[7:1] == 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,6 +80,20 @@ module txp_window #(
       candidate_write         <= stream_valid;
       candidate_write_address <= stream_address;
       candidate_write_luma    <= {stream_prev_data[29:20], stream_prev_data[9:0]};
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_bank_write
+    if (slot < SCROLL_CANDIDATES) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          candidate_bank_write[slot] <= 1'b0;
+        end else begin
+          candidate_bank_write[slot] <= stream_valid && (slot_valid[slot] || candidate_first_pairs);
+        end
+      end
+    end else begin : g_unused
+      assign candidate_bank_write[slot] = 1'b0;
     end
   end
 
@@ -221,7 +247,6 @@ module txp_window #(
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate_address
     if (slot < SCROLL_CANDIDATES) begin : g_used
       logic signed [7:0]  vector;
-      logic               slot_valid;
       logic signed [11:0] low_position;    // x - v
       logic signed [11:0] high_position;   // x + 1 - v
       logic               low_ok;
@@ -229,18 +254,18 @@ module txp_window #(
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          vector     <= '0;
-          slot_valid <= 1'b0;
+          vector           <= '0;
+          slot_valid[slot] <= 1'b0;
         end else begin
-          vector     <= stat_vectors[8*slot +: 8];
-          slot_valid <= stat_valid[slot];
+          vector           <= stat_vectors[8*slot +: 8];
+          slot_valid[slot] <= stat_valid[slot];
         end
       end
 
       assign low_position  = $signed({1'b0, candidate_pair, 1'b0}) - 12'(vector);
       assign high_position = $signed({1'b0, candidate_pair, 1'b1}) - 12'(vector);
-      assign low_ok        = candidate_valid && slot_valid && low_position >= 12'sd0 && low_position <= 12'sd1919;
-      assign high_ok       = candidate_valid && slot_valid && high_position >= 12'sd0 && high_position <= 12'sd1919;
+      assign low_ok        = candidate_valid && slot_valid[slot] && low_position >= 12'sd0 && low_position <= 12'sd1919;
+      assign high_ok       = candidate_valid && slot_valid[slot] && high_position >= 12'sd0 && high_position <= 12'sd1919;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -265,6 +290,7 @@ module txp_window #(
         end
       end
     end else begin : g_unused
+      assign slot_valid[slot]             = 1'b0;
       assign candidate_read_even[slot]    = 1'b0;
       assign candidate_read_odd[slot]     = 1'b0;
       assign candidate_even_address[slot] = '0;
@@ -295,11 +321,6 @@ module txp_window #(
   logic [31:0] next_odd_word;
   logic [15:0] candidate_even_word [SLOTS];
   logic [15:0] candidate_odd_word [SLOTS];
-  logic        candidate_bank_write;
-  logic        candidate_1_bank_write;
-
-  assign candidate_bank_write   = candidate_write;
-  assign candidate_1_bank_write = SCROLL_CANDIDATES > 1 ? candidate_write : 1'b0;
 
   txp_sram_tp #(.WORDS(256), .WIDTH(32)) u_prev_gather_even (
     .clk           (clk),
@@ -343,7 +364,7 @@ module txp_window #(
 
   txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_0_even (
     .clk           (clk),
-    .write         (candidate_bank_write),
+    .write         (candidate_bank_write[0]),
     .write_address (candidate_write_address),
     .write_data    ({6'd0, candidate_write_luma[9:0]}),
     .read          (candidate_read_even[0]),
@@ -353,7 +374,7 @@ module txp_window #(
 
   txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_0_odd (
     .clk           (clk),
-    .write         (candidate_bank_write),
+    .write         (candidate_bank_write[0]),
     .write_address (candidate_write_address),
     .write_data    ({6'd0, candidate_write_luma[19:10]}),
     .read          (candidate_read_odd[0]),
@@ -363,7 +384,7 @@ module txp_window #(
 
   txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_1_even (
     .clk           (clk),
-    .write         (candidate_1_bank_write),
+    .write         (candidate_bank_write[1]),
     .write_address (candidate_write_address),
     .write_data    ({6'd0, candidate_write_luma[9:0]}),
     .read          (candidate_read_even[1]),
@@ -373,7 +394,7 @@ module txp_window #(
 
   txp_sram_tp #(.WORDS(256), .WIDTH(16)) u_candidate_1_odd (
     .clk           (clk),
-    .write         (candidate_1_bank_write),
+    .write         (candidate_bank_write[1]),
     .write_address (candidate_write_address),
     .write_data    ({6'd0, candidate_write_luma[19:10]}),
     .read          (candidate_read_odd[1]),
@@ -401,15 +422,42 @@ module txp_window #(
     end
   end
 
+  // CANDIDATE WORD AGE
+  // A candidate read must find a word that its slot's banks took in the same
+  // line. The read of pair c comes 67 clocks after the write of pair c and
+  // reaches 64 pairs back, so such a word is at most 131 clocks old. A word
+  // left from an earlier line, or skipped while the slot was invalid, is at
+  // least 235 clocks old at the shortest line period of 1,000 clocks.
+  // Nothing here drives logic, so synthesis keeps none of it.
+  localparam int WORD_AGE_LIMIT = 131;
+
+  int clock_count;
+
+  always @(posedge clk) begin
+    clock_count <= clock_count + 1;
+  end
+
   for (genvar slot = 0; slot < SCROLL_CANDIDATES; slot++) begin : g_candidate_check
+    int written_clock [256];    // clock count of each word's last write
+
+    always @(posedge clk) begin
+      if (candidate_bank_write[slot]) begin
+        written_clock[candidate_write_address] <= clock_count;
+      end
+    end
+
     always @(negedge clk) begin
       if (candidate_read_even[slot]) begin
         assert (!(candidate_write && candidate_even_address[slot] == candidate_write_address));
         assert (!($past(candidate_write) && candidate_even_address[slot] == $past(candidate_write_address)));
+        assert (clock_count - written_clock[candidate_even_address[slot]] <= WORD_AGE_LIMIT)
+        else $error("slot %0d reads even word %0d, written %0d clocks ago", slot, candidate_even_address[slot], clock_count - written_clock[candidate_even_address[slot]]);
       end
       if (candidate_read_odd[slot]) begin
         assert (!(candidate_write && candidate_odd_address[slot] == candidate_write_address));
         assert (!($past(candidate_write) && candidate_odd_address[slot] == $past(candidate_write_address)));
+        assert (clock_count - written_clock[candidate_odd_address[slot]] <= WORD_AGE_LIMIT)
+        else $error("slot %0d reads odd word %0d, written %0d clocks ago", slot, candidate_odd_address[slot], clock_count - written_clock[candidate_odd_address[slot]]);
       end
     end
   end
