@@ -4,6 +4,7 @@ module txp_window #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // source stream, one clock after the ports
   input  logic        stream_valid,
@@ -38,7 +39,8 @@ module txp_window #(
 
   // WRITE REGISTERS
   // Each bank group has its own copy of the stream, placed at its banks, so
-  // that the previous frame does not reach six banks as one net.
+  // that the previous frame does not reach six banks as one net. Addresses
+  // and data are clocked only when their banks can be written.
   logic        prev_write;
   logic [7:0]  prev_write_address;
   logic [39:0] prev_write_data;
@@ -50,6 +52,10 @@ module txp_window #(
   logic [7:0]  candidate_write_address;
   logic [19:0] candidate_write_luma;    // {odd pixel, even pixel}
   logic        candidate_first_pairs;
+  logic        candidate_write_enable;
+  logic        prev_write_clk;
+  logic        next_write_clk;
+  logic        candidate_write_clk;
 
   // A slot's bank pair is written while the slot is valid, and in the first
   // three pairs of every line whatever the slot. A validity that changes at
@@ -57,29 +63,18 @@ module txp_window #(
   // candidate reads of that line can reach pairs 0 to 2. The first pair of
   // a line always follows a clock without a write, and the next two follow
   // addresses 0 and 1.
-  assign candidate_first_pairs = !candidate_write || candidate_write_address[7:1] == 7'd0;
+  assign candidate_first_pairs  = !candidate_write || candidate_write_address[7:1] == 7'd0;
+  assign candidate_write_enable = stream_valid && (slot_valid[0] || slot_valid[1] || candidate_first_pairs);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_write              <= 1'b0;
-      prev_write_address      <= '0;
-      prev_write_data         <= '0;
-      next_write              <= 1'b0;
-      next_write_address      <= '0;
-      next_write_data         <= '0;
-      candidate_write         <= 1'b0;
-      candidate_write_address <= '0;
-      candidate_write_luma    <= '0;
+      prev_write      <= 1'b0;
+      next_write      <= 1'b0;
+      candidate_write <= 1'b0;
     end else begin
-      prev_write              <= stream_valid;
-      prev_write_address      <= stream_address;
-      prev_write_data         <= stream_prev_data;
-      next_write              <= stream_valid;
-      next_write_address      <= stream_address;
-      next_write_data         <= stream_next_data;
-      candidate_write         <= stream_valid;
-      candidate_write_address <= stream_address;
-      candidate_write_luma    <= {stream_prev_data[29:20], stream_prev_data[9:0]};
+      prev_write      <= stream_valid;
+      next_write      <= stream_valid;
+      candidate_write <= stream_valid;
     end
   end
 
@@ -97,6 +92,57 @@ module txp_window #(
     end
   end
 
+  txp_clock_gate u_prev_write_gate (
+    .clk       (clk),
+    .enable    (stream_valid),
+    .scan_en   (scan_en),
+    .gated_clk (prev_write_clk)
+  );
+
+  txp_clock_gate u_next_write_gate (
+    .clk       (clk),
+    .enable    (stream_valid),
+    .scan_en   (scan_en),
+    .gated_clk (next_write_clk)
+  );
+
+  txp_clock_gate u_candidate_write_gate (
+    .clk       (clk),
+    .enable    (candidate_write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (candidate_write_clk)
+  );
+
+  always_ff @(posedge prev_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_write_address <= '0;
+      prev_write_data    <= '0;
+    end else begin
+      prev_write_address <= stream_address;
+      prev_write_data    <= stream_prev_data;
+    end
+  end
+
+  always_ff @(posedge next_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_write_address <= '0;
+      next_write_data    <= '0;
+    end else begin
+      next_write_address <= stream_address;
+      next_write_data    <= stream_next_data;
+    end
+  end
+
+  always_ff @(posedge candidate_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_write_address <= '0;
+      candidate_write_luma    <= '0;
+    end else begin
+      candidate_write_address <= stream_address;
+      candidate_write_luma    <= {stream_prev_data[29:20], stream_prev_data[9:0]};
+    end
+  end
+
   // SLOT OFFSETS
   // The blend set and the phase hold for a whole frame, so the offsets of
   // each slot are computed once and kept in registers.
@@ -106,6 +152,10 @@ module txp_window #(
   // The settings are registered first, so that the multiplier has a whole
   // clock to itself.
   logic [5:0] phase;
+  logic       vector_changed [SLOTS];
+  logic       offset_update_1;
+  logic       offset_update_2;
+  logic       offset_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,47 +165,91 @@ module txp_window #(
     end
   end
 
+  // The product and the offsets are clocked in the two clocks after a
+  // setting has changed, which lets both stages settle. Otherwise their
+  // inputs are unchanged, so they hold the same values as if clocked.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_update_1 <= 1'b0;
+      offset_update_2 <= 1'b0;
+    end else begin
+      offset_update_1 <= cfg_phase != phase || vector_changed[0] || vector_changed[1];
+      offset_update_2 <= offset_update_1;
+    end
+  end
+
+  txp_clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (offset_update_1 || offset_update_2),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_offset
     if (slot < SCROLL_CANDIDATES) begin : g_used
       logic signed [7:0]  vector;
       logic signed [14:0] product;       // PHASE v
       logic signed [8:0]  scaled;
 
-      assign scaled = 9'((product + 15'sd32) >>> 6);
+      assign scaled               = 9'((product + 15'sd32) >>> 6);
+      assign vector_changed[slot] = blend_vectors[8*slot +: 8] != vector;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          vector                 <= '0;
+          vector <= '0;
+        end else begin
+          vector <= blend_vectors[8*slot +: 8];
+        end
+      end
+
+      always_ff @(posedge offset_clk or negedge rst_n) begin
+        if (!rst_n) begin
           product                <= '0;
           slot_prev_offset[slot] <= '0;
           slot_next_offset[slot] <= '0;
         end else begin
-          vector                 <= blend_vectors[8*slot +: 8];
           product                <= $signed({1'b0, phase}) * vector;
           slot_prev_offset[slot] <= 8'(-scaled);
           slot_next_offset[slot] <= 8'(9'(vector) - scaled);
         end
       end
     end else begin : g_unused
+      assign vector_changed[slot]   = 1'b0;
       assign slot_prev_offset[slot] = '0;
       assign slot_next_offset[slot] = '0;
     end
   end
 
   // GATHER REQUEST
+  // Requests and gather addresses are clocked only with a request. In other
+  // clocks they keep stale values, which no read, check or output uses.
   logic              request_valid;
   logic [9:0]        request_pair;
   logic signed [7:0] request_offset [2];    // previous, next
+  logic              request_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid     <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= gather_valid;
+    end
+  end
+
+  txp_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (gather_valid),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_pair      <= '0;
       request_offset[0] <= '0;
       request_offset[1] <= '0;
     end else begin
-      request_valid <= gather_valid;
-      request_pair  <= gather_pair;
+      request_pair <= gather_pair;
       case (gather_class)
         2'd2: begin
           request_offset[0] <= slot_prev_offset[0];
@@ -186,6 +280,14 @@ module txp_window #(
   logic       gather_swap_1 [2];
   logic       gather_usable_2 [2];
   logic       gather_swap_2 [2];
+  logic       gather_address_clk;
+
+  txp_clock_gate u_gather_address_gate (
+    .clk       (clk),
+    .enable    (request_valid),
+    .scan_en   (scan_en),
+    .gated_clk (gather_address_clk)
+  );
 
   for (genvar source = 0; source < 2; source++) begin : g_gather_address
     logic signed [11:0] low_position;
@@ -198,12 +300,18 @@ module txp_window #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        gather_read[source]         <= 1'b0;
+        gather_read[source] <= 1'b0;
+      end else begin
+        gather_read[source] <= usable;
+      end
+    end
+
+    always_ff @(posedge gather_address_clk or negedge rst_n) begin
+      if (!rst_n) begin
         gather_even_address[source] <= '0;
         gather_odd_address[source]  <= '0;
         gather_swap[source]         <= 1'b0;
       end else begin
-        gather_read[source]         <= usable;
         gather_even_address[source] <= low_position[0] ? high_position[8:1] : low_position[8:1];
         gather_odd_address[source]  <= low_position[0] ? low_position[8:1] : high_position[8:1];
         gather_swap[source]         <= low_position[0];
@@ -234,7 +342,8 @@ module txp_window #(
 
   // CANDIDATE ADDRESSES
   // Each slot of the statistics set is registered first, as it comes from
-  // far away and holds for a whole frame.
+  // far away and holds for a whole frame. The addresses are clocked only
+  // while a slot is valid and the statistics ask for a pair.
   logic       candidate_read_even [SLOTS];
   logic       candidate_read_odd [SLOTS];
   logic [7:0] candidate_even_address [SLOTS];
@@ -243,6 +352,14 @@ module txp_window #(
   logic [1:0] candidate_read_2 [SLOTS];    // {odd, even}
   logic       candidate_swap_2 [SLOTS];
   logic [1:0] candidate_read_3 [SLOTS];
+  logic       candidate_address_clk;
+
+  txp_clock_gate u_candidate_address_gate (
+    .clk       (clk),
+    .enable    (candidate_valid && (slot_valid[0] || slot_valid[1])),
+    .scan_en   (scan_en),
+    .gated_clk (candidate_address_clk)
+  );
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate_address
     if (slot < SCROLL_CANDIDATES) begin : g_used
@@ -269,17 +386,23 @@ module txp_window #(
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          candidate_read_even[slot]    <= 1'b0;
-          candidate_read_odd[slot]     <= 1'b0;
+          candidate_read_even[slot] <= 1'b0;
+          candidate_read_odd[slot]  <= 1'b0;
+          candidate_swap_1[slot]    <= 1'b0;
+        end else begin
+          candidate_read_even[slot] <= low_position[0] ? high_ok : low_ok;
+          candidate_read_odd[slot]  <= low_position[0] ? low_ok : high_ok;
+          candidate_swap_1[slot]    <= low_position[0];
+        end
+      end
+
+      always_ff @(posedge candidate_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
           candidate_even_address[slot] <= '0;
           candidate_odd_address[slot]  <= '0;
-          candidate_swap_1[slot]       <= 1'b0;
         end else begin
-          candidate_read_even[slot]    <= low_position[0] ? high_ok : low_ok;
-          candidate_read_odd[slot]     <= low_position[0] ? low_ok : high_ok;
           candidate_even_address[slot] <= low_position[0] ? high_position[8:1] : low_position[8:1];
           candidate_odd_address[slot]  <= low_position[0] ? low_position[8:1] : high_position[8:1];
-          candidate_swap_1[slot]       <= low_position[0];
         end
       end
 
@@ -463,31 +586,64 @@ module txp_window #(
   end
 
   // READ REGISTERS
-  // Every read bit is taken straight into a register at the macro pins.
+  // Every read bit is taken straight into a register at the macro pins. A
+  // register is clocked only in the clock after a read of its banks. The
+  // macros hold their read data between reads, so the registers hold the
+  // same values as if clocked on every edge.
   logic [19:0] prev_even_pixel;
   logic [19:0] prev_odd_pixel;
   logic [19:0] next_even_pixel;
   logic [19:0] next_odd_pixel;
   logic [9:0]  candidate_even_luma [SLOTS];
   logic [9:0]  candidate_odd_luma [SLOTS];
+  logic        prev_pixel_clk;
+  logic        next_pixel_clk;
+  logic        candidate_luma_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  txp_clock_gate u_prev_pixel_gate (
+    .clk       (clk),
+    .enable    (gather_usable_1[0]),
+    .scan_en   (scan_en),
+    .gated_clk (prev_pixel_clk)
+  );
+
+  txp_clock_gate u_next_pixel_gate (
+    .clk       (clk),
+    .enable    (gather_usable_1[1]),
+    .scan_en   (scan_en),
+    .gated_clk (next_pixel_clk)
+  );
+
+  always_ff @(posedge prev_pixel_clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_even_pixel <= '0;
       prev_odd_pixel  <= '0;
-      next_even_pixel <= '0;
-      next_odd_pixel  <= '0;
     end else begin
       prev_even_pixel <= prev_even_word[19:0];
       prev_odd_pixel  <= prev_odd_word[19:0];
+    end
+  end
+
+  always_ff @(posedge next_pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_even_pixel <= '0;
+      next_odd_pixel  <= '0;
+    end else begin
       next_even_pixel <= next_even_word[19:0];
       next_odd_pixel  <= next_odd_word[19:0];
     end
   end
 
+  txp_clock_gate u_candidate_luma_gate (
+    .clk       (clk),
+    .enable    (candidate_read_2[0] != 2'b00 || candidate_read_2[1] != 2'b00),
+    .scan_en   (scan_en),
+    .gated_clk (candidate_luma_clk)
+  );
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate_read
     if (slot < SCROLL_CANDIDATES) begin : g_used
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge candidate_luma_clk or negedge rst_n) begin
         if (!rst_n) begin
           candidate_even_luma[slot] <= '0;
           candidate_odd_luma[slot]  <= '0;
@@ -528,21 +684,36 @@ module txp_window #(
     assign mean_pair[10*component +: 10] = 10'((11'(prev_pair[10*component +: 10]) + 11'(next_pair[10*component +: 10]) + 11'd1) >> 1);
   end
 
+  // The output is clocked while a source is usable and once more to clear
+  // it, so that it reads zero between gathered pairs as before.
+  logic gathered_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gathered_data <= '0;
-      gathered_ok   <= 1'b0;
+      gathered_ok <= 1'b0;
     end else begin
       gathered_ok <= gather_usable_2[0] || gather_usable_2[1];
-      if (gather_usable_2[0] && gather_usable_2[1]) begin
-        gathered_data <= mean_pair;
-      end else if (gather_usable_2[0]) begin
-        gathered_data <= prev_pair;
-      end else if (gather_usable_2[1]) begin
-        gathered_data <= next_pair;
-      end else begin
-        gathered_data <= '0;
-      end
+    end
+  end
+
+  txp_clock_gate u_gathered_gate (
+    .clk       (clk),
+    .enable    (gather_usable_2[0] || gather_usable_2[1] || gathered_ok),
+    .scan_en   (scan_en),
+    .gated_clk (gathered_clk)
+  );
+
+  always_ff @(posedge gathered_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gathered_data <= '0;
+    end else if (gather_usable_2[0] && gather_usable_2[1]) begin
+      gathered_data <= mean_pair;
+    end else if (gather_usable_2[0]) begin
+      gathered_data <= prev_pair;
+    end else if (gather_usable_2[1]) begin
+      gathered_data <= next_pair;
+    end else begin
+      gathered_data <= '0;
     end
   end
 
