@@ -129,6 +129,7 @@ module txp #(
   txp_window #(.SCROLL_CANDIDATES(SCROLL_CANDIDATES)) u_window (
     .clk              (pix_clk),
     .rst_n            (pix_reset_n),
+    .scan_en          (scan_en),
     .stream_valid     (stream_valid),
     .stream_address   (stream_pair[7:0]),
     .stream_prev_data (stream_prev_data),
