@@ -136,7 +136,7 @@ module txp_link (
   logic [3:0]  out_read_gray;
 
   // INBOUND FIFO, ME SIDE
-  logic [31:0] in_storage [DEPTH];
+  logic [DEPTH-1:0][31:0] in_storage;
   logic [3:0]  in_read_gray_me;
   logic [3:0]  in_used;
   logic        port_valid;
@@ -183,7 +183,9 @@ module txp_link (
 
   // A word is clocked only by the edge that writes it, which is the edge that
   // moves the write pointer past it, so it holds still while the other side
-  // reads it.
+  // reads it. Both FIFOs keep their words in packed arrays, because an
+  // unpacked array written on several clocks is read as a memory with a
+  // write port for each clock, which the equivalence provers cannot model.
   for (genvar word = 0; word < DEPTH; word++) begin : g_in_word
     logic word_clk;
 
@@ -225,7 +227,7 @@ module txp_link (
   // OUTBOUND FIFO, PIX SIDE
   // out_push comes from a register that saw out_space a clock earlier, so
   // out_space keeps one word of room for a push already on its way.
-  logic [31:0] out_storage [DEPTH];
+  logic [DEPTH-1:0][31:0] out_storage;
   logic [3:0]  out_read_gray_pix;
   logic [3:0]  out_used;
   logic [4:0]  out_claimed;
