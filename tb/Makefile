@@ -65,11 +65,11 @@ verilator: $(VERILATOR_BIN)
 	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
 	  log=$(VERILATOR_DIR)/$(call logname,$$run); \
 	  start=$$(date +%s.%N); \
-	  $(VERILATOR_BIN) $(call plusargs,$$run) > $$log 2>&1; \
+	  $(VERILATOR_BIN) $(call plusargs,$$run) > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  printf '%-44s %6.2f s  %s\n' "$$run" $$seconds "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  printf '%-44s %6.2f s  %s (exit %s)\n' "$$run" $$seconds "$$last" $$code; \
+	  [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
 # FOUR-STATE SIMULATOR
@@ -83,10 +83,10 @@ simulator:
 	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
 	  log=$(SIM_DIR)/$(call logname,$$run); \
 	  case $$run in *rand+reset*) start="$(SIM_RANDOM_START)";; *) start="";; esac; \
-	  $(SIM_BENCH) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; \
+	  $(SIM_BENCH) $$start $(BENCH_FILES) $(RTL_FILES) $(MODELS) $(call plusargs,$$run) > $$log 2>&1; code=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  printf '%-44s %s\n' "$$run" "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  printf '%-44s %s (exit %s)\n' "$$run" "$$last" $$code; \
+	  [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
 # EXTRA RUNS
@@ -140,12 +140,12 @@ $(LOCKSTEP_BIN): $(LOCKSTEP_RTL) $(BENCH_FILES) $(DESIGN)
 lockstep: $(LOCKSTEP_BIN)
 	@cd $(PROJECT_ROOT) && status=0; for run in $(RUNS); do \
 	  log=$(LOCKSTEP_DIR)/$(call logname,$$run); \
-	  $(LOCKSTEP_BIN) $(call plusargs,$$run) > $$log 2>&1; \
+	  $(LOCKSTEP_BIN) $(call plusargs,$$run) > $$log 2>&1; code=$$?; \
 	  compared=$$(sed -n 's/^LOCKSTEP \([0-9]*\) pix_clk and \([0-9]*\) me_clk edges compared.*/\1 \2/p' $$log); \
 	  verdict="$$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log || echo 'no bench verdict')"; \
 	  mismatch=$$(grep -m1 'LOCKSTEP MISMATCH' $$log || true); \
-	  printf '%-44s %s, edges %s %s\n' "$$run" "$$verdict" "$${compared:-none}" "$$mismatch"; \
-	  [ "$$verdict" = "BENCH PASS" ] && [ -z "$$mismatch" ] && [ -n "$$compared" ] && [ "$${compared%% *}" -gt 0 ] || status=1; \
+	  printf '%-44s %s, edges %s, exit %s %s\n' "$$run" "$$verdict" "$${compared:-none}" $$code "$$mismatch"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ] && [ -z "$$mismatch" ] && [ -n "$$compared" ] && [ "$${compared%% *}" -gt 0 ] || status=1; \
 	done; exit $$status
 
 clean:
