@@ -267,11 +267,14 @@ module txp_stats #(
   // stages from reset on. The ring stops in vertical blanking, once the last
   // pair of the frame has reached the candidate pipeline.
   localparam int POINTER_BITS = $clog2(DELAY);
+  localparam int GROUP_SIZE   = 4;
+  localparam int GROUPS       = DELAY / GROUP_SIZE;
 
   logic                    delay_enable;
   logic                    delay_clk;
   logic [POINTER_BITS-1:0] delay_pointer;
   logic [DELAY-1:0]        stage_select;
+  logic [19:0]             group_next [GROUPS];
   logic [19:0]             delay_line [DELAY];
   logic [19:0]             delay_read;
   logic [19:0]             slot_next [SLOTS];
@@ -295,6 +298,13 @@ module txp_stats #(
     end
   end
 
+  // A stopped stage still spends power on every change at its data input,
+  // so each group of four stages sees the new luma only while the pointer
+  // is in the group.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_next[group] = early_next & {20{delay_pointer / GROUP_SIZE == POINTER_BITS'(group)}};
+  end
+
   for (genvar stage = 0; stage < DELAY; stage++) begin : g_stage
     logic        stage_clk;
     logic [19:0] luma;
@@ -312,7 +322,7 @@ module txp_stats #(
       if (!rst_n) begin
         luma <= '0;
       end else begin
-        luma <= early_next;
+        luma <= group_next[stage / GROUP_SIZE];
       end
     end
 
