@@ -828,9 +828,13 @@ Clock trees
 
 One tree for each clock, with leaf clusters of 8 at most (the kit's fanout
 limit). SRAMs are balanced against their capture registers, and port
-registers sit within 300 ps of the mean clock arrival at every corner. Where
-an SRAM's capture registers are behind a clock gate, the SRAM is balanced
-against the gate instead, because no SRAM clock may pass a gate.
+registers sit within 300 ps of the mean clock arrival at every corner. Every
+SRAM keeps the clock that the netlist gives it. The history memories are
+clocked through the gate of their own capture registers, and every other
+SRAM by the free tree. Where an SRAM on the free tree has its capture
+registers behind a gate, it is balanced against that gate's leaf, so that
+its clock never stops with the gate. The clock pin's copy of a leaf has the
+polarity of the chain it stands for.
 
 Power
 -----

@@ -37,11 +37,9 @@ proc txp::port_registers { macro port } {
   return [expr { [llength $captures] > 0 ? $captures : $launches }]
 }
 
-# A register behind a clock gate must not lend its leaf to an SRAM, whose
-# clock would then stop with the gate. The gate's own leaf, on the free tree,
-# stands in for it.
-proc txp::clock_gate_of { sink } {
-  set net [$sink getNet]
+# Clock gate that drives a net through buffers and inverters, or "" for a
+# net of the free tree
+proc txp::clock_gate_above { net } {
   while { $net ne "NULL" } {
     set driver [net_driver $net]
     if { $driver eq "NULL" } {
@@ -50,7 +48,7 @@ proc txp::clock_gate_of { sink } {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if { [string match sg13g2_slgcp_* $master] } {
-      return $inst
+      return [$inst getName]
     }
     if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
       return ""
@@ -72,14 +70,22 @@ foreach entry $::txp_sram_clocks {
   set port [string index [[$pin getMTerm] getName] 0]
   lassign [$pin getAvgXY] found pin_x pin_y
 
+  # The SRAM keeps the clock it has in the netlist, gated or free. A register
+  # behind a gate that the SRAM does not share lends the gate's own leaf
+  # instead of its own, or the SRAM would stop with that gate.
+  set source [txp::clock_gate_above $root]
+
   # Leaves of those registers, nearest the pin first, with room on the net
   # above them and not yet taken by another SRAM port
   set leaves {}
   foreach register [lsort -unique [txp::port_registers $macro $port]] {
     set sink [$register findITerm CLK]
-    set gate [txp::clock_gate_of $sink]
-    if { $gate ne "" } {
-      set sink [$gate findITerm CLK]
+    set gate [txp::clock_gate_above [$sink getNet]]
+    if { $gate ne $source } {
+      if { $source ne "" } {
+        continue
+      }
+      set sink [[$block findInst $gate] findITerm CLK]
     }
     set leaf [txp::net_driver [$sink getNet]]
     if { $leaf eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$leaf getInst] getMaster] getName]] } {
@@ -106,12 +112,14 @@ foreach entry $::txp_sram_clocks {
     continue
   }
   set levels 0
+  set inverted [regexp {^sg13g2_inv_} [[$best getMaster] getName]]
   while { [txp::load_count [[$best findITerm A] getNet]] >= 8 } {
     set driver [txp::net_driver [[$best findITerm A] getNet]]
     if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
       break
     }
     set best [$driver getInst]
+    set inverted [expr { $inverted ^ [regexp {^sg13g2_inv_} [[$best getMaster] getName]] }]
     incr levels
   }
   set parent [[$best findITerm A] getNet]
@@ -120,18 +128,21 @@ foreach entry $::txp_sram_clocks {
   # The copy stands beside the leaf, so the net above sees one more pin and
   # no more wire; a strong buffer drives the way to the macro.
   set name "sram_clock_$copies"
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  # An inverter copy where the leaves below the net invert, so that the
+  # macro sees the same edge as its registers
+  set copy_master [expr { $inverted ? "sg13g2_inv_8" : "sg13g2_buf_8" }]
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $copy_master] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$copy findITerm A] connect $parent
-  [$copy findITerm X] connect $net
+  [$copy findITerm [expr { $inverted ? "Y" : "X" }]] connect $net
   $pin connect $net
   set box [$best getBBox]
   $copy setLocation [$box xMin] [$box yMin]
   $copy setPlacementStatus PLACED
   incr copies
-  puts [format "%-48s %s_CLK beside %s%s" [$macro getName] $port [$best getName] \
-    [expr { $levels > 0 ? " ($levels level(s) up)" : "" }]]
+  puts [format "%-48s %s_CLK beside %s%s %s" [$macro getName] $port [$best getName] \
+    [expr { $levels > 0 ? " ($levels level(s) up)" : "" }] $copy_master]
 }
 detailed_placement
 
