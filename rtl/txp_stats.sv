@@ -260,24 +260,31 @@ module txp_stats #(
   end
 
   // NEXT LUMA DELAY LINE
-  // The line is a ring of DELAY stages, each behind its own clock gate, and
-  // only the stage at the pointer loads on an enabled clock. That stage was
-  // written DELAY enabled clocks before, so it is read into slot_next on the
-  // edge that overwrites it, which gives the delay of a shift line of DELAY
-  // stages from reset on. The ring stops in vertical blanking, once the last
-  // pair of the frame has reached the candidate pipeline.
-  localparam int POINTER_BITS = $clog2(DELAY);
-  localparam int GROUP_SIZE   = 4;
-  localparam int GROUPS       = DELAY / GROUP_SIZE;
+  // A ring of DELAY stages, each behind its own clock gate. The stage at the
+  // pointer was written DELAY enabled clocks before, so it is read into
+  // slot_next on the edge that overwrites it, which matches a shift line of
+  // DELAY stages from reset on. The ring stops in vertical blanking.
+  //
+  // The pointer is a binary group count and a one-hot stage within the
+  // group, so that no decode lies before the fan-out of the stage selects to
+  // 340 read gates. The stage ring resets to a nonzero value, so it runs on
+  // the free clock, because a gated clock does not run in reset and a
+  // simulation that starts in reset gives no reset edge.
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS     = DELAY / GROUP_SIZE;
+  localparam int GROUP_BITS = $clog2(GROUPS);
 
-  logic                    delay_enable;
-  logic                    delay_clk;
-  logic [POINTER_BITS-1:0] delay_pointer;
-  logic [DELAY-1:0]        stage_select;
-  logic [19:0]             group_next [GROUPS];
-  logic [19:0]             delay_line [DELAY];
-  logic [19:0]             delay_read;
-  logic [19:0]             slot_next [SLOTS];
+  logic                  delay_enable;
+  logic                  delay_clk;
+  logic                  group_clk;
+  logic [GROUP_SIZE-1:0] delay_index;    // one-hot stage within the group
+  logic [GROUP_BITS-1:0] delay_group;
+  logic [GROUPS-1:0]     group_select;
+  logic [19:0]           group_next [GROUPS];
+  logic [19:0]           group_read [GROUPS];
+  logic [19:0]           delay_line [DELAY];
+  logic [19:0]           delay_read;
+  logic [19:0]           slot_next [SLOTS];
 
   assign delay_enable = early_valid || candidate_valid || read_valid || read_valid_1;
 
@@ -288,32 +295,53 @@ module txp_stats #(
     .gated_clk (delay_clk)
   );
 
-  always_ff @(posedge delay_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_pointer <= '0;
-    end else if (delay_pointer == POINTER_BITS'(DELAY - 1)) begin
-      delay_pointer <= '0;
+      delay_index <= GROUP_SIZE'(1);
+    end else if (delay_enable) begin
+      delay_index <= {delay_index[GROUP_SIZE-2:0], delay_index[GROUP_SIZE-1]};
+    end
+  end
+
+  // Group count, moved on the last stage of each group
+  txp_clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (delay_enable && delay_index[GROUP_SIZE-1]),
+    .scan_en   (scan_en),
+    .gated_clk (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_group <= '0;
+    end else if (delay_group == GROUP_BITS'(GROUPS - 1)) begin
+      delay_group <= '0;
     end else begin
-      delay_pointer <= delay_pointer + 1'b1;
+      delay_group <= delay_group + 1'b1;
     end
   end
 
   // A stopped stage still spends power on every change at its data input,
-  // so each group of four stages sees the new luma only while the pointer
-  // is in the group.
+  // so each group sees the new luma only while the pointer is in it.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign group_next[group] = early_next & {20{delay_pointer / GROUP_SIZE == POINTER_BITS'(group)}};
+    assign group_select[group] = delay_group == GROUP_BITS'(group);
+    assign group_next[group]   = early_next & {20{group_select[group]}};
+
+    always_comb begin
+      group_read[group] = '0;
+      for (int index = 0; index < GROUP_SIZE; index++) begin
+        group_read[group] = group_read[group] | (delay_line[GROUP_SIZE*group + index] & {20{delay_index[index]}});
+      end
+    end
   end
 
   for (genvar stage = 0; stage < DELAY; stage++) begin : g_stage
     logic        stage_clk;
     logic [19:0] luma;
 
-    assign stage_select[stage] = delay_pointer == POINTER_BITS'(stage);
-
     txp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (delay_enable && stage_select[stage]),
+      .enable    (delay_enable && group_select[stage / GROUP_SIZE] && delay_index[stage % GROUP_SIZE]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
@@ -329,12 +357,12 @@ module txp_stats #(
     assign delay_line[stage] = luma;
   end
 
-  // The read is an AND-OR on the decoded pointer rather than a tree on its
-  // bits, so that only the two stages whose select changes reach the output.
+  // The read is an AND-OR on the selects rather than a tree on pointer bits,
+  // so that only the stages whose select changes reach the output.
   always_comb begin
     delay_read = '0;
-    for (int stage = 0; stage < DELAY; stage++) begin
-      delay_read = delay_read | (delay_line[stage] & {20{stage_select[stage]}});
+    for (int group = 0; group < GROUPS; group++) begin
+      delay_read = delay_read | (group_read[group] & {20{group_select[group]}});
     end
   end
 
@@ -370,11 +398,11 @@ module txp_stats #(
         shift_model[stage] = '0;
       end
     end else if (shift_model_reset) begin
-      assert ($onehot(stage_select))
-      else $error("delay pointer %0d selects no single stage", delay_pointer);
+      assert (delay_group < GROUPS && $onehot(delay_index))
+      else $error("delay pointer at group %0d, stage %b", delay_group, delay_index);
       if (delay_enable) begin
         assert (delay_read == shift_model[DELAY-1])
-        else $error("delay stage %0d reads %h, written %0d enabled clocks before as %h", delay_pointer, delay_read, DELAY, shift_model[DELAY-1]);
+        else $error("delay group %0d, stage %b reads %h, written %0d enabled clocks before as %h", delay_group, delay_index, delay_read, DELAY, shift_model[DELAY-1]);
         for (int stage = DELAY - 1; stage > 0; stage--) begin
           shift_model[stage] = shift_model[stage - 1];
         end
