@@ -849,74 +849,99 @@ Clock gates stop the clock of every register group that holds its value in
 most clocks. Each gate is ``txp_clock_gate``, the kit's integrated clock
 gate with its test enable on ``scan_en``, so every gate is open in ``shift``
 and every gated register is part of a chain as before. A gated register
-keeps its asynchronous reset, which needs no clock. The gate's enable comes
-from a register or from a small decode of registers, because the gate sits
-at the root of its group and its enable must meet setup against the clock
-at the gate, which arrives earlier than at the registers. A group shares
-one enable and holds 8 registers or more, since a gate costs about the clock
-power of two registers. Every group below keeps its outputs exactly as
-before, clock for clock.
+keeps its asynchronous reset. The gate's enable comes from registers through
+at most a few levels of logic, because the gate sits at the root of its
+group and its enable must meet setup against the clock at the gate, which
+arrives earlier than at the registers. Where a gate's registers must take
+their reset values in simulation, the enable also holds while the unit is
+in reset, since a two-state simulator applies an asynchronous reset that
+starts low only on a clock edge. A group shares one enable and holds 8
+registers or more, since a gate costs about the clock power of two
+registers. A gate never holds a valid or marker bit that must clear: such
+bits stay on the free clock, or their gate opens on the clock that clears
+them, and a data stage is clocked by the valid of the stage before it.
+Every output stays as in release 1.0, clock for clock.
 
 .. list-table:: Gated register groups
    :header-rows: 1
 
    * - Unit
      - Group
-     - Gate enable
+     - Gate open
    * - statistics
-     - each of the 68 stages of the next-luma delay line
-     - the stage is the write stage and the line is running
+     - each of the 68 stages of the next-luma delay line (20 registers)
+     - the line advances and the pointer is at the stage
    * - statistics
-     - delay-line write pointer and read registers
-     - a pair enters the statistics or a candidate read is under way
+     - the pointer's group count, the slot read registers
+     - the line advances (at the last stage of a group, for the count)
+   * - statistics
+     - partial-statistics addresses and write data, SAD1 and SAD2 write
+       registers, block outputs, row fields of the candidate line
+     - the clock on which the group loads
    * - blend
      - pipeline
-     - active video
+     - a valid pair in the input register or in stages 2 to 4
    * - blend
      - each of the 60 class-row words
      - the word is loaded
    * - link
-     - each word of the inbound and outbound FIFOs
-     - the word is written
+     - each word of the inbound (``me_clk``) and outbound (``pix_clk``)
+       FIFOs
+     - a push is accepted while the side is open and the write pointer is
+       at the word
+   * - link
+     - ``vec_out_data``
+     - the ``me_clk`` side is open and a word waits
    * - classifier
-     - history capture registers
-     - a history read was issued in the clock before
+     - each history memory with its 64 capture registers
+     - any access of that memory, or a read in the clock before
    * - classifier
-     - class rows, history words and update stages
-     - the group's load condition
+     - rows-written mask, old and current history words, class-row outputs,
+       stage 1 to 5 data, decided block, locked word, outbound word
+     - the group's load condition, or the valid of the stage before
    * - scroll estimator
-     - histogram capture registers
-     - a histogram read was issued in the clock before
-   * - scroll estimator
-     - histogram data and candidate registers
-     - the group's load condition
+     - histogram capture, histogram data, vector intake, control and pick
+       pipeline, the three ranking stages, ready set, candidate sets
+     - the group's load condition (capture: a histogram read in the clock
+       before)
    * - configuration
-     - staging and shadow registers, vector data and counters
-     - a configuration word is taken, or the frame's shadow load
+     - inbound word, staging set, shadow set, active set, drop count
+     - the group's load condition (active set: ``frame_start``)
    * - window
-     - gather and candidate address pipelines
-     - a gather request or a valid candidate slot one stage earlier
+     - stream write copies, slot offsets, gather request, addresses and
+       read registers, candidate addresses and read registers, gathered
+       pair
+     - the valid of the stage before, a slot valid, or a change of the
+       blend set or phase
 
 The share of active clocks in which each gate is open on the workload, and
 the share of registers behind a gate in each unit, are measured on the final
 netlist with sign-off's activity and listed with the results.
 
-Delay line. The next-luma delay line is a circular buffer of 68 stages of
-20 bits, not a shift register. A 7-bit write pointer advances on every clock
-of the line (the old shift clock) and wraps from 67 to 0. In each such clock
-the stage at the pointer is read into the read register of each slot and
-written with the new pair on the same edge, so the read gives the pair
-written 68 line clocks earlier, exactly what the last stage of the shift
-register gave. Reset clears every stage and the pointer, so the first 68
-reads give zero as before. Only one stage in 68 is clocked in each clock.
+Delay line. The next-luma delay line is a ring of 68 stages of 20 bits, not
+a shift register. The line advances on every clock of its enable (a pair
+entering the statistics, a candidate request or one of the two read valids),
+the same enable that clocked the shift register, and stops in blanking. The
+pointer is a binary count of 17 groups of four stages with a one-hot stage
+within the group. On each advance only the stage at the pointer is clocked.
+It takes the new pair, and on the same edge the slot read registers take the
+value that the stage held, which was written 68 advances earlier. The read
+registers of the shift register took the pair from its last stage on the
+68th advance after the pair entered, so both deliver every pair on the same
+edge. Reset clears every stage and the pointer, so the first 68 reads give
+zero as before. Each group of four stages sees the new pair only while the
+pointer is in that group, so that the data inputs of stopped stages stay
+still.
 
 Memory enables. A macro is enabled only in clocks whose data some output
 uses. The candidate banks of a slot are written only while that slot is
-valid, since the candidate reads of a line read only words written in that
-line, and a slot's validity does not change between the first write of a
-line and its last candidate read. The gather banks are written on every
-active clock, because any pair may be keyed later, and read only for keyed
-pixels.
+valid, and in the first three pairs of every line. A candidate read is
+issued only for a partner inside the line, and reads a word written in the
+same line at most 131 clocks before. A slot's validity changes only at a
+frame start, and reaches the window with pair 3 of line 0, so the first
+three pairs of a line are always written. The gather banks are written on
+every active clock, because any pair may be keyed later, and read only for
+keyed pixels.
 
 Test
 ----
