@@ -290,3 +290,150 @@ or run that covers it.
        shift, where the specification defines no output. Both stay listed.
      - ``tests/cases/history_read_bad.sh`` (the deep run of the extra bench
        fails on it); R21 (mutants)
+
+Findings of the power review
+============================
+
+Before the power work of release 1.1 was integrated, one reader who had
+only the requirements and the specification (with its new Power section)
+worked cases through the plan. Each row gives the case, the fix that the
+RTL or the specification now carries, and the test or run that covers it.
+The lockstep runs (``make lockstep``) run the bench's 11 runs with release
+1.0's RTL beside the current one and stop at the first clock where any
+output differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Read as a ring of 68 stages plus a read register, the delay line
+       looked one clock longer than the shift register, which would score
+       every candidate at the wrong offset.
+     - serious if true
+     - None in the design: the read registers take the stage at the
+       pointer on the edge that overwrites it, the pair written 68 advances
+       before, which is the edge on which the old read registers took it
+       from the last stage. The specification now says so.
+     - the ring check in the statistics RTL, which compares every read with
+       a 68-stage shift model (failed on a scratch copy reading the wrong
+       stage and on one wrapping at 17 groups); lockstep runs
+   * - P2
+     - A gate that opens only when a new item enters would hold a valid bit
+       high after the last item, so ``out_valid`` or a history write could
+       repeat.
+     - serious
+     - Valid and marker bits stay on the free clock or their gate opens on
+       the clock that clears them, and data stages are clocked by the valid
+       of the stage before. The window's gathered pair is clocked once more
+       after a run of usable pairs to clear it.
+     - lockstep runs
+   * - P3
+     - A blend gate enabled by the source timing's active video would stop
+       the pass-through lines after a reset released mid-frame, or a
+       misaligned interpolated line.
+     - serious if true
+     - None in the design: the blend's gate, unchanged since release 1.0,
+       opens on any valid pair in the input register or stages 2 to 4,
+       which follows the interpolated stream. The specification now gives
+       that enable.
+     - ``reset_alone``, ``reset_min`` and ``cadence`` runs; lockstep runs
+   * - P4
+     - One configuration gate for staging, shadow, vector data and counters
+       would miss a truncated packet, a vector word or a drop.
+     - serious
+     - Five gates, each opening on its own group's load condition (inbound
+       word, staging set, shadow set, active set on ``frame_start``, drop
+       count).
+     - ``config``, ``backpressure`` and ``menu`` runs; lockstep runs
+   * - P5
+     - The statistics set switches at a frame start but reaches the window
+       only with pair 3 of line 0, so gating candidate writes by the slot's
+       validity alone leaves pairs 0 to 2 of the first line unwritten. A
+       read of a partner outside the line would reach a word of an earlier
+       line.
+     - serious
+     - Each slot's banks are also written in the first three pairs of every
+       line. Reads are issued only for partners inside the line, which the
+       specification now states.
+     - the window's word-age assertion (a candidate read of a word written
+       more than 131 clocks before fails; without the first three pairs it
+       failed in 5 runs); lockstep runs
+   * - P6
+     - If the pointer and the stage writes advanced on different
+       conditions, a stage written while the pointer held would overwrite
+       the next pair to be read.
+     - serious
+     - The pointer, every stage gate and the read registers advance on the
+       one enable that clocked the shift register.
+     - the ring check; lockstep runs
+   * - P7
+     - A history capture gate that follows only the classifier's reads
+       would miss the class-row load and the scroll lookup, or capture one
+       clock before ``DOUT`` is valid.
+     - moderate
+     - Each history memory is clocked through the gate of its own 64
+       capture registers, which opens for every access of that memory and
+       in the clock after a read, whoever asks.
+     - class-update assertions (6 clocks in every run);
+       ``tests/cases/class_update_bad.sh``; lockstep runs
+   * - P8
+     - A FIFO word gate that follows the offer rather than the accepted
+       push would overwrite the oldest word while the other side reads it,
+       and a word reset by its writer could change under the reader.
+     - serious
+     - The gate opens on the registered push while the side is open and
+       the write pointer is at the word. The words keep no reset.
+     - sign-off's crossing check; ``backpressure`` and ``reset_alone``
+       runs; lockstep runs
+   * - P9
+     - The floorplan sized the core from the synthesized area, so a new
+       netlist would move the die and every pin.
+     - breaks a target
+     - The core is fixed at release 1.0's figures, and the hand-off check
+       holds both outlines' pins to release 1.0's tables.
+     - ``tests/cases/pin_order_bad.sh``; the hand-off check of both
+       outlines
+   * - P10
+     - An SRAM clocked beside the leaf of a gated capture register would be
+       clocked only when that gate is open, and port registers behind a
+       gate could leave the 300 ps window.
+     - serious
+     - Every SRAM keeps its netlist clock: the history memories on their
+       gate, every other SRAM on the free tree, balanced against a gate's
+       own leaf where its capture registers sit behind it, with a copy of
+       the leaf's polarity. The only gated port registers are the blend's
+       and ``vec_out_data``.
+     - sign-off's equivalence check of every macro pin (it failed on the
+       four history clocks before the fix); gate-level runs; the clock
+       report's port skew
+   * - P11
+     - A gate enable decoded from registers without reset leaves the gated
+       clock unknown after power-up.
+     - moderate
+     - Every enable holds a reset-cleared term, and the scroll and
+       configuration gates are open in reset.
+     - four-state reset runs on the RTL and on both final netlists
+   * - P12
+     - No budget showed where 13.5 mW would come from.
+     - documentation
+     - R23 gives release 1.0's power by group and R24 the same after the
+       change.
+     - ``make -C flow power-groups``; ``tests/cases/power_groups_bad.sh``
+   * - P13
+     - The candidate read has no timing derivation like the gather reach's.
+     - documentation
+     - None yet: unchanged since release 1.0, and the word-age assertion
+       bounds every read of the bench between 3 and 117 clocks after its
+       write. Listed as open.
+     - the window's word-age assertion
+   * - P14
+     - Nothing compared the new RTL with release 1.0 at the outputs.
+     - moderate
+     - The lockstep runs, in CI.
+     - ``make lockstep``; ``tests/cases/lockstep_bad.sh``
