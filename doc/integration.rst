@@ -265,11 +265,19 @@ that every pin off the south edge, supply pins included, is exactly where
 it is in the base, and that the south pins come in the base's order with the
 base's x positions, moved north by the cut.
 
+A top level already places release 1.0, so the pin order of each outline
+must also equal release 1.0's, shape for shape, supply pins included. The
+tables of release 1.0 are in ``flow/release-1.0``, written by
+``flow/pin_order.tcl`` from the routed databases of R22
+(``make -C flow release-pins``), and the floorplan keeps release 1.0's core
+whatever the netlist's area.
+
 The bad-input cases ``tests/cases/handoff_check_bad.sh``,
 ``tests/cases/shift_models_bad.sh`` and ``tests/cases/pin_order_bad.sh``
 give the check a model without a pin, a fast model with the slow corner's
 delays in each mode, and pin orders with two pins swapped or one pin moved,
-against their own abstract and against the base. The check fails on each.
+against their own abstract, against the base and against release 1.0's
+tables. The check fails on each.
 
 On the layouts of R20 the reduced outline's supply pins differed from the
 base's in 51 of 70 shapes, because its rows, cut by an odd count, had the
