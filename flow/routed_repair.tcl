@@ -2,8 +2,8 @@
 # A net whose pins lie on both sides of an SRAM row goes round the row
 # through the crossing gap, and can be millimetres longer than its estimate.
 # Slew and capacitance are repaired once more on the extracted wires, with
-# the test inputs free as in the global-route repair, and only the nets that
-# the repair touches are routed again.
+# the test inputs free as in the global-route repair, then setup and hold,
+# and only the nets that the repairs touch are routed again.
 # Extraction reaches timing only through a SPEF that is read back.
 proc txp_extract { name } {
   set spef [file join $::env(RESULTS_DIR) $name.spef]
@@ -25,6 +25,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 $test_inputs
+
+# SETUP AND HOLD ON THE ROUTED WIRES
+# The tree's repair pads hold on placement estimates, and a clock-gate enable
+# that crosses an SRAM row is then both padded and detoured, so the reduced
+# outline missed setup by 0.6 ns at sign-off on two gate enables. Both modes
+# are repaired once more on the extracted wires, keeping hold.
+source [file join [file dirname [info script]] modes.tcl]
+repair_timing -setup -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
 # Every net of a new, moved or resized cell loses its wires.
@@ -58,5 +68,14 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_
 detailed_route {*}$eco_args
 
 txp_extract 5_2_route_repaired
+set_mode func
+unset_case_analysis $test_inputs
 report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 $test_inputs
+
+# TIMING ON THE ROUTED WIRES
+foreach scene {slow fast shift_slow shift_fast} {
+  puts "Scene $scene"
+  report_checks -path_delay max -scene $scene -group_path_count 2 -format end
+  report_checks -path_delay min -scene $scene -group_path_count 2 -format end
+}
