@@ -949,7 +949,9 @@ Test
 Full scan in 8 chains, stitched by location after the first global
 placement, each within 5% of the mean length. Every chain ends on a flop
 whose value is defined from reset on, so that no scan output is unknown in
-``func``. The scan-stitched netlist after placement, before the clock trees
+``func``. Every chain starts and ends on a flop of the free clock tree,
+because its first and last flops are port registers of ``scan_in`` and
+``scan_out``, and a flop behind a clock gate sees the gate's delay as well. The scan-stitched netlist after placement, before the clock trees
 and their repair, is kept as a build product (``build/flow/placed.v``), so
 that the reduced outline can start from the same chain order. The ``me_clk`` flops sit at
 the end of one chain behind a lockup latch. No chain ends on a

@@ -16,11 +16,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATED FLOPS
+# A chain's first and last flops are port registers of scan_in and scan_out,
+# which sit within 300 ps of the mean clock arrival. A flop behind a clock
+# gate sees the gate's delay as well (0.6 ns in shift on a trial), so no
+# chain starts or ends on one.
+set gated {}
+foreach inst $flops {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver [txp::driver $net]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [regexp {^sg13g2_(slgcp|lgcp)_} $master] } {
+      dict set gated $inst 1
+      break
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+puts "Flops behind a clock gate: [dict size $gated] of [llength $flops]"
+
 set first_stages [txp::first_stages $flops $domains]
 set defined [txp::defined_after_reset $flops]
 set usable {}
 foreach inst [dict keys $defined] {
-  if { ![dict exists $first_stages $inst] && ![string match {*.stage_1*} [$inst getName]] } {
+  if { ![dict exists $first_stages $inst] && ![string match {*.stage_1*} [$inst getName]] \
+         && ![dict exists $gated $inst] } {
     dict set usable $inst 1
   }
 }
@@ -220,10 +247,23 @@ proc txp::place_beside { inst neighbour } {
 }
 
 set ends {}
+set heads {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [lindex $chains $chain]
   if { $chain == 0 && [llength $me_flops] > 0 } {
     set order [concat $order [txp::serpentine $me_flops]]
+  }
+
+  # The first flop of the free tree in the start's clock domain moves to the
+  # start.
+  set domain [dict get $domains [lindex $order 0]]
+  for { set index 0 } { $index < [llength $order] } { incr index } {
+    set inst [lindex $order $index]
+    if { ![dict exists $gated $inst] && [dict get $domains $inst] eq $domain } {
+      set order [concat [list $inst] [lreplace $order $index $index]]
+      dict set heads $inst $chain
+      break
+    }
   }
   set index [txp::end_index $order $usable $domains]
   if { $index >= 0 } {
@@ -241,7 +281,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set last [lindex $order end]
   set best ""
   foreach inst [dict keys $usable] {
-    if { [dict exists $ends $inst] || [dict get $domains $inst] ne [dict get $domains $last] } {
+    if { [dict exists $ends $inst] || [dict exists $heads $inst] || [dict get $domains $inst] ne [dict get $domains $last] } {
       continue
     }
     set distance [txp::distance $inst $last]
