@@ -231,9 +231,20 @@ holds the figures of the last recorded whole run of each outline.
      - 93ef205
      - sign-off's power of R22 grouped by kind, unit and register group
        (``flow/power_groups.py``), no layout run
-     - +0.321 (reduced +0.602)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R24 power work integrated
+     - b7272d6
+     - both outlines rebuilt with the power work and signed off whole:
+       every check passed but the record of figures; the reduced outline's
+       clock report failed on a gated scan-chain start, fixed after
+     - +0.190 (reduced +0.190)
      - 0
-     - +0.088 (reduced +0.046)
+     - +0.092 (reduced +0.093)
      - 0
      - 0 (590 rules)
-     - 619,864 (reduced 619,766)
+     - 643,134 (reduced 639,413)
