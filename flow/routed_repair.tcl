@@ -31,9 +31,12 @@ set_case_analysis 0 $test_inputs
 # The tree's repair pads hold on placement estimates, and a clock-gate enable
 # that crosses an SRAM row is then both padded and detoured, so the reduced
 # outline missed setup by 0.6 ns at sign-off on two gate enables. Both modes
-# are repaired once more on the extracted wires, keeping hold.
+# are repaired once more on the extracted wires, keeping hold. The setup
+# margin covers sign-off's slow corner, whose wires carry 12% more
+# capacitance than this nominal extraction: with 0.1 ns the delay line's read
+# into the slot registers still missed by 0.2 ns there.
 source [file join [file dirname [info script]] modes.tcl]
-repair_timing -setup -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
