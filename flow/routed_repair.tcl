@@ -33,10 +33,10 @@ set_case_analysis 0 $test_inputs
 # outline missed setup by 0.6 ns at sign-off on two gate enables. Both modes
 # are repaired once more on the extracted wires, keeping hold. The setup
 # margin covers sign-off's slow corner, whose wires carry 12% more
-# capacitance than this nominal extraction: with 0.1 ns the delay line's read
-# into the slot registers still missed by 0.2 ns there.
+# capacitance than this nominal extraction: the delay line's read into the
+# slot registers, at +0.29 ns here, missed by 0.07 ns there.
 source [file join [file dirname [info script]] modes.tcl]
-repair_timing -setup -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.5 -hold_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
