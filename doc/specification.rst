@@ -868,55 +868,69 @@ Every output stays as in release 1.0, clock for clock.
    * - Unit
      - Group
      - Gate open
+     - Open on the workload
    * - statistics
      - each of the 68 stages of the next-luma delay line (20 registers)
      - the line advances and the pointer is at the stage
+     - 1.3% each
    * - statistics
-     - the pointer's group count, the slot read registers
-     - the line advances (at the last stage of a group, for the count)
+     - the slot read registers; the pointer's group count
+     - the line advances; at the last stage of a group
+     - 90.7%; 22.7%
    * - statistics
      - partial-statistics addresses and write data, SAD1 and SAD2 write
        registers, block outputs, row fields of the candidate line
      - the clock on which the group loads
+     - 0.1% to 21.2%
    * - blend
      - pipeline
      - a valid pair in the input register or in stages 2 to 4
+     - 84.9%
    * - blend
      - each of the 60 class-row words
      - the word is loaded
+     - under 0.1%
    * - link
      - each word of the inbound (``me_clk``) and outbound (``pix_clk``)
        FIFOs
      - a push is accepted while the side is open and the write pointer is
        at the word
+     - 0.1% or less
    * - link
      - ``vec_out_data``
      - the ``me_clk`` side is open and a word waits
+     - 0.4%
    * - classifier
      - each history memory with its 64 capture registers
      - any access of that memory, or a read in the clock before
+     - 1.7% (memory 0), under 0.1% (memories 1 to 3)
    * - classifier
      - rows-written mask, old and current history words, class-row outputs,
        stage 1 to 5 data, decided block, locked word, outbound word
      - the group's load condition, or the valid of the stage before
+     - 0.8% or less
    * - scroll estimator
      - histogram capture, histogram data, vector intake, control and pick
        pipeline, the three ranking stages, ready set, candidate sets
      - the group's load condition (capture: a histogram read in the clock
        before)
+     - 6.7% (control), 0.7% or less (the others)
    * - configuration
      - inbound word, staging set, shadow set, active set, drop count
      - the group's load condition (active set: ``frame_start``)
+     - 0.6% (inbound word), under 0.1% (the others)
    * - window
-     - stream write copies, slot offsets, gather request, addresses and
-       read registers, candidate addresses and read registers, gathered
-       pair
+     - stream write copies; candidate write copy, addresses and read
+       registers; gather request, addresses, read registers and gathered
+       pair; slot offsets
      - the valid of the stage before, a slot valid, or a change of the
        blend set or phase
+     - 84.7%; 28.2% to 28.4%; 9.0%; under 0.1%
 
-The share of active clocks in which each gate is open on the workload, and
-the share of registers behind a gate in each unit, are measured on the final
-netlist with sign-off's activity and listed with the results.
+The share of clocks in which each gate is open is the static probability of
+its enable in sign-off's workload activity on the final netlist (R25,
+``make -C flow power-groups``). The share of registers behind a gate in each
+unit is measured on the final netlist and listed with the results.
 
 Delay line. The next-luma delay line is a ring of 68 stages of 20 bits, not
 a shift register. The line advances on every clock of its enable (a pair
