@@ -62,29 +62,6 @@ proc txp::load_count { net } {
   return [llength [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? 1 : [continue] } }]]
 }
 
-# Leaf buffers of the free tree: they drive register clock pins and no gate
-# lies above them.
-set free {}
-foreach inst [$block getInsts] {
-  if { ![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set driver [txp::net_driver $net]
-  if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
-    continue
-  }
-  if { [txp::clock_gate_above $net] ne "" } {
-    continue
-  }
-  set top $net
-  while { [set above [txp::net_driver $top]] ne "NULL" \
-            && [regexp {^sg13g2_(buf|inv)_} [[[$above getInst] getMaster] getName]] } {
-    set top [[[$above getInst] findITerm A] getNet]
-  }
-  dict lappend free [$top getName] [$driver getInst]
-}
-
 set copies 0
 set used {}
 foreach entry $::txp_sram_clocks {
@@ -117,19 +94,6 @@ foreach entry $::txp_sram_clocks {
     set box [[$leaf getInst] getBBox]
     lappend leaves [list [$leaf getInst] [expr { abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) }]]
   }
-  # A leaf far from the pin leaves a long clock wire to the macro, which in
-  # the reduced outline detoured round an SRAM row to 0.88 ns of slew. On the
-  # free tree every leaf has about the same insertion delay, so the free leaf
-  # nearest the pin stands in.
-  set nearest [lindex [lsort -integer -index 1 $leaves] 0 1]
-  if { $source eq "" && ($nearest eq "" || [txp::um $nearest] > 400) && [dict exists $free [$root getName]] } {
-    set leaves {}
-    foreach leaf [lsort -unique [dict get $free [$root getName]]] {
-      set box [$leaf getBBox]
-      lappend leaves [list $leaf [expr { abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) }]]
-    }
-  }
-
   set best ""
   foreach entry [lsort -integer -index 1 -unique $leaves] {
     set leaf [lindex $entry 0]

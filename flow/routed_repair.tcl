@@ -23,38 +23,6 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# SRAM OUTPUTS
-# A buffer that a repair puts on an SRAM output can be legalized on the far
-# side of its macro, and the wire then goes round the macro row (89 fF
-# against the macro's 64 fF in the reduced outline). Any load on the far side
-# moves back to the pin's side, 15 um off the macro, and is legalized there.
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set below [expr { abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) }]
-    foreach sink [[$iterm getNet] getITerms] {
-      set load [$sink getInst]
-      if { ![$sink isInputSignal] || [[$load getMaster] isBlock] } {
-        continue
-      }
-      set load_box [$load getBBox]
-      if { ($below && [$load_box yMin] >= [$box yMax]) || (!$below && [$load_box yMax] <= [$box yMin]) } {
-        set y [expr { $below ? [$box yMin] - 15 * $micron - [$load_box getDY] : [$box yMax] + 15 * $micron }]
-        $load setLocation $pin_x $y
-        puts "[$load getName] moves to the pin side of [$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-}
-
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_inputs
