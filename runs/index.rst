@@ -248,3 +248,14 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 643,134 (reduced 639,413)
+   * - R25 release attempt 1.1
+     - 91e90b7
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone, stopped
+       after the reduced outline failed the electrical check on two SRAM
+       pins; every other check that ended passed; not signed off
+     - +0.511 (reduced +0.089)
+     - 0
+     - +0.086 (reduced +0.090)
+     - 0
+     - 0 (590 rules)
+     - 634,376 (reduced 646,453)
