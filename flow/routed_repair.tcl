@@ -23,6 +23,83 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# SRAM OUTPUTS
+# A buffer that a repair puts on an SRAM output can be legalized on the far
+# side of its macro, and the wire then goes round the macro row (89 fF
+# against the macro's 64 fF in the reduced outline). Any load on the far side
+# moves back to the pin's side, 15 um off the macro, and is legalized there.
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set below [expr { abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) }]
+    foreach sink [[$iterm getNet] getITerms] {
+      set load [$sink getInst]
+      if { ![$sink isInputSignal] || [[$load getMaster] isBlock] } {
+        continue
+      }
+      set load_box [$load getBBox]
+      if { ($below && [$load_box yMin] >= [$box yMax]) || (!$below && [$load_box yMax] <= [$box yMin]) } {
+        set y [expr { $below ? [$box yMin] - 15 * $micron - [$load_box getDY] : [$box yMax] + 15 * $micron }]
+        $load setLocation $pin_x $y
+        puts "[$load getName] moves to the pin side of [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+
+# SRAM CLOCK PINS
+# A clock copy that stands far from its SRAM drives a long wire to the pin,
+# which in the reduced outline detoured round an SRAM row to 0.88 ns of slew.
+# Such a copy gets a second strong buffer at the pin.
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin_name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set driver_box [$driver getBBox]
+    if { abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y) <= 600 * $micron } {
+      continue
+    }
+    set name "[$driver getName]_pin"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set pin_net [odb::dbNet_create $block "${name}_net"]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    set box [$inst getBBox]
+    set below [expr { abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) }]
+    set y [expr { $below ? [$box yMin] - 15 * $micron : [$box yMax] + 15 * $micron }]
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+    puts "$name buffers [$inst getName]/$pin_name at its pin"
+  }
+}
+
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_inputs
