@@ -259,3 +259,14 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 634,376 (reduced 646,453)
+   * - R26 release 1.1
+     - 125e170
+     - SRAM pins repaired on the routed database; make signoff
+       SIGNOFF_FLAGS=--release from a clean clone, SIGNOFF PASS txp and
+       txp_south at the release bars, own checks passed
+     - +0.511 (reduced +0.073)
+     - 0
+     - +0.086 (reduced +0.090)
+     - 0
+     - 0 (590 rules)
+     - 634,581 (reduced 646,868)
