@@ -123,6 +123,19 @@ windows over the notch below 1%). The chip's fill must therefore reach into
 the block's area, on every layer from Activ to TopMetal2, keeping the kit's
 spacing to the block's shapes, and the chip's density check covers it.
 
+Release 1.2
+===========
+
+Release 1.2 adds the OSD window (specification, section OSD window) as a
+functional ECO on the routed layouts of release 1.1. For integration it
+changes only the register map, where addresses 5 and 6 become
+``OSD_START`` and ``OSD_END``. A packet that names them was dropped by
+release 1.1 and is committed now. Ports, pins, pin order, outline and supply
+pins stay as in release 1.0 and 1.1, and every cell of release 1.1 keeps its
+place. The views of release 1.2 come from the ECO levels ``txp_osd`` (base)
+and ``txp_south_osd`` (reduced outline) and replace those of release 1.1
+one for one.
+
 Hand-off views
 ==============
 

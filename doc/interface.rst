@@ -274,6 +274,42 @@ Bits outside the listed fields are ignored.
      - ``CLEAR_STATUS``
      - 0
      - clears the status fields when the packet is committed; not kept
+   * - 5
+     - ``OSD_START``
+     - 6:0
+     - ``START_COL``
+     - 0
+     - first block column of the OSD window (release 1.2)
+   * -
+     -
+     - 14:8
+     - ``START_ROW``
+     - 0
+     - first block row of the window
+   * -
+     -
+     - 16
+     - ``OSD_ENABLE``
+     - 0
+     - 1 turns the window on
+   * - 6
+     - ``OSD_END``
+     - 6:0
+     - ``END_COL``
+     - 0
+     - last block column of the window (release 1.2)
+   * -
+     -
+     - 14:8
+     - ``END_ROW``
+     - 0
+     - last block row of the window
+
+Addresses 5 and 6 exist from release 1.2 on. Release 1.1 takes a data word
+that names an address above 4 as malformed, and release 1.2 one above 6.
+Every register has a staging, a shadow and an active copy, all cleared by
+``pix_rst_n``, and becomes active at the next source ``sof``. The window's
+meaning is given in the specification, section OSD window.
 
 Where requests meet
 ===================
@@ -326,6 +362,23 @@ Where requests meet
      - both are committed in order, and the later value of a field wins
    * - ``CLEAR_STATUS`` and a new error in one clock
      - the new error is kept
+   * - Packet that names address 5 or 6 (release 1.2)
+     - committed; release 1.1 drops it whole with ``CONFIG_ERROR``
+   * - Packet that names address 7 or above
+     - dropped whole with ``CONFIG_ERROR``
+   * - OSD window packet just before or just after a ``sof``
+     - committed at its last word; a window committed before the ``sof``
+       applies to that frame, one committed after it to the next frame
+   * - OSD window and a locked block of the history in one block
+     - the window wins: class 1, offset 0; the history byte is not changed
+   * - OSD window with ``ENABLE = 0``
+     - every pair passes through
+   * - OSD window whose start lies past its end on either axis
+     - holds no block
+   * - OSD window past the frame's last block row or column
+     - reaches past it; blocks outside the frame are never keyed
+   * - OSD window turned on or off between frames
+     - changes exactly the next frame, rows 0 and 1 included
    * - ``pix_rst_n`` during a transfer
      - the link closes; words in both FIFOs and a partial packet are lost;
        the last inbound word accepted before ``vec_in_ready`` fell may be

@@ -538,6 +538,91 @@ waiting status word is replaced by the next one. The status word has
 priority over locked vectors. The three fields are sticky until
 ``pix_rst_n`` or a committed packet with ``CLEAR_STATUS = 1``.
 
+OSD window (release 1.2)
+========================
+
+Release 1.2 adds one rectangle of blocks that is always keyed as static, so
+that an on-screen display composited ahead of this stage is never
+interpolated. It is a functional ECO on the routed layouts of release 1.1.
+The RTL of release 1.1 stays as it is, and the change is a patch that make
+applies to a copy (see ECO).
+
+The window is set by two registers, ``OSD_START`` (address 5) and ``OSD_END``
+(address 6), listed in the interface note. With ``ENABLE = 1`` and
+``OSD_ENABLE = 1`` every block ``(r, c)`` with
+``START_ROW <= r <= END_ROW`` and ``START_COL <= c <= END_COL`` is protected
+as a locked class-1 block, whatever its history byte holds. Both sources are
+then gathered at offset 0, which is always usable, so every pixel of the
+window is keyed. A window whose start lies past its end on either axis holds
+no block. Bounds past the frame's last block row or column (119) reach past
+it and change nothing there.
+
+Window blocks count as protected blocks for the key, so the two-pixel ramp
+of Key with ramp appears only where the window meets an unprotected block.
+A window block beside a protected block, or beside the picture's edge, has
+no ramp on that side.
+
+The window changes nothing but the blend. History, classes, counts,
+averages, locked vectors, scroll candidates and the status word are the
+same as without it. With ``ENABLE = 0`` every pair passes through, window or
+not.
+
+Where the window is decided
+---------------------------
+
+The blend decides the window where it fetches the classes of blocks
+``(r, c)``, ``(r - 1, c)`` and ``(r + 1, c)`` for the key. In the clock that
+sets the fetch's row and column, it also registers whether that block lies
+in the window, and in the next clock a block in the window is read as
+class 1 in place of the stored class. The key and the gather request both
+take the class from this fetch, so the gather reads the window's blocks at
+offset 0 and the key weights see them as protected. The block row comes
+from the source line count, registered at the start of the blend's line.
+
+The class rows are loaded in advance, rows 0 and 1 in the blanking before
+the frame, but the window is judged only at the fetch, which lies within the
+frame for every row. Every row, rows 0 and 1 included, is therefore judged
+with the frame's own active values of ``OSD_START`` and ``OSD_END``, which
+become active at the source ``sof`` as the other registers do. A window
+turned on or off between frames changes exactly the next frame. This is
+unlike ``LOCK_COUNT`` and ``DENS_T``, which rows 0 and 1 see as they stood
+before the ``sof``.
+
+The latency, the line timing and the gather reach are unchanged, since the
+window adds one multiplexer level after a register and no stage.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers
+     - Logic
+   * - ``OSD_START`` and ``OSD_END``, staging, shadow and active sets
+     - 3 x 29 = 87
+     - the data-word multiplexers and the address rule
+   * - Blend block row and window flag of the fetch
+     - 8
+     - four 7-bit comparisons against the fetch's row and column, and the
+       class multiplexer
+
+The new fields are registers of their own, outside the packed settings set
+of release 1.1, so that every register of release 1.1 keeps its name and
+bit. Their clocks come from the configuration's staging, shadow and active
+gates, whose enables change with the address rule.
+
+Registers and packets
+---------------------
+
+A data word that names an address above 6 is malformed (above 4 in release
+1.1). A packet that names address 5 or 6 was dropped whole by release 1.1,
+with ``CONFIG_ERROR``, and is committed by release 1.2, so that packet's
+other registers and ``CONFIG_ERROR`` differ from release 1.1 by design. With
+``OSD_ENABLE = 0`` and no packet that names address 5 or 6, every output is
+the same as release 1.1's, clock for clock.
+
 Clocks, resets and modes
 ========================
 
@@ -971,3 +1056,39 @@ that the reduced outline can start from the same chain order. The ``me_clk`` flo
 the end of one chain behind a lockup latch. No chain ends on a
 synchronizer's first stage. Scan ports stand in the RTL, with the scan
 outputs tied low until the chains are stitched.
+
+ECO
+===
+
+Release 1.2 is built as an ECO on the routed layouts of release 1.1 in both
+outlines, and make still rebuilds release 1.1 from the same committed files.
+Every change to the RTL, the reference model, the testbench and the case
+files is a patch in ``eco/``. Make applies the patches to a copy under
+``build/eco/``, and the ECO's sign-off levels (``txp_osd`` from the base,
+``txp_south_osd`` from the reduced outline) read that copy.
+
+One scripted stage serves both outlines:
+
+- The patched RTL is synthesized with the synthesis script of release 1.1.
+  The stage stops if any register of release 1.1 maps to another RTL bit in
+  the new netlist.
+- Every cone whose logic changed is copied from the new netlist into the
+  routed database: register inputs, clock-gate enables, macro inputs and
+  output ports. Registers are matched by name, and gates and nets are new.
+  The old gates left without a load are removed.
+- The patched netlist is proved equal to the new netlist before any
+  routing.
+- Only the new cells are placed, with every cell of release 1.1 locked
+  where it stands. The new flops join the 8 scan chains so that every chain
+  stays within 5% of the mean length, and they are clocked from their
+  group's gate or tree through new leaf buffers of at most 8 sinks,
+  balanced to the group's existing leaves.
+- The changed nets are routed incrementally. Setup and hold are repaired on
+  every endpoint that falls below its slack in release 1.1 or below the
+  repair margin, since the router also moves neighbouring wires and clock
+  trunks. Antennas are repaired, and the filler and GDS are written again.
+
+The scan shift run through every chain, the chain-length check and the
+four-state reset run are repeated on both ECO layouts. Pins, pin order,
+outline and the placement of every cell of release 1.1 are held by the
+``[frozen]`` table of each ECO level.
