@@ -135,5 +135,24 @@ south-place: place
 south-early: south-place
 	$(SIGNOFF) run $(SOUTH_CONFIG) --early $(BUILD)/south/placed.def --out $(BUILD)/signoff_south_early
 
+# ECO OF RELEASE 1.2
+# The patches of eco/ applied to a copy of the RTL, model, bench and case
+# files in build/eco/src. The copy is renewed by content, so a file whose
+# text did not change keeps its date and nothing that reads it is rebuilt.
+ECO_BUILD = $(BUILD)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = eco/rtl.patch
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_BUILD)/src.new
+	mkdir -p $(ECO_BUILD)/src.new $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_BUILD)/src.new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N --no-backup-if-mismatch -d $(ECO_BUILD)/src.new < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_BUILD)/src.new
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early
