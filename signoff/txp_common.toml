@@ -1,4 +1,3 @@
-design = "design.json"
 patience = 2                    # the whole run shares the machine with other runs
 
 # MODES
@@ -89,11 +88,3 @@ from = ["u_me_reset.stage_2"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the scan chain that holds the me_clk flops ends on this flop; scan_out carries data only in shift, where one tester clock drives both clock ports, and is cut from timing in func"
-
-# EXTRA BENCH
-# Three frames of 848 lines reach history memory 3 (rows 51 and up). They take about 50 s,
-# more than the 40 s that the main bench has for all its runs.
-[[extra_bench]]
-top = "txp_tb"
-files = ["model/txp_model_pkg.sv", "tb/txp_tb_scene_pkg.sv", "tb/txp_tb.sv"]
-plusargs = ["+test=deep +seed=12"]

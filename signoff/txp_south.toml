@@ -1,4 +1,5 @@
 include = ["signoff/txp.limits.toml", "signoff/txp_common.toml", "signoff/power_sources.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/txp.v"
@@ -34,3 +35,11 @@ figure = "notch_height_share"
 value = "665.28 / die_height_um"
 min = 0.42
 max = 0.44
+
+# EXTRA BENCH
+# Three frames of 848 lines reach history memory 3 (rows 51 and up). They take about 50 s,
+# more than the 40 s that the main bench has for all its runs.
+[[extra_bench]]
+top = "txp_tb"
+files = ["model/txp_model_pkg.sv", "tb/txp_tb_scene_pkg.sv", "tb/txp_tb.sv"]
+plusargs = ["+test=deep +seed=12"]

@@ -1,0 +1,51 @@
+# Release 1.2: the OSD window as a functional ECO on the routed base layout
+# of release 1.1. The design is the patched copy that make eco-src writes.
+include = ["signoff/txp.limits.toml", "signoff/txp_common.toml", "signoff/power_sources.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/txp.v"
+def = "build/eco/south/final.def"
+gds = "build/eco/south/final.gds"
+
+# FROZEN
+# Release 1.1's routed layout of the reduced outline is the start. Only the
+# ECO's own cells are placed, and the gates that the new cones leave without
+# a load are removed (eco/txp_south_osd_removed.toml names them).
+[frozen]
+start = "build/south/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ECO SIZE
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# OUTLINE
+# The core notch is 924.96 x 665.28 um in both outlines, since the cut leaves
+# the north edge and the notch where they are.
+[[goal]]
+figure = "l_utilization_pct"
+value = "100.0 * (cell_area_um2 + macro_area_um2) / (core_area_um2 - 924.96 * 665.28)"
+min = 50
+max = 60
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.68
+max = 1.78
+
+[[goal]]
+figure = "notch_height_share"
+value = "665.28 / die_height_um"
+min = 0.42
+max = 0.44
+
+# EXTRA BENCH
+# Three frames of 848 lines reach history memory 3 (rows 51 and up), with
+# the patched bench.
+[[extra_bench]]
+top = "txp_tb"
+files = ["build/eco/src/model/txp_model_pkg.sv", "build/eco/src/tb/txp_tb_scene_pkg.sv", "build/eco/src/tb/txp_tb.sv"]
+plusargs = ["+test=deep +seed=12"]
