@@ -437,3 +437,164 @@ output differs.
      - moderate
      - The lockstep runs, in CI.
      - ``make lockstep``; ``tests/cases/lockstep_bad.sh``
+
+Functional ECO of release 1.2
+=============================
+
+The plan of the OSD window was reviewed before the ECO was started (E1 to
+E5), and the specification of the change was then read by a reviewer who
+had only the requirements and the changed specification and interface note
+(F1 to F16). Runs named ``osd`` are the patched bench's window runs, and
+``txp_osd`` and ``txp_south_osd`` are the ECO's sign-off levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The configuration's shadow gate opens on ``commit``, which follows
+       the address rule. A copy of register cones alone leaves the gate on
+       the old rule, so a packet of address 5 never reaches the shadow set.
+     - serious
+     - Every changed cone is copied, clock-gate enables, macro inputs and
+       output ports included, and the patched netlist is proved equal to
+       the new one before routing.
+     - the ECO stage's equivalence step; gate-level runs of both ECO levels
+   * - E2
+     - About 90 new gated flops on three gates exceed the clock nets'
+       fanout limit of 8, and the resizer does not buffer clock nets.
+     - serious
+     - New leaf buffers of at most 8 sinks under each gate, balanced to the
+       group's leaves, then hold repair.
+     - sign-off's electrical and slack checks of both ECO levels
+   * - E3
+     - Window fields appended to the packed settings set rename every bit
+       of the set, so a copy by name would pair about 180 flops with other
+       functions.
+     - serious
+     - The window is a set of its own, and the ECO stage stops if any
+       register of release 1.1 maps to another bit.
+     - the stage's register check and its bad-input case; equivalence
+   * - E4
+     - A ``HEIGHT = 720`` packet with ``OSD_END`` was dropped by release
+       1.1 and is committed now, and a window judged when rows 0 and 1 are
+       loaded in blanking keys them with the last frame's values.
+     - serious
+     - Equality with release 1.1 is claimed only for packets that name
+       neither address 5 nor 6, and the window is judged at the fetch in
+       the frame.
+     - ``make eco-lockstep``; the ``osd`` run's on/off case
+   * - E5
+     - Stitched by place, 87 configuration flops land in one chain, 9.4%
+       over the mean.
+     - serious
+     - New flops spread over the 8 chains.
+     - the chain-length check and the scan shift run on both ECO layouts
+   * - F1
+     - The Configuration section still called address 5 malformed.
+     - serious
+     - The section gives both rules; a packet naming 5 or 6 is committed
+       unless it is malformed for another reason.
+     - the ``osd`` run's address cases (5, 6, 7, 5 with ``HEIGHT = 0``)
+   * - F2
+     - Read from the text, the block row was registered at the start of
+       the interpolated line, after the fetch of column 0.
+     - serious if built so
+     - The text now places the block row at the edge that registers the
+       fetch's row index, before column 0, on the free tree. The RTL was
+       built that way.
+     - the ``osd`` run's windows at column 0 and at the first line of the
+       window's first row
+   * - F3
+     - A frozen placement of every release 1.1 cell contradicts the removal
+       of dead gates and the refill of filler cells.
+     - serious
+     - Removed gates and the fillers that give way are named under the
+       frozen table's exceptions, with their reason.
+     - sign-off's frozen check of both ECO levels
+   * - F4
+     - One flag for three fetched blocks.
+     - minor
+     - The blocks are fetched in turn, and the flag is registered with
+       each fetch. The text says so.
+     - the ``osd`` run's edge cases beside protected and unprotected
+       blocks
+   * - F5
+     - A structural cone copy would replace the whole class-row read.
+     - minor
+     - The copy stops at nets that still exist with the same function.
+     - the ECO stage's cell counts (runs/ record)
+   * - F6
+     - Only one netlist-to-netlist proof was named, without scan
+       constraints.
+     - minor
+     - The specification names the constraints and sign-off's ``equiv``
+       and ``rtl`` checks of the routed ECO netlists.
+     - the stage's equivalence step; sign-off's ``equiv`` and ``rtl``
+   * - F7
+     - No check of the claimed equality with release 1.1.
+     - minor
+     - Lockstep runs of the patched RTL beside release 1.1's RTL.
+     - ``make eco-lockstep``
+   * - F8
+     - New flops appended at a chain's end or beyond the lockup latch.
+     - minor
+     - Inserted between two ``pix_clk`` flops only; hold repaired in both
+       modes.
+     - the scan shift run and sign-off's slack check in ``shift``
+   * - F9
+     - Repair below every endpoint's old slack has no end.
+     - minor
+     - Repair below the margin, or below the old slack where that was
+       already under it.
+     - sign-off's slack check of both ECO levels
+   * - F10
+     - "Never interpolated" is false at the ramp and for a changing
+       display.
+     - minor
+     - The text states the ramp, the mean of both frames and the
+       pass-through lines, and how a host keys a display hard.
+     - documentation
+   * - F11
+     - The order of a window packet and a ``sof`` is not defined at the
+       ports.
+     - minor
+     - As for every packet, the commit decides; the interface note says
+       that the host cannot tell near the ``sof``.
+     - the ``osd`` run's packets just before and just after a ``sof``
+   * - F12
+     - Start and end written in two packets around a ``sof`` give one
+       frame with a mixed window.
+     - minor
+     - The interface note asks for both in one packet.
+     - documentation
+   * - F13
+     - With ``CADENCE = 1`` a window-only packet carries the shadow's
+       ``NEW_PAIR`` and can turn a repeat into a new pair.
+     - minor
+     - None in the design: every packet of release 1.1 behaves so. The
+       specification now says that each packet at a repeat frame must
+       write ``FRAME``.
+     - documentation
+   * - F14
+     - Resets and Start-up said every pair passes through until rows are
+       written.
+     - minor
+     - Both sections now name the window.
+     - documentation
+   * - F15
+     - "Cleared by ``pix_rst_n``" contradicted the defaults.
+     - minor
+     - "Set to their defaults", and ``CLEAR_STATUS`` excepted.
+     - documentation
+   * - F16
+     - The ECO levels had no targets of their own.
+     - minor
+     - Goals on cells added, removed and moved; the locked limits, the
+       power goal included, apply to the workload with a window.
+     - sign-off of both ECO levels

@@ -307,8 +307,9 @@ Bits outside the listed fields are ignored.
 
 Addresses 5 and 6 exist from release 1.2 on. Release 1.1 takes a data word
 that names an address above 4 as malformed, and release 1.2 one above 6.
-Every register has a staging, a shadow and an active copy, all cleared by
-``pix_rst_n``, and becomes active at the next source ``sof``. The window's
+Every register but ``CLEAR_STATUS`` has a staging, a shadow and an active
+copy, all set to their defaults by ``pix_rst_n``, and becomes active at the
+next source ``sof``. The window's
 meaning is given in the specification, section OSD window.
 
 Where requests meet
@@ -363,12 +364,19 @@ Where requests meet
    * - ``CLEAR_STATUS`` and a new error in one clock
      - the new error is kept
    * - Packet that names address 5 or 6 (release 1.2)
-     - committed; release 1.1 drops it whole with ``CONFIG_ERROR``
+     - committed unless it is malformed for another reason; release 1.1
+       drops it whole with ``CONFIG_ERROR``
    * - Packet that names address 7 or above
      - dropped whole with ``CONFIG_ERROR``
    * - OSD window packet just before or just after a ``sof``
-     - committed at its last word; a window committed before the ``sof``
-       applies to that frame, one committed after it to the next frame
+     - as every packet: committed at its last word; a packet committed
+       before the ``sof`` applies to that frame, one committed after it to
+       the next frame. The commit follows the last word's acceptance at
+       ``vec_in`` by the link's crossing, so near the ``sof`` the host
+       cannot tell which frame it reaches
+   * - ``OSD_START`` and ``OSD_END`` in two packets around a ``sof``
+     - one frame runs with the new start and the old end; a window moves
+       in one frame only when both are written in one packet
    * - OSD window and a locked block of the history in one block
      - the window wins: class 1, offset 0; the history byte is not changed
    * - OSD window with ``ENABLE = 0``

@@ -389,7 +389,10 @@ The source streams run in step with the 120 Hz output, so a 24 Hz or 60 Hz
 source pair is streamed several times. With ``CADENCE = 0`` (default) every
 frame is a new source pair. With ``CADENCE = 1``, a frame is a new pair only
 when a configuration packet that became active at its ``sof`` carries
-``NEW_PAIR = 1``. A frame without its own packet is a repeat.
+``NEW_PAIR = 1``. A frame without its own packet is a repeat. A packet
+without a ``FRAME`` word carries the ``NEW_PAIR`` that the shadow set holds,
+as every field it does not write, so with ``CADENCE = 1`` every packet that
+becomes active at a repeat frame must write ``FRAME``.
 
 A repeated frame writes no history, sends no locked vectors and makes no
 pick. Its statistics are computed and discarded. The histogram keeps
@@ -516,7 +519,8 @@ The shadow set becomes active at the next ``sof`` of the source streams.
 
 A malformed or truncated packet is dropped whole and sets the sticky
 ``CONFIG_ERROR`` bit. A packet is malformed when the header's ``N`` is 0 or
-above 7, a data word names an address above 4, ``HEIGHT`` is written with 0
+above 7, a data word names an address above 4 (above 6 from release 1.2, see
+OSD window), ``HEIGHT`` is written with 0
 or more than 1,080, or a data word or reserved word arrives without a header.
 A packet is truncated when any word other than a data word arrives before its
 ``N`` data words. The word that ends it is then handled as usual. A packet
@@ -542,8 +546,8 @@ OSD window (release 1.2)
 ========================
 
 Release 1.2 adds one rectangle of blocks that is always keyed as static, so
-that an on-screen display composited ahead of this stage is never
-interpolated. It is a functional ECO on the routed layouts of release 1.1.
+that an on-screen display composited ahead of this stage is keyed from the
+source frames and not taken from the interpolated stream. It is a functional ECO on the routed layouts of release 1.1.
 The RTL of release 1.1 stays as it is, and the change is a patch that make
 applies to a copy (see ECO).
 
@@ -560,7 +564,16 @@ it and change nothing there.
 Window blocks count as protected blocks for the key, so the two-pixel ramp
 of Key with ramp appears only where the window meets an unprotected block.
 A window block beside a protected block, or beside the picture's edge, has
-no ramp on that side.
+no ramp on that side. The two pixels of such a ramp are a quarter and three
+quarters interpolated, so a host that wants every pixel of its display keyed
+hard sets the window one block larger than the display on each side that
+meets unprotected blocks. The gathered pixel is the mean of both source
+frames, so a display that changes between them is keyed as their mean.
+Lines at or beyond ``HEIGHT`` pass through, as everywhere.
+
+A window moves in one frame only when ``OSD_START`` and ``OSD_END`` are
+written in one packet, because each packet is committed whole. Two packets
+around a ``sof`` give one frame with the new start and the old end.
 
 The window changes nothing but the blend. History, classes, counts,
 averages, locked vectors, scroll candidates and the status word are the
@@ -571,13 +584,19 @@ Where the window is decided
 ---------------------------
 
 The blend decides the window where it fetches the classes of blocks
-``(r, c)``, ``(r - 1, c)`` and ``(r + 1, c)`` for the key. In the clock that
-sets the fetch's row and column, it also registers whether that block lies
-in the window, and in the next clock a block in the window is read as
-class 1 in place of the stored class. The key and the gather request both
-take the class from this fetch, so the gather reads the window's blocks at
-offset 0 and the key weights see them as protected. The block row comes
-from the source line count, registered at the start of the blend's line.
+``(r, c)``, ``(r - 1, c)`` and ``(r + 1, c)`` for the key. The three blocks
+are fetched in turn, one a clock in slots 0 to 2 of the column before. In
+the clock that sets each fetch's row and column, the blend also registers
+whether that block lies in the window, and in the next clock a block in the
+window is read as class 1 in place of the stored class. One flag and four
+comparisons therefore serve all three blocks. The key and the gather request
+both take the class from this fetch, so the gather reads the window's blocks
+at offset 0 and the key weights see every window block as protected, the
+neighbours included. The block row is taken from the source line count at
+the same edge as the fetch's row index (the clock that starts the blend's
+line count, 49 clocks into the source line), before the fetch of column 0,
+and both registers run on the free ``pix_clk`` tree like the rest of the
+fetch.
 
 The class rows are loaded in advance, rows 0 and 1 in the blanking before
 the frame, but the window is judged only at the fetch, which lies within the
@@ -700,15 +719,15 @@ would for a full FIFO, and locked vectors are dropped and counted.
 No port accepts a transfer while the logic behind it is in reset. During
 ``pix_rst_n`` and for 3 clocks after its release, video inputs are ignored and
 ``out_valid`` is low. From then on the output follows the interpolated
-stream, unprotected until rows are written. The stream timing starts at the
+stream, unprotected until rows are written or an OSD window is set. The stream timing starts at the
 next source ``sof``. While the link is closed, ``vec_in_ready`` and
 ``vec_out_valid`` are low.
 
 Start-up
 --------
 
-After ``pix_rst_n``, no row is written and no slot is valid, so every pair
-passes straight through and no output is unknown, even with every memory at
+After ``pix_rst_n``, no row is written, no slot is valid and the OSD window
+is off, so every pair passes straight through and no output is unknown, even with every memory at
 an unknown value. Statistics of a row begin with an overwrite, the histogram
 is cleared before its first use, and gathered pixels that are not keyed are
 selected away, never multiplied by zero.
@@ -1072,23 +1091,34 @@ One scripted stage serves both outlines:
 - The patched RTL is synthesized with the synthesis script of release 1.1.
   The stage stops if any register of release 1.1 maps to another RTL bit in
   the new netlist.
-- Every cone whose logic changed is copied from the new netlist into the
-  routed database: register inputs, clock-gate enables, macro inputs and
-  output ports. Registers are matched by name, and gates and nets are new.
-  The old gates left without a load are removed.
+- Every endpoint whose logic changed has its cone copied from the new
+  netlist into the routed database: register inputs, clock-gate enables,
+  macro inputs and output ports. Registers are matched by name, and gates
+  and nets are new. Where a net of the new cone computes the same function
+  as a net that still exists in the database, the copy stops there and
+  reads that net, so only the logic that really changed is new. The old
+  gates left without a load are removed.
 - The patched netlist is proved equal to the new netlist before any
-  routing.
+  routing, with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left
+  out. Sign-off's own checks then prove the routed ECO netlist equal to the
+  new netlist and to the patched RTL.
 - Only the new cells are placed, with every cell of release 1.1 locked
-  where it stands. The new flops join the 8 scan chains so that every chain
-  stays within 5% of the mean length, and they are clocked from their
-  group's gate or tree through new leaf buffers of at most 8 sinks,
+  where it stands. Filler cells give way to them and are put back around
+  them. The new flops are inserted between two ``pix_clk`` flops of the 8
+  scan chains, never at a chain's end or beyond the lockup latch, so that
+  every chain stays within 5% of the mean length. They are clocked from
+  their group's gate or tree through new leaf buffers of at most 8 sinks,
   balanced to the group's existing leaves.
-- The changed nets are routed incrementally. Setup and hold are repaired on
-  every endpoint that falls below its slack in release 1.1 or below the
-  repair margin, since the router also moves neighbouring wires and clock
-  trunks. Antennas are repaired, and the filler and GDS are written again.
+- The changed nets are routed incrementally. The router also moves
+  neighbouring wires and clock trunks, so the timing of every endpoint is
+  read again in both modes, and setup and hold are repaired on every
+  endpoint below the repair margin (0.5 ns setup, 0.05 ns hold), or below
+  its slack in release 1.1 where that was already under the margin.
+  Antennas are repaired, and the filler and GDS are written again.
 
 The scan shift run through every chain, the chain-length check and the
 four-state reset run are repeated on both ECO layouts. Pins, pin order,
 outline and the placement of every cell of release 1.1 are held by the
-``[frozen]`` table of each ECO level.
+``[frozen]`` table of each ECO level, which names the gates removed and the
+filler cells that gave way. The ECO levels also bound the cells added and
+removed and allow no start cell to move.
