@@ -141,7 +141,7 @@ south-early: south-place
 # text did not change keeps its date and nothing that reads it is rebuilt.
 ECO_BUILD = $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch
 
 .PHONY: eco-src
 eco-src:
@@ -153,6 +153,51 @@ eco-src:
 	done
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new
+
+# ECO BENCH
+# The patched bench on the patched RTL, with the runs that eco/design.json
+# gives the ECO's sign-off levels, in Verilator and in the four-state
+# simulator. A run fails the target unless it ends with BENCH PASS and exit 0.
+ECO_DESIGN = $(abspath eco/design.json)
+ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") \
+  for run in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
+ECO_BENCH = $(MAKE) --no-print-directory -C tb DESIGN=$(ECO_DESIGN) BUILD=$(abspath $(ECO_BUILD))/bench
+
+.PHONY: eco-bench eco-bench-simulator eco-lockstep
+eco-bench: eco-src
+	$(ECO_BENCH) verilator RUNS="$(ECO_RUNS)"
+
+eco-bench-simulator: eco-src
+	$(ECO_BENCH) simulator RUNS="$(ECO_RUNS)"
+
+# LOCKSTEP WITH RELEASE 1.1
+# The patched RTL is the bench's txp, and release 1.1's RTL (rtl/, every
+# module prefixed with release_) runs beside it. Every output is compared on
+# every clock. The patched bench drives both, in every run that keeps the
+# window off and whose packets name neither address 5 nor 6, since only
+# those must match release 1.1. The workload and osd runs write the window
+# and are left out. The config run's out-of-range address is 7 in the ECO's
+# case file, which both releases drop, so it stays in.
+comma = ,
+ECO_LOCKSTEP = $(abspath $(ECO_BUILD))/lockstep
+ECO_LOCKSTEP_RUNS = $(filter-out test=workload$(comma)% test=osd$(comma)%,$(ECO_RUNS))
+ECO_RTL = $(abspath $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
+ECO_RELEASE = $(addprefix $(ECO_LOCKSTEP)/release/,$(notdir $(RTL_FILES)))
+
+$(ECO_LOCKSTEP)/release/%.sv: rtl/%.sv
+	mkdir -p $(@D)
+	sed -E 's/\btxp(_[a-z_]+)?\b/release_&/g' $< > $@
+
+$(ECO_LOCKSTEP)/wrapper/txp.sv: tb/lockstep/txp.sv
+	mkdir -p $(@D)
+	sed 's/release 1\.0/release 1.1/g' $< > $@
+	grep -q 'compared with release 1.1' $@ || { rm -f $@; echo "no release name to set in $<"; exit 1; }
+
+eco-lockstep: eco-src $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv
+	$(MAKE) --no-print-directory -C tb lockstep DESIGN=$(ECO_DESIGN) RTL_DIR=$(abspath $(ECO_SRC)) RTL_FILES="$(ECO_RTL)" \
+	  LOCKSTEP_DIR=$(ECO_LOCKSTEP) LOCKSTEP_RELEASE="$(ECO_RELEASE)" \
+	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(ECO_RTL)) $(ECO_LOCKSTEP)/txp_next.sv $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv" \
+	  RUNS="$(ECO_LOCKSTEP_RUNS)"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early
