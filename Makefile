@@ -158,10 +158,16 @@ eco-src:
 # The patched bench on the patched RTL, with the runs that eco/design.json
 # gives the ECO's sign-off levels, in Verilator and in the four-state
 # simulator. A run fails the target unless it ends with BENCH PASS and exit 0.
+# The files are taken from ECO_SRC, so that a bad-input case can build its
+# own copy with ECO_BUILD and one more patch.
 ECO_DESIGN = $(abspath eco/design.json)
 ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") \
   for run in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
-ECO_BENCH = $(MAKE) --no-print-directory -C tb DESIGN=$(ECO_DESIGN) BUILD=$(abspath $(ECO_BUILD))/bench
+eco_files = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))'))
+ECO_RTL = $(call eco_files,["files"])
+ECO_BENCH_FILES = $(call eco_files,["bench"]["files"])
+ECO_BENCH = $(MAKE) --no-print-directory -C tb DESIGN=$(ECO_DESIGN) RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+  BUILD=$(abspath $(ECO_BUILD))/bench
 
 .PHONY: eco-bench eco-bench-simulator eco-lockstep
 eco-bench: eco-src
@@ -181,7 +187,6 @@ eco-bench-simulator: eco-src
 comma = ,
 ECO_LOCKSTEP = $(abspath $(ECO_BUILD))/lockstep
 ECO_LOCKSTEP_RUNS = $(filter-out test=workload$(comma)% test=osd$(comma)%,$(ECO_RUNS))
-ECO_RTL = $(abspath $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
 ECO_RELEASE = $(addprefix $(ECO_LOCKSTEP)/release/,$(notdir $(RTL_FILES)))
 
 $(ECO_LOCKSTEP)/release/%.sv: rtl/%.sv
@@ -195,7 +200,7 @@ $(ECO_LOCKSTEP)/wrapper/txp.sv: tb/lockstep/txp.sv
 
 eco-lockstep: eco-src $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv
 	$(MAKE) --no-print-directory -C tb lockstep DESIGN=$(ECO_DESIGN) RTL_DIR=$(abspath $(ECO_SRC)) RTL_FILES="$(ECO_RTL)" \
-	  LOCKSTEP_DIR=$(ECO_LOCKSTEP) LOCKSTEP_RELEASE="$(ECO_RELEASE)" \
+	  BENCH_FILES="$(ECO_BENCH_FILES)" LOCKSTEP_DIR=$(ECO_LOCKSTEP) LOCKSTEP_RELEASE="$(ECO_RELEASE)" \
 	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(ECO_RTL)) $(ECO_LOCKSTEP)/txp_next.sv $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv" \
 	  RUNS="$(ECO_LOCKSTEP_RUNS)"
 
