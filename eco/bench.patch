@@ -203,7 +203,7 @@
    // toggles where the next frame is to show that the first word arrived
    function automatic void reset_words(bit pix, bit me, output logic [31:0] words [$]);
      if (pix) begin
-+      // the window stays off after pix_rst_n until a run writes it again, which shows that the reset cleared it
++      // pix_rst_n clears the window, and the first words leave it so, for a later frame to show
 +      settings.window = default_settings().window;
        first_words_of_settings(words);
        settings_lost = 0;
@@ -236,7 +236,7 @@
      frames = 4;
      case (test)
        "workload": begin
-@@ -1266,6 +1398,53 @@
+@@ -1266,6 +1398,55 @@
          scene.add(layer);
          scene.add(scene.logo_at(64, 0));
          scene.add(scene.logo_at(1800, 24));
@@ -263,8 +263,8 @@
 +        layer.pitch = 8;
 +        scene.add(layer);
 +
-+        // whole frame past its edges, before any history
-+        frame_plan[0] = '{1, window_value(1, 0, 127, 0, 127)};
++        // whole frame past its edges with ENABLE 0
++        frame_plan[0] = '{0, window_value(1, 0, 127, 0, 127)};
 +        // block 0,0 alone, beside unprotected blocks
 +        frame_plan[1] = '{1, window_value(1, 0, 0, 0, 0)};
 +        // last block row past column 119, beside the static text on its left
@@ -273,24 +273,26 @@
 +        frame_plan[3] = '{1, window_value(1, 0, 0, 20, 69)};
 +        // turned off
 +        frame_plan[4] = '{1, window_value(0, 0, 0, 20, 69)};
-+        // whole frame with ENABLE 0, and pix_rst_n in mid-frame
-+        frame_plan[5] = '{0, window_value(1, 0, 127, 0, 127)};
++        // whole frame past its edges, and pix_rst_n in line 20
++        frame_plan[5] = '{1, window_value(1, 0, 127, 0, 127)};
 +        // OSD_START alone after the reset, its first row past the last row of OSD_END's reset value
 +        frame_plan[6] = '{1, window_value(1, 1, 0, 0, 0)};
++        settings.enable = frame_plan[0].enable;
 +        settings.window = frame_plan[0].window;
 +
-+        // OSD_END alone for frame 1, taken about LINK_GUARD clocks before its sof
++        // OSD_END alone for frame 1, taken 100 clocks before the blanking's shortest end, so that the sof
++        // follows it by LINK_GUARD clocks
 +        add_action(ACTION_WORD, 0, (settings.height - 1) * 1000 + PAIRS - 1 + 1900, header_word(1));
 +        add_action(ACTION_WORD, 0, (settings.height - 1) * 1000 + PAIRS - 1 + 1900, window_word(6, frame_plan[1].window));
 +        // both registers just after the sof of frame 1, so for frame 2
 +        add_action(ACTION_WORD, 1, 0, header_word(2));
 +        add_action(ACTION_WORD, 1, 0, window_word(5, frame_plan[2].window));
 +        add_action(ACTION_WORD, 1, 0, window_word(6, frame_plan[2].window));
-+        add_action(ACTION_RESET, 5, 10 * 1000 + 300, .pix(1), .length_ns(300.0));
++        add_action(ACTION_RESET, 5, 20 * 1000 + 300, .pix(1), .length_ns(300.0));
        end
  
        // Last block row never classified: static text in the bottom row of 8 lines at HEIGHT 40
-@@ -1467,8 +1646,10 @@
+@@ -1467,8 +1648,10 @@
  
        default: fail($sformatf("unknown test %s", test));
      endcase
@@ -303,7 +305,7 @@
    endfunction
  
    // FRAME PLAN
-@@ -1572,7 +1753,7 @@
+@@ -1572,7 +1755,7 @@
        "config": begin
          if (next_frame == 1) begin
            // malformed packets, then a truncated packet followed by the ticker's vectors
@@ -312,7 +314,7 @@
            foreach (malformed[i])
              if (malformed[i] != END_OF_WORDS)
                send(malformed[i]);
-@@ -1598,6 +1779,32 @@
+@@ -1598,6 +1781,26 @@
            ticker_vectors(52, 64, 111, ticker_speed[0]);
        end
  
@@ -327,17 +329,11 @@
 +            send(header_word(2));
 +            send(window_word(5, window_value(1, 5, 0, 5, 0)));
 +            send(data_word(7, 0));
-+          end
-+          3: addresses = '{5, 6};
-+          4: addresses = '{5};
-+          5: begin
-+            settings.enable = 0;
-+            addresses = '{2, 5, 6};
-+          end
-+          6: begin
 +            settings.enable = 1;
-+            addresses = '{2, 5};
++            addresses = '{2};
 +          end
++          3, 5: addresses = '{5, 6};
++          4, 6: addresses = '{5};
 +          default: ;
 +        endcase
 +      end
@@ -345,14 +341,14 @@
        "reset_alone", "reset_min": begin
          send_idempotent(random_range(STREAM_TEST, 10, 16));
          if (test == "reset_alone" && next_frame == 5)
-@@ -1736,6 +1943,23 @@
+@@ -1736,6 +1939,24 @@
                      model.history_byte(52, c)[7:6] == 2, $sformatf("block %0d of the crawl in row 52 locked to slot 1", c));
          end
        end
 +      "osd": begin
 +        case (done)
 +          0: begin
-+            require(window_pairs_in(0) == PAIRS * frame_height, "every pair of the whole-frame window keyed at offset 0");
++            require(keyed_frame(0) == 0, "nothing keyed with ENABLE 0 and the window on");
 +            require(model.status_config_error() == 1, "the packet that names address 7 set CONFIG_ERROR");
 +          end
 +          1: require(window_pairs_of(1, 0, 0) > 0, "block 0,0 keyed, from OSD_END taken just before the sof");
@@ -361,15 +357,16 @@
 +          3: require(window_slot_pairs_in(3) > 0 && window_pairs_of(3, 0, 20) > 0,
 +                     "window blocks of the static text and of the crawl locked to its slot keyed at offset 0");
 +          4: require(window_pairs_in(4) == 0 && keyed_in(4, 0) > 0, "the crawl keyed from its history once the window is off");
-+          5: require(keyed_frame(5) == 0 && pix_reset_count == 1, "nothing keyed with ENABLE 0 up to the reset");
-+          6: require(keyed_frame(6) == 0, "a window whose first row lies past its last keys nothing");
++          5: require(window_pairs_in(5) >= 20 * PAIRS && window_slot_pairs_in(5) > 0 && pix_reset_count == 1,
++                     "every pair of the whole-frame window keyed at offset 0 up to the reset");
++          6: require(keyed_frame(6) == 0, "a window whose first row lies past its last keys nothing after the reset");
 +          default: ;
 +        endcase
 +      end
        "menu": begin
          if (done == 3) begin
            require(model.statistics_slot_valid(1) && model.statistics_slot_vector(1) == ticker_speed[0],
-@@ -1764,6 +1988,7 @@
+@@ -1764,6 +1985,7 @@
      case (test)
        "workload": begin
          require(keyed_frame(2) > 3000, "workload keys static text in its last frame");
