@@ -263,10 +263,10 @@
 +        layer.pitch = 8;
 +        scene.add(layer);
 +
-+        // whole frame past its edges with ENABLE 0
-+        frame_plan[0] = '{0, window_value(1, 0, 127, 0, 127)};
-+        // block 0,0 alone, beside unprotected blocks
-+        frame_plan[1] = '{1, window_value(1, 0, 0, 0, 0)};
++        // rows 1 on, past the frame's edges, with ENABLE 0
++        frame_plan[0] = '{0, window_value(1, 1, 127, 0, 127)};
++        // block 1,0 alone, beside unprotected blocks, from the first line of its row
++        frame_plan[1] = '{1, window_value(1, 1, 1, 0, 0)};
 +        // last block row past column 119, beside the static text on its left
 +        frame_plan[2] = '{1, window_value(1, 1, 127, 110, 127)};
 +        // over the static text and the locked crawl, with both beside it
@@ -314,7 +314,7 @@
            foreach (malformed[i])
              if (malformed[i] != END_OF_WORDS)
                send(malformed[i]);
-@@ -1598,6 +1781,26 @@
+@@ -1598,6 +1781,30 @@
            ticker_vectors(52, 64, 111, ticker_speed[0]);
        end
  
@@ -325,10 +325,14 @@
 +          settings.window = frame_plan[next_frame].window;
 +        case (next_frame)
 +          1: begin
-+            // dropped whole for its word of address 7, window start included
++            // dropped whole, with the window start that each carries, for a word of address 7 and for a
++            // HEIGHT of 0
 +            send(header_word(2));
 +            send(window_word(5, window_value(1, 5, 0, 5, 0)));
 +            send(data_word(7, 0));
++            send(header_word(2));
++            send(window_word(5, window_value(1, 5, 0, 5, 0)));
++            send(data_word(0, 0));
 +            settings.enable = 1;
 +            addresses = '{2};
 +          end
@@ -341,7 +345,7 @@
        "reset_alone", "reset_min": begin
          send_idempotent(random_range(STREAM_TEST, 10, 16));
          if (test == "reset_alone" && next_frame == 5)
-@@ -1736,6 +1939,24 @@
+@@ -1736,6 +1943,24 @@
                      model.history_byte(52, c)[7:6] == 2, $sformatf("block %0d of the crawl in row 52 locked to slot 1", c));
          end
        end
@@ -349,9 +353,9 @@
 +        case (done)
 +          0: begin
 +            require(keyed_frame(0) == 0, "nothing keyed with ENABLE 0 and the window on");
-+            require(model.status_config_error() == 1, "the packet that names address 7 set CONFIG_ERROR");
++            require(model.status_config_error() == 1, "the packets with address 7 and with HEIGHT 0 set CONFIG_ERROR");
 +          end
-+          1: require(window_pairs_of(1, 0, 0) > 0, "block 0,0 keyed, from OSD_END taken just before the sof");
++          1: require(window_pairs_of(1, 1, 0) > 0, "block 1,0 keyed, from OSD_END taken just before the sof");
 +          2: require(window_pairs_of(2, 1, 110) > 0 && window_pairs_of(2, 1, 119) > 0,
 +                     "the last block row keyed from column 110 to 119, from the packet just after the sof before");
 +          3: require(window_slot_pairs_in(3) > 0 && window_pairs_of(3, 0, 20) > 0,
@@ -366,7 +370,7 @@
        "menu": begin
          if (done == 3) begin
            require(model.statistics_slot_valid(1) && model.statistics_slot_vector(1) == ticker_speed[0],
-@@ -1764,6 +1985,7 @@
+@@ -1764,6 +1989,7 @@
      case (test)
        "workload": begin
          require(keyed_frame(2) > 3000, "workload keys static text in its last frame");
