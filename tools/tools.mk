@@ -14,6 +14,7 @@
 # SIM_VERILATE      simulator's Verilator front end
 # EQUIV             equivalence check: $(EQUIV) NETLIST [STAGES], exit 0 only on a proof
 # EQUIV_DIR         equivalence work folder
+# EQUIV_NETLISTS    netlist against netlist: $(EQUIV_NETLISTS) GOLDEN NETLIST WORK, exit 0 only on a proof
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 THREADS ?= 8
@@ -49,3 +50,4 @@ SIM_VERILATE ?= poppy verilate
 EQUIV_DIR ?= $(PROJECT_ROOT)/build/eqcheck
 EQUIV ?= cd $(PROJECT_ROOT) && EQUIV_DIR=$(EQUIV_DIR) EQUIV_THREADS=$(THREADS) \
   SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" tools/eqcheck/check.sh
+EQUIV_NETLISTS ?= cd $(PROJECT_ROOT) && EQUIV_THREADS=$(THREADS) tools/eqcheck/netlists.sh
