@@ -154,5 +154,23 @@ eco-src:
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new
 
+# The patched RTL is synthesized by the script of release 1.1 into
+# build/eco/synth. Each outline's routed database of release 1.1 then takes
+# the changed cones, and the patched netlist is proved equal to the new one
+# before any routing (flow/eco/logic.mk). build/eco/OUTLINE/1_patched.odb
+# holds the new cells unplaced.
+ECO_SYNTH_DIR = $(abspath $(ECO_BUILD))/synth
+ECO_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath $(ECO_SRC))/rtl/%,$(RTL_FILES))
+ECO_LOGIC = $(MAKE) -C flow/eco -f logic.mk BUILD=$(abspath $(BUILD))
+
+.PHONY: eco-synth eco-logic
+eco-synth: eco-src
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-logic: eco-synth final south
+	$(ECO_LOGIC) registers
+	$(ECO_LOGIC) logic equiv OUTLINE=base START=$(abspath $(BUILD))/flow/final.odb
+	$(ECO_LOGIC) logic equiv OUTLINE=south START=$(abspath $(BUILD))/south/final.odb
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early
