@@ -46,6 +46,7 @@ $(DIR)/plan.txt: $(DIR)/0_start.v $(OLD_NETLIST) $(NEW_NETLIST) $(BUILD)/eco/reg
 	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) --skip-port 'scan_out\[\d+\]' --out $(DIR)
 
 $(DIR)/1_patched.odb: $(DIR)/plan.txt $(START) cones.tcl
+	rm -f $@
 	ECO_DESIGN=$(START) ECO_PLAN=$< ECO_DIR=$(DIR) $(LAYOUT_TOOL) cones.tcl $(call session_log,1_patched)
 	grep -E '^(Plan|Cells)' $(DIR)/1_patched.log
 
