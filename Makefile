@@ -154,6 +154,24 @@ eco-src:
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new
 
+# The patched RTL is synthesized by the script of release 1.1 into
+# build/eco/synth. Each outline's routed database of release 1.1 then takes
+# the changed cones, and the patched netlist is proved equal to the new one
+# before any routing (flow/eco/logic.mk). build/eco/OUTLINE/1_patched.odb
+# holds the new cells unplaced.
+ECO_SYNTH_DIR = $(abspath $(ECO_BUILD))/synth
+ECO_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath $(ECO_SRC))/rtl/%,$(RTL_FILES))
+ECO_LOGIC = $(MAKE) -C flow/eco -f logic.mk BUILD=$(abspath $(BUILD))
+
+.PHONY: eco-synth eco-logic
+eco-synth: eco-src
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-logic: eco-synth final south
+	$(ECO_LOGIC) registers
+	$(ECO_LOGIC) logic equiv OUTLINE=base START=$(abspath $(BUILD))/flow/final.odb
+	$(ECO_LOGIC) logic equiv OUTLINE=south START=$(abspath $(BUILD))/south/final.odb
+
 # ECO BENCH
 # The patched bench on the patched RTL, with the runs that eco/design.json
 # gives the ECO's sign-off levels, in Verilator and in the four-state
@@ -163,10 +181,9 @@ eco-src:
 ECO_DESIGN = $(abspath eco/design.json)
 ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") \
   for run in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
-eco_files = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))'))
-ECO_RTL = $(call eco_files,["files"])
-ECO_BENCH_FILES = $(call eco_files,["bench"]["files"])
-ECO_BENCH = $(MAKE) --no-print-directory -C tb DESIGN=$(ECO_DESIGN) RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+ECO_BENCH_FILES = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+ECO_BENCH = $(MAKE) --no-print-directory -C tb DESIGN=$(ECO_DESIGN) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
   BUILD=$(abspath $(ECO_BUILD))/bench
 
 .PHONY: eco-bench eco-bench-simulator eco-lockstep
@@ -199,9 +216,9 @@ $(ECO_LOCKSTEP)/wrapper/txp.sv: tb/lockstep/txp.sv
 	grep -q 'compared with release 1.1' $@ || { rm -f $@; echo "no release name to set in $<"; exit 1; }
 
 eco-lockstep: eco-src $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv
-	$(MAKE) --no-print-directory -C tb lockstep DESIGN=$(ECO_DESIGN) RTL_DIR=$(abspath $(ECO_SRC)) RTL_FILES="$(ECO_RTL)" \
+	$(MAKE) --no-print-directory -C tb lockstep DESIGN=$(ECO_DESIGN) RTL_DIR=$(abspath $(ECO_SRC)) RTL_FILES="$(ECO_RTL_FILES)" \
 	  BENCH_FILES="$(ECO_BENCH_FILES)" LOCKSTEP_DIR=$(ECO_LOCKSTEP) LOCKSTEP_RELEASE="$(ECO_RELEASE)" \
-	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(ECO_RTL)) $(ECO_LOCKSTEP)/txp_next.sv $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv" \
+	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(ECO_RTL_FILES)) $(ECO_LOCKSTEP)/txp_next.sv $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv" \
 	  RUNS="$(ECO_LOCKSTEP_RUNS)"
 
 clean:
