@@ -144,15 +144,15 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch
 
 .PHONY: eco-src
+# Each call patches a folder of its own, so that two targets may run at once.
 eco-src:
-	rm -rf $(ECO_BUILD)/src.new
-	mkdir -p $(ECO_BUILD)/src.new $(ECO_SRC)
-	cp -r rtl model tb tests $(ECO_BUILD)/src.new/
+	mkdir -p $(ECO_SRC)
+	work=$$(mktemp -d $(ECO_BUILD)/src.XXXXXX) && \
+	cp -r rtl model tb tests $$work/ && \
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -N --no-backup-if-mismatch -d $(ECO_BUILD)/src.new < $$patch || exit 1; \
-	done
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_BUILD)/src.new
+	  patch -p1 -s -N --no-backup-if-mismatch -d $$work < $$patch || { rm -rf $$work; exit 1; }; \
+	done && \
+	rsync -rc --delete $$work/ $(ECO_SRC)/ && rm -rf $$work
 
 # The patched RTL is synthesized by the script of release 1.1 into
 # build/eco/synth. Each outline's routed database of release 1.1 then takes

@@ -280,6 +280,7 @@ handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)
 # folder at once. The pin order of each outline must also equal release 1.0's,
 # since the top level already places the block.
 HANDOFF_REFERENCE ?= $(if $(VARIANT),$(ROOT)/build/handoff)
+HANDOFF_REFERENCE_BUILD ?= $(ROOT)/build/flow
 HANDOFF_RELEASE ?= $(CURDIR)/release-1.0/txp$(addprefix _,$(VARIANT)).pins.csv
 
 .PHONY: handoff handoff-views
@@ -289,7 +290,7 @@ handoff:
 	flock $(HANDOFF_DIR).lock $(MAKE) --no-print-directory -j3 handoff-views || exit 1; \
 	echo "Hand-off views built in $$(( $$(date +%s) - start )) s"
 	$(if $(HANDOFF_REFERENCE),flock $(HANDOFF_REFERENCE).lock $(MAKE) --no-print-directory VARIANT= \
-	  BUILD=$(ROOT)/build/flow HANDOFF_DIR=$(HANDOFF_REFERENCE) HANDOFF_WORK=$(HANDOFF_REFERENCE)_work \
+	  BUILD=$(HANDOFF_REFERENCE_BUILD) HANDOFF_DIR=$(HANDOFF_REFERENCE) HANDOFF_WORK=$(HANDOFF_REFERENCE)_work \
 	  $(HANDOFF_REFERENCE)/txp.lef $(HANDOFF_REFERENCE)/txp.pins.csv)
 	python3 handoff_check.py --netlist $(HANDOFF_DIR)/txp.v --lef $(HANDOFF_DIR)/txp.lef \
 	  $(addprefix --liberty ,$(HANDOFF_MODELS)) $(addprefix --shift-liberty ,$(SHIFT_MODELS)) \
