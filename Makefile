@@ -19,7 +19,7 @@ PLACED_NETLIST = $(BUILD)/flow/placed.v
 # one scroll candidate and in lockstep with release 1.0, the flow through placement with its checks, equivalence
 # of the placed netlist and the early sign-off of the placed DEF, for the base
 # and the reduced outline. Each step fails the target on its own.
-ci: signoff-ci candidates lockstep checks equiv early south-early
+ci: signoff-ci candidates lockstep checks equiv early south-early eco-ci
 
 # BENCH
 bench:
@@ -221,5 +221,21 @@ eco-lockstep: eco-src $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv
 	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(ECO_RTL_FILES)) $(ECO_LOCKSTEP)/txp_next.sv $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv" \
 	  RUNS="$(ECO_LOCKSTEP_RUNS)"
 
+# ECO IN CONTINUOUS INTEGRATION
+# Both ECO levels read the same patched sources, so mutants and coverage run
+# once, on txp_osd. The early runs read the resynthesized netlist, since CI
+# does not place the ECO.
+OSD_CONFIG = signoff/txp_osd.toml
+SOUTH_OSD_CONFIG = signoff/txp_south_osd.toml
+
+.PHONY: eco-ci
+eco-ci: eco-synth
+	$(SIGNOFF) run $(OSD_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_osd_ci
+	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_south_osd_ci
+	$(MAKE) eco-lockstep
+	$(SIGNOFF) run $(OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_osd_early
+	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_south_osd_early
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
+	  $(ECO_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
