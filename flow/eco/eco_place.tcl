@@ -403,9 +403,9 @@ if { max(-$low, $high) > 5.0 } {
 # tree. The new flops of a group are split by location into clusters of at
 # most 8, and each cluster gets a copy of one of the group's leaves of the
 # same polarity: the same cell, on the same parent net, so that it sees the
-# same insertion delay. The nearest leaf with room on its parent net is
-# copied, among those that drive about as many flops as the cluster. Where
-# no parent net has room, a leaf's parent is copied as well, one level up.
+# same insertion delay. Leaves that drive about as many flops as the cluster
+# are taken first. Where no parent net has room, a leaf's parents are copied
+# as well, up to the first level with room.
 proc eco::bisect { items parts } {
   if { $parts <= 1 || [llength $items] <= 1 } {
     return [list $items]
@@ -421,99 +421,115 @@ proc eco::bisect { items parts } {
     [bisect [lrange $items $cut end] [expr { $parts - $lower }]]]
 }
 
-set groups {}
-foreach inst $new_flops {
-  lassign [eco::clock_root [[$inst findITerm CLK] getNet]] root parity
-  lassign [eco::centre $inst] x y
-  dict lappend groups [list $root $parity] [list $inst $x $y]
+# New leaf for a cluster of input pins {iterm x y}, copied from one of the
+# given leaves (of the right polarity); returns the new cells
+proc eco::copy_leaf { leaves cluster prefix } {
+  global block max_fanout leaf_counts
+  set sum_x 0
+  set sum_y 0
+  foreach entry $cluster {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+  }
+  set centre [list [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]]
+
+  # Leaves that drive about as many loads as the cluster come first, so
+  # that the copy's cell suits its load.
+  set ranked {}
+  foreach leaf $leaves {
+    set output [lindex [lmap pin [$leaf getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }] 0]
+    set unlike [expr { [input_count [$output getNet]] < [llength $cluster] - 2 }]
+    lappend ranked [list $leaf [distance [centre $leaf] $centre] $unlike]
+  }
+  set ranked [lsort -integer -index 2 [lsort -integer -index 1 $ranked]]
+
+  # The nearest leaf with room on its parent net is copied, else the
+  # nearest one whose ancestor has room, up to three levels, with every
+  # buffer between them
+  set chosen ""
+  for { set levels 1 } { $levels <= 4 && $chosen eq "" } { incr levels } {
+    foreach entry $ranked {
+      set line [list [lindex $entry 0]]
+      while { [llength $line] < $levels } {
+        set driver [txp::driver [[[lindex $line 0] findITerm A] getNet]]
+        if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
+          break
+        }
+        set line [linsert $line 0 [$driver getInst]]
+      }
+      if { [llength $line] == $levels && [input_count [[[lindex $line 0] findITerm A] getNet]] < $max_fanout } {
+        set chosen $line
+        break
+      }
+    }
+  }
+  if { $chosen eq "" } {
+    return {}
+  }
+
+  dict incr leaf_counts $prefix
+  set count [dict get $leaf_counts $prefix]
+  set input [[[lindex $chosen 0] findITerm A] getNet]
+  set cells {}
+  set branch 0
+  foreach model $chosen {
+    set name [expr { $model eq [lindex $chosen end] ? "${prefix}_leaf_$count" : "${prefix}_branch_${count}_[incr branch]" }]
+    set copy [odb::dbInst_create $block [$model getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$copy findITerm A] connect $input
+    foreach pin [$model getITerms] {
+      if { [$pin isOutputSignal] } {
+        $output setSigType [[$pin getNet] getSigType]
+        [$copy findITerm [[$pin getMTerm] getName]] connect $output
+      }
+    }
+    set master [$copy getMaster]
+    $copy setLocation [expr { [lindex $centre 0] - [$master getWidth] / 2 }] [expr { [lindex $centre 1] - [$master getHeight] / 2 }]
+    $copy setPlacementStatus PLACED
+    lappend cells $copy
+    set input $output
+  }
+  foreach entry $cluster {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "%-24s %-14s beside %-36s %d loads" [$copy getName] [[$copy getMaster] getName] \
+    [[lindex $chosen end] getName] [llength $cluster]]
+  return $cells
 }
 
-set leaf_count 0
+set groups {}
+foreach inst $new_flops {
+  set clock [$inst findITerm CLK]
+  lassign [eco::clock_root [$clock getNet]] root parity
+  lassign [eco::centre $inst] x y
+  dict lappend groups [list $root $parity] [list $clock $x $y]
+}
+
+set leaf_counts {}
 set clock_cells {}
 dict for {key members} $groups {
   lassign $key root parity
   set leaves [lmap entry [eco::clock_leaves $root] { expr { [lindex $entry 1] == $parity ? [lindex $entry 0] : [continue] } }]
-  if { [llength $leaves] == 0 } {
-    utl::error FLW 1008 "Clock root [$root getName] has no leaf buffer of polarity $parity."
-  }
-  set clusters [eco::bisect $members [expr { int(ceil([llength $members] / double($max_fanout))) }]]
-  foreach cluster $clusters {
-    set sum_x 0
-    set sum_y 0
-    foreach entry $cluster {
-      incr sum_x [lindex $entry 1]
-      incr sum_y [lindex $entry 2]
-    }
-    set centre [list [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]]
-    # Leaves that drive about as many flops as the cluster come first, so
-    # that the copy's cell suits its load.
-    set ranked {}
-    foreach leaf $leaves {
-      set output [lindex [lmap pin [$leaf getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }] 0]
-      set unlike [expr { [eco::input_count [$output getNet]] < [llength $cluster] - 2 }]
-      lappend ranked [list $leaf [eco::distance [eco::centre $leaf] $centre] $unlike]
-    }
-    set ranked [lsort -integer -index 2 [lsort -integer -index 1 $ranked]]
-
-    # Nearest leaf with room on its parent net, else nearest leaf with room
-    # one level up
-    set chosen ""
-    foreach entry $ranked {
-      set leaf [lindex $entry 0]
-      if { [eco::input_count [[$leaf findITerm A] getNet]] < $max_fanout } {
-        set chosen [list $leaf]
-        break
-      }
-    }
-    if { $chosen eq "" } {
-      foreach entry $ranked {
-        set leaf [lindex $entry 0]
-        set parent [[txp::driver [[$leaf findITerm A] getNet]] getInst]
-        if { [regexp {^sg13g2_(buf|inv)_} [[$parent getMaster] getName]] \
-               && [eco::input_count [[$parent findITerm A] getNet]] < $max_fanout } {
-          set chosen [list $parent $leaf]
-          break
-        }
-      }
-    }
-    if { $chosen eq "" } {
+  foreach cluster [eco::bisect $members [expr { int(ceil([llength $members] / double($max_fanout))) }]] {
+    set cells [eco::copy_leaf $leaves $cluster eco_clock]
+    if { [llength $cells] == 0 } {
       utl::error FLW 1009 "No leaf of clock root [$root getName] has room for another leaf."
     }
-
-    set input [[[lindex $chosen 0] findITerm A] getNet]
-    foreach model $chosen {
-      set name [expr { [llength $chosen] == 2 && $model eq [lindex $chosen 0] ? "eco_clock_branch_$leaf_count" : "eco_clock_leaf_$leaf_count" }]
-      set copy [odb::dbInst_create $block [$model getMaster] $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      [$copy findITerm A] connect $input
-      foreach pin [$copy getITerms] {
-        if { [$pin isOutputSignal] } {
-          $pin connect $output
-        }
-      }
-      set master [$copy getMaster]
-      $copy setLocation [expr { [lindex $centre 0] - [$master getWidth] / 2 }] [expr { [lindex $centre 1] - [$master getHeight] / 2 }]
-      $copy setPlacementStatus PLACED
-      lappend clock_cells $copy
-      set input $output
-    }
-    foreach entry $cluster {
-      set clock [[lindex $entry 0] findITerm CLK]
-      $clock disconnect
-      $clock connect $input
-    }
-    puts [format "%-22s %-14s beside %-36s %d flops of %s" [$copy getName] [[$copy getMaster] getName] \
-      [[lindex $chosen end] getName] [llength $cluster] [$root getName]]
-    incr leaf_count
+    lappend clock_cells {*}$cells
   }
 }
 eco::legalize $clock_cells
 
 # FANOUT TREES
-# An input whose tree has no such net stays where the patch put it.
+# Inputs that find no such net within 100 um are split into clusters of at
+# most 7, and each cluster gets a copy of one of the tree's leaves, as the
+# clock leaves do. An input that finds neither stays where the patch put it.
+set reach [expr { 100 * [[ord::get_db_tech] getDbUnitsPerMicron] }]
 set moved 0
 set kept 0
+set crowded {}
 foreach entry $tree_pins {
   lassign $entry iterm root parity
   set net [$iterm getNet]
@@ -526,7 +542,7 @@ foreach entry $tree_pins {
     set own [expr { $candidate_net eq $net ? 1 : 0 }]
     if { $centre ne "" && $candidate_parity == $parity && $loads - $own < $max_fanout - 1 } {
       set distance [eco::distance $place $centre]
-      if { $best eq "" || $distance < $best_distance } {
+      if { $distance <= $reach && ($best eq "" || $distance < $best_distance) } {
         set best $index
         set best_distance $distance
       }
@@ -534,7 +550,7 @@ foreach entry $tree_pins {
     incr index
   }
   if { $best eq "" } {
-    incr kept
+    dict lappend crowded [list $root $parity] [list $iterm {*}[eco::centre [$iterm getInst]]]
     continue
   }
   set candidate [lindex $nets $best]
@@ -548,7 +564,35 @@ foreach entry $tree_pins {
     incr moved
   }
 }
-puts "New inputs joined to the nearest net of their fanout tree: $moved; left on their source net: $kept"
+set tree_cells {}
+dict for {key members} $crowded {
+  lassign $key root parity
+  set leaves {}
+  foreach candidate [lindex [dict get $trees $root] 0] {
+    lassign $candidate net net_parity loads centre
+    set driver [txp::driver $net]
+    if { $centre ne "" && $net_parity == $parity && $driver ne "NULL" \
+           && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
+      lappend leaves [$driver getInst]
+    }
+  }
+  foreach cluster [eco::bisect $members [expr { int(ceil([llength $members] / double($max_fanout - 1))) }]] {
+    set cells [eco::copy_leaf $leaves $cluster eco_tree]
+    if { [llength $cells] == 0 } {
+      incr kept [llength $cluster]
+    }
+    lappend tree_cells {*}$cells
+  }
+}
+if { [llength $tree_cells] > 0 } {
+  eco::legalize $tree_cells
+}
+set crowded_count 0
+foreach members [dict values $crowded] {
+  incr crowded_count [llength $members]
+}
+puts "New inputs joined to the nearest net of their fanout tree: $moved; on new leaves: [expr { $crowded_count - $kept }];\
+ left on their source net: $kept"
 
 # FROZEN PLACEMENT
 # Every cell of release 1.1 keeps its place, orientation and status.

@@ -106,7 +106,8 @@ eco::report_timing "at global route"
 # in both modes with the routed stage's margins. Hold that still fails on an
 # unchanged net frees that net for a second hold repair. The new and
 # changed cells are then legalized into free row space, and their nets
-# routed again.
+# routed again in a session of their own, since a repair that takes back
+# its last steps leaves the global router no note of its first.
 proc eco::hold_ends { } {
   set nets {}
   foreach scene $eco::scenes {
@@ -164,7 +165,9 @@ proc eco::repair { } {
       lappend movable $inst
     }
   }
+  global_route -end_incremental
   legalize $movable
+  global_route -start_incremental
   set nets {}
   foreach inst [$block getInsts] {
     if { [dict exists $before $inst] && [dict get $before $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
@@ -182,6 +185,9 @@ proc eco::repair { } {
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
     }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
   }
   global_route -end_incremental
   puts "Nets routed again after the repair: [dict size $nets]"
