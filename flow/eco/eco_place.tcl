@@ -434,12 +434,15 @@ proc eco::copy_leaf { leaves cluster prefix } {
   set centre [list [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]]
 
   # Leaves that drive about as many loads as the cluster come first, so
-  # that the copy's cell suits its load.
+  # that the copy's cell suits its load, and among them those whose parent
+  # stands nearest the cluster, since the copy stands at the cluster.
   set ranked {}
   foreach leaf $leaves {
     set output [lindex [lmap pin [$leaf getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }] 0]
     set unlike [expr { [input_count [$output getNet]] < [llength $cluster] - 2 }]
-    lappend ranked [list $leaf [distance [centre $leaf] $centre] $unlike]
+    set parent [txp::driver [[$leaf findITerm A] getNet]]
+    set reach [distance [expr { $parent eq "NULL" ? [centre $leaf] : [centre [$parent getInst]] }] $centre]
+    lappend ranked [list $leaf $reach $unlike]
   }
   set ranked [lsort -integer -index 2 [lsort -integer -index 1 $ranked]]
 

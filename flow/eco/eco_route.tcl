@@ -199,6 +199,94 @@ eco::report_timing "repaired at global route"
 eco::elapsed "repair at global route"
 write_db [file join $eco_dir 3_global_routed.odb]
 
+# CLOCK LEAVES
+# Insertion delay at the clock pins of the flops under each new leaf and
+# under the other leaves of its group, in the functional mode
+proc eco::arrival { pin scene } {
+  set text [sta::redirect_string_begin; report_arrival -scene $scene -digits 6 $pin; sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if { [regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late] } {
+      return $late
+    }
+  }
+  utl::error FLW 1033 "No arrival of a rising clock edge at [get_full_name $pin]."
+}
+
+proc eco::mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+proc eco::sink_arrivals { leaf scene } {
+  set arrivals {}
+  foreach pin [$leaf getITerms] {
+    if { [$pin isOutputSignal] } {
+      foreach load [txp::loads [$pin getNet]] {
+        if { [[$load getMTerm] getName] eq "CLK" } {
+          lappend arrivals [arrival [sta::db_to_sta_pin $load] $scene]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# New leaves by group: root -> {new leaves, other leaves}
+proc eco::leaf_groups { } {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match eco_clock_leaf_* [$inst getName]] } {
+      dict lappend groups [lindex [clock_root [[$inst findITerm A] getNet]] 0] $inst
+    }
+  }
+  set found {}
+  dict for {root leaves} $groups {
+    set others [lmap entry [clock_leaves $root] { expr { [lindex $entry 0] in $leaves ? [continue] : [lindex $entry 0] } }]
+    dict set found $root [list $leaves $others]
+  }
+  return $found
+}
+
+proc eco::report_leaves { } {
+  puts "Clock latency at register clock pins, ns (late arrival, rising edge)"
+  puts [format "%-10s %-6s %6s %6s %7s %7s %7s %7s %7s %7s" root scene leaves new "min" mean max "new min" "new mean" "new max"]
+  dict for {root entry} [leaf_groups] {
+    lassign $entry leaves others
+    foreach scene {slow fast} {
+      set old [concat {*}[lmap leaf $others { sink_arrivals $leaf $scene }]]
+      set new [concat {*}[lmap leaf $leaves { sink_arrivals $leaf $scene }]]
+      puts [format "%-10s %-6s %6d %6d %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" [$root getName] $scene \
+        [llength $others] [llength $leaves] [tcl::mathfunc::min {*}$old] [mean $old] [tcl::mathfunc::max {*}$old] \
+        [tcl::mathfunc::min {*}$new] [mean $new] [tcl::mathfunc::max {*}$new]]
+    }
+  }
+}
+
+# Nets of the given cells lose their wires and are routed again, globally
+# in an incremental session, then in detail.
+proc eco::reroute { insts name } {
+  global_route -start_incremental
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  route_wires $name
+}
+
 # DETAILED ROUTE
 proc eco::route_wires { name } {
   global eco_dir
@@ -210,6 +298,45 @@ eco::extract [file join $eco_dir 4_routed.spef]
 eco::report_timing "routed"
 eco::elapsed "detailed route"
 write_db [file join $eco_dir 4_routed.odb]
+
+# CLOCK LEAF BALANCE
+# A new leaf whose flops see their clock more than 30 ps later (earlier)
+# than the rest of the group, at the slow corner, takes the next larger
+# (smaller) cell of its kind among the group's own leaves. Two rounds at
+# most, each routed and extracted again.
+set_mode func
+for { set round 0 } { $round < 2 } { incr round } {
+  set resized {}
+  dict for {root entry} [eco::leaf_groups] {
+    lassign $entry leaves others
+    set group [eco::mean [concat {*}[lmap leaf $others { eco::sink_arrivals $leaf slow }]]]
+    foreach leaf $leaves {
+      set kind [regsub {_\d+$} [[$leaf getMaster] getName] ""]
+      set sizes [lsort -unique -integer [lmap other $others { expr { [regexp "^${kind}_(\\d+)\$" [[$other getMaster] getName] -> size] ? $size : [continue] } }]]
+      set size [regsub {^.*_} [[$leaf getMaster] getName] ""]
+      set offset [expr { [eco::mean [eco::sink_arrivals $leaf slow]] - $group }]
+      set index [lsearch -exact $sizes $size]
+      if { $offset > 0.03 && $index >= 0 && $index < [llength $sizes] - 1 } {
+        set size [lindex $sizes [expr { $index + 1 }]]
+      } elseif { $offset < -0.03 && $index > 0 } {
+        set size [lindex $sizes [expr { $index - 1 }]]
+      } else {
+        continue
+      }
+      puts [format "%s is %+.3f ns off its group: %s_%s" [$leaf getName] $offset $kind $size]
+      $leaf swapMaster [[ord::get_db] findMaster ${kind}_$size]
+      lappend resized $leaf
+    }
+  }
+  if { [llength $resized] == 0 } {
+    break
+  }
+  eco::legalize [lmap inst [$block getInsts] { expr { [dict exists $start_cells $inst] || [eco::is_filler $inst] ? [continue] : $inst } }]
+  eco::reroute $resized 4_balanced_$round
+  eco::extract [file join $eco_dir 4_balanced_$round.spef]
+}
+eco::report_leaves
+eco::elapsed "clock leaf balance"
 
 # REPAIR ON THE ROUTED WIRES
 eco::repair
@@ -262,61 +389,8 @@ foreach entry [lrange [lsort -real -index 0 $below] 0 19] {
 }
 
 # CLOCK LEAVES AGAINST THEIR GROUPS
-# Insertion delay at the clock pins of the flops under each new leaf and
-# under the group's other leaves, at both corners of the functional mode.
-proc eco::arrival { pin scene } {
-  set text [sta::redirect_string_begin; report_arrival -scene $scene -digits 6 $pin; sta::redirect_string_end]
-  foreach line [split $text "\n"] {
-    if { [regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late] } {
-      return $late
-    }
-  }
-  return ""
-}
-
-proc eco::leaf_sinks { leaf } {
-  set pins {}
-  foreach pin [$leaf getITerms] {
-    if { [$pin isOutputSignal] } {
-      foreach load [txp::loads [$pin getNet]] {
-        if { [[$load getMTerm] getName] eq "CLK" } {
-          lappend pins [sta::db_to_sta_pin $load]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
 set_mode func
-set groups {}
-foreach inst [$block getInsts] {
-  if { [string match eco_clock_leaf_* [$inst getName]] } {
-    dict lappend groups [lindex [eco::clock_root [[$inst findITerm A] getNet]] 0] $inst
-  }
-}
-puts "Clock latency at register clock pins, ns (late arrival, rising edge)"
-puts [format "%-10s %-6s %6s %6s %7s %7s %7s %7s %7s %7s" root scene leaves new "min" mean max "new min" "new mean" "new max"]
-dict for {root leaves} $groups {
-  set old_pins {}
-  set new_pins {}
-  foreach leaf [eco::clock_leaves $root] {
-    set inst [lindex $leaf 0]
-    if { [lsearch -exact $leaves $inst] >= 0 } {
-      lappend new_pins {*}[eco::leaf_sinks $inst]
-    } else {
-      lappend old_pins {*}[eco::leaf_sinks $inst]
-    }
-  }
-  foreach scene {slow fast} {
-    set old [lmap pin $old_pins { eco::arrival $pin $scene }]
-    set new [lmap pin $new_pins { eco::arrival $pin $scene }]
-    puts [format "%-10s %-6s %6d %6d %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" [$root getName] $scene \
-      [expr { [llength [eco::clock_leaves $root]] - [llength $leaves] }] [llength $leaves] \
-      [tcl::mathfunc::min {*}$old] [expr { [tcl::mathop::+ {*}$old] / [llength $old] }] [tcl::mathfunc::max {*}$old] \
-      [tcl::mathfunc::min {*}$new] [expr { [tcl::mathop::+ {*}$new] / [llength $new] }] [tcl::mathfunc::max {*}$new]]
-  }
-}
+eco::report_leaves
 
 # VIEWS
 # The database keeps the routing obstructions; the DEF, as the flow's final
