@@ -97,6 +97,47 @@ estimate_parasitics -global_routing
 eco::elapsed "global route"
 eco::report_timing "at global route"
 
+# Place and cell of every instance, and the instances that are new or
+# moved or resized since
+proc eco::places { } {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places $inst [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+proc eco::changed_since { places } {
+  return [lmap inst [[ord::get_db_block] getInsts] { expr { [dict exists $places $inst] && [dict get $places $inst] eq \
+    [list [$inst getLocation] [[$inst getMaster] getName]] ? [continue] : $inst } }]
+}
+
+# Nets of the given cells lose their wires and are touched inside an
+# incremental session of the global router, which routes them again.
+proc eco::route_again { insts } {
+  global_route -start_incremental
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  return [dict size $nets]
+}
+
 # REPAIR
 # Repairs may buffer the changed nets and size, buffer and move the new
 # cells. The cells of release 1.1 are locked and kept from sizing, and its
@@ -132,10 +173,7 @@ proc eco::repair { } {
   dict for {net flag} $start_nets {
     $net setDoNotTouch 1
   }
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before $inst [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [places]
   global_route -start_incremental
   set_mode func
   unset_case_analysis $test_inputs
@@ -167,30 +205,7 @@ proc eco::repair { } {
   }
   global_route -end_incremental
   legalize $movable
-  global_route -start_incremental
-  set nets {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $before $inst] && [dict get $before $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set nets $net 1
-      }
-    }
-  }
-  foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  puts "Nets routed again after the repair: [dict size $nets]"
+  puts "Nets routed again after the repair: [route_again [changed_since $before]]"
 }
 
 eco::repair
@@ -261,32 +276,6 @@ proc eco::report_leaves { } {
   }
 }
 
-# Nets of the given cells lose their wires and are routed again, globally
-# in an incremental session, then in detail.
-proc eco::reroute { insts name } {
-  global_route -start_incremental
-  set nets {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set nets $net 1
-      }
-    }
-  }
-  foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  route_wires $name
-}
-
 # DETAILED ROUTE
 proc eco::route_wires { name } {
   global eco_dir
@@ -306,6 +295,7 @@ write_db [file join $eco_dir 4_routed.odb]
 # most, each routed and extracted again.
 set_mode func
 for { set round 0 } { $round < 2 } { incr round } {
+  set before [eco::places]
   set resized {}
   dict for {root entry} [eco::leaf_groups] {
     lassign $entry leaves others
@@ -332,7 +322,8 @@ for { set round 0 } { $round < 2 } { incr round } {
     break
   }
   eco::legalize [lmap inst [$block getInsts] { expr { [dict exists $start_cells $inst] || [eco::is_filler $inst] ? [continue] : $inst } }]
-  eco::reroute $resized 4_balanced_$round
+  eco::route_again [eco::changed_since $before]
+  eco::route_wires 4_balanced_$round
   eco::extract [file join $eco_dir 4_balanced_$round.spef]
 }
 eco::report_leaves
