@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and nets of a netlist that differ from the routed netlist of release 1.1,
-and cells of release 1.1 that left their place."""
 
 import argparse
 import re
@@ -58,7 +56,8 @@ def read_places(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Cells and nets that differ from the routed netlist of release 1.1, "
+                                     "and cells of release 1.1 that left their place.")
     parser.add_argument("start", help="netlist of release 1.1")
     parser.add_argument("patched", help="netlist of the ECO")
     parser.add_argument("--out", required=True, help="list of changes, one a line")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Merge an ECO's final DEF with the cell and SRAM layouts into its GDS, as the flow does."""
 
 import argparse
 import os
@@ -8,7 +7,7 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Merges an ECO's final DEF with the cell and SRAM layouts into its GDS.")
     parser.add_argument("folder", help="ECO folder holding final.def; final.gds is written there")
     options = parser.parse_args()
 
