@@ -172,6 +172,28 @@ eco-logic: eco-synth final south
 	$(ECO_LOGIC) logic equiv OUTLINE=base START=$(abspath $(BUILD))/flow/final.odb
 	$(ECO_LOGIC) logic equiv OUTLINE=south START=$(abspath $(BUILD))/south/final.odb
 
+# ECO LAYOUT
+# Each outline's patched database: the new cells placed with every cell of
+# release 1.1 locked, stitched into the chains, clocked through new leaves,
+# routed and repaired incrementally, filled and written to GDS in
+# build/eco/OUTLINE (flow/eco/eco_route.mk). The frozen table of each ECO
+# level names the gates that the cone copy removed; eco-frozen writes it
+# again and fails if it differs from the committed one.
+ECO_LAYOUT = $(MAKE) -C flow/eco -f eco_route.mk BUILD=$(abspath $(BUILD))
+
+.PHONY: eco eco-frozen eco-own-checks
+eco: eco-logic
+	$(ECO_LAYOUT) layout OUTLINE=base
+	$(ECO_LAYOUT) layout OUTLINE=south
+
+eco-frozen: eco-logic
+	python3 flow/eco/frozen_table.py $(ECO_BUILD)/base/removed_instances.txt --outline "base outline" \
+	  --start build/flow/final.def --out $(ECO_BUILD)/txp_osd_frozen.toml
+	python3 flow/eco/frozen_table.py $(ECO_BUILD)/south/removed_instances.txt --outline "reduced outline" \
+	  --start build/south/final.def --out $(ECO_BUILD)/txp_south_osd_frozen.toml
+	cmp $(ECO_BUILD)/txp_osd_frozen.toml eco/txp_osd_frozen.toml
+	cmp $(ECO_BUILD)/txp_south_osd_frozen.toml eco/txp_south_osd_frozen.toml
+
 # ECO BENCH
 # The patched bench on the patched RTL, with the runs that eco/design.json
 # gives the ECO's sign-off levels, in Verilator and in the four-state

@@ -1,6 +1,7 @@
 # Release 1.2: the OSD window as a functional ECO on the routed base layout
 # of release 1.1. The design is the patched copy that make eco-src writes.
-include = ["signoff/txp.limits.toml", "signoff/txp_common.toml", "signoff/power_sources.toml"]
+include = ["signoff/txp.limits.toml", "signoff/txp_common.toml", "signoff/power_sources.toml",
+  "eco/txp_south_osd_frozen.toml"]
 design = "eco/design.json"
 
 [files]
@@ -8,18 +9,27 @@ synth = "build/eco/synth/txp.v"
 def = "build/eco/south/final.def"
 gds = "build/eco/south/final.gds"
 
-# FROZEN
-# Release 1.1's routed layout of the reduced outline is the start. Only the
-# ECO's own cells are placed, and the gates that the new cones leave without
-# a load are removed (eco/txp_south_osd_removed.toml names them).
-[frozen]
-start = "build/south/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
 # ECO SIZE
+# The frozen table (eco/txp_south_osd_frozen.toml) starts from release 1.1's routed
+# layout of this outline, holds ports, pins, pin order, outline and the place
+# of every start cell, and names the gates that the cone copy removed. The
+# patch adds 489 cells (95 flops); clock leaves, tree leaves and repair
+# buffers add about 160 more.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_removed"
+max = 200
 
 # OUTLINE
 # The core notch is 924.96 x 665.28 um in both outlines, since the cut leaves

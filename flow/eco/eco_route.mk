@@ -17,6 +17,10 @@ SDC ?= $(ROOT)/constraints/txp_flow.sdc
 include $(ROOT)/flow/$(if $(filter south,$(OUTLINE)),south,config).mk
 START = $(BUILD)/$(if $(filter south,$(OUTLINE)),south,flow)
 
+# The platform's cells that the flow never places, so that the ECO's repairs
+# keep to the same set
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
