@@ -87,7 +87,8 @@ own-checks: final
 SIGNOFF_FLAGS ?=
 signoff: place
 	$(MAKE) -k -j2 final south
-	$(MAKE) -k -j2 base-signoff south-signoff
+	$(MAKE) eco
+	$(MAKE) -k -j4 base-signoff south-signoff osd-signoff south-osd-signoff SIGNOFF_JOBS=4
 
 base-signoff: final
 	status=0; \
@@ -193,6 +194,45 @@ eco-frozen: eco-logic
 	  --start build/south/final.def --out $(ECO_BUILD)/txp_south_osd_frozen.toml
 	cmp $(ECO_BUILD)/txp_osd_frozen.toml eco/txp_osd_frozen.toml
 	cmp $(ECO_BUILD)/txp_south_osd_frozen.toml eco/txp_south_osd_frozen.toml
+
+# ECO SIGN-OFF
+# Whole sign-off of each ECO level and its own checks: the scan shift run
+# through every chain and the four-state reset run on the ECO's netlist, and
+# the reports and hand-off views of each outline's build, made from the ECO's
+# layout. The reduced outline's ECO views are held to the base ECO's, and
+# both to release 1.0's pin order.
+ECO_REPORTS = $(MAKE) -C flow BUILD=$(abspath $(ECO_BUILD))/$(1) $(if $(filter south,$(1)),VARIANT=south) \
+  HANDOFF_DIR=$(abspath $(BUILD))/handoff_$(2) HANDOFF_WORK=$(abspath $(BUILD))/handoff_$(2)_work \
+  $(if $(filter south,$(1)),HANDOFF_REFERENCE=$(abspath $(BUILD))/handoff_osd \
+  HANDOFF_REFERENCE_BUILD=$(abspath $(ECO_BUILD))/base)
+
+.PHONY: osd-signoff south-osd-signoff osd-own-checks south-osd-own-checks
+osd-own-checks: eco
+	$(MAKE) -f tools/sim.mk reset-x RESET_X_RTL_DIR=$(abspath $(ECO_SRC)) RESET_X_DIR=$(abspath $(BUILD))/reset_x/eco_rtl
+	$(ECO_LAYOUT) checks OUTLINE=base
+	$(call ECO_REPORTS,base,osd) clock-report measure lu-windows handoff gated-registers
+	$(call ECO_REPORTS,base,osd) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_osd/parasitics
+	$(call ECO_REPORTS,base,osd) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_osd
+
+south-osd-own-checks: eco
+	$(ECO_LAYOUT) checks OUTLINE=south
+	$(call ECO_REPORTS,south,south_osd) clock-report measure lu-windows handoff gated-registers
+	$(call ECO_REPORTS,south,south_osd) test-nets worst-paths unit-picture \
+	  REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south_osd/parasitics
+	$(call ECO_REPORTS,south,south_osd) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south_osd
+
+osd-signoff: eco
+	status=0; \
+	$(SIGNOFF) run $(OSD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_osd || status=1; \
+	$(MAKE) eco-frozen || status=1; \
+	$(MAKE) osd-own-checks || status=1; \
+	exit $$status
+
+south-osd-signoff: eco
+	status=0; \
+	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_south_osd || status=1; \
+	$(MAKE) south-osd-own-checks || status=1; \
+	exit $$status
 
 # ECO BENCH
 # The patched bench on the patched RTL, with the runs that eco/design.json

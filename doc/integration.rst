@@ -134,7 +134,11 @@ release 1.1 and is committed now. Ports, pins, pin order, outline and supply
 pins stay as in release 1.0 and 1.1, and every cell of release 1.1 keeps its
 place. The views of release 1.2 come from the ECO levels ``txp_osd`` (base)
 and ``txp_south_osd`` (reduced outline) and replace those of release 1.1
-one for one.
+one for one. The own checks of the ECO levels (``make osd-own-checks`` and
+``make south-osd-own-checks``) write them to ``build/handoff_osd`` and
+``build/handoff_south_osd``, with the same files and notes as below. The
+reduced outline's ECO views are held to the base ECO's, and the pin order
+of both to release 1.0's tables.
 
 Hand-off views
 ==============
