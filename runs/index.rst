@@ -270,3 +270,14 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0 (590 rules)
      - 634,581 (reduced 646,868)
+   * - R27 mutant survivors of release 1.2
+     - ee2cf36
+     - sign-off's mutants check of txp_osd with the patched bench: 29 of 30
+       and 17 of 20, survivors 22, 94, 98, 99 worked through, none reachable
+       within the specification
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
