@@ -16,6 +16,23 @@ txp,setup_slack_ns,0.510587
 txp,synth_cells,18406
 txp,timed_endpoints,38976
 txp,wire_length_um,2.59007e+06
+txp_osd,bench_class_update_clocks,6
+txp_osd,bench_cycles,136059
+txp_osd,bench_latency_clocks,6
+txp_osd,bench_line_clocks,960
+txp_osd,cell_area_um2,644054
+txp_osd,core_area_um2,4.30184e+06
+txp_osd,die_area_um2,4.39484e+06
+txp_osd,excepted_endpoints,208
+txp_osd,exceptions,12
+txp_osd,hold_slack_ns,0.087319
+txp_osd,max_delays_ns,5
+txp_osd,period_ns,7.212
+txp_osd,power_mw,39.8588
+txp_osd,setup_slack_ns,0.515784
+txp_osd,synth_cells,19088
+txp_osd,timed_endpoints,39546
+txp_osd,wire_length_um,2.6466e+06
 txp_south,aspect_ratio,1.70916
 txp_south,bench_class_update_clocks,6
 txp_south,bench_cycles,136054
@@ -36,3 +53,23 @@ txp_south,setup_slack_ns,0.089003
 txp_south,synth_cells,18406
 txp_south,timed_endpoints,38976
 txp_south,wire_length_um,3.03838e+06
+txp_south_osd,aspect_ratio,1.70916
+txp_south_osd,bench_class_update_clocks,6
+txp_south_osd,bench_cycles,136059
+txp_south_osd,bench_latency_clocks,6
+txp_south_osd,bench_line_clocks,960
+txp_south_osd,cell_area_um2,656180
+txp_south_osd,core_area_um2,3.99456e+06
+txp_south_osd,die_area_um2,4.0852e+06
+txp_south_osd,excepted_endpoints,208
+txp_south_osd,exceptions,12
+txp_south_osd,hold_slack_ns,0.089689
+txp_south_osd,l_utilization_pct,54.3394
+txp_south_osd,max_delays_ns,5
+txp_south_osd,notch_height_share,0.430318
+txp_south_osd,period_ns,7.212
+txp_south_osd,power_mw,40.6455
+txp_south_osd,setup_slack_ns,0.070477
+txp_south_osd,synth_cells,19088
+txp_south_osd,timed_endpoints,39546
+txp_south_osd,wire_length_um,3.08897e+06
