@@ -281,3 +281,14 @@ holds the figures of the last recorded whole run of each outline.
      - \-
      - \-
      - \-
+   * - R28 ECO of the OSD window
+     - ae0657b
+     - ECO layouts of both outlines and whole runs of txp_osd and
+       txp_south_osd: every check passed but record (no row yet); rows
+       then recorded
+     - +0.516 (reduced +0.070)
+     - 0
+     - +0.087 (reduced +0.090)
+     - 0
+     - 0 (590 rules)
+     - 644,054 (reduced 656,180)
