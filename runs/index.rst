@@ -290,5 +290,5 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - +0.087 (reduced +0.090)
      - 0
-     - 0 (590 rules)
+     - 0
      - 644,054 (reduced 656,180)

@@ -69,7 +69,7 @@ Layout
    * - Endpoints below their release 1.1 slack and the margin
      - 0
      - 0
-   * - Power, workload with a window at typical
+   * - Power at typical, release 1.1's workload and the ECO's with a window
      - 39.18, 39.86 mW
      - 39.88, 40.65 mW
    * - Static IR drop
