@@ -15,6 +15,7 @@
 # EQUIV             equivalence check: $(EQUIV) NETLIST [STAGES], exit 0 only on a proof
 # EQUIV_DIR         equivalence work folder
 # EQUIV_NETLISTS    netlist against netlist: $(EQUIV_NETLISTS) GOLDEN NETLIST WORK, exit 0 only on a proof
+# EQUIV_PAIRS       pairs of nets in one miter: $(EQUIV_PAIRS) WORK, exit 0 when every pair is equal, 1 with WORK/differ.txt
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 THREADS ?= 8
@@ -51,3 +52,4 @@ EQUIV_DIR ?= $(PROJECT_ROOT)/build/eqcheck
 EQUIV ?= cd $(PROJECT_ROOT) && EQUIV_DIR=$(EQUIV_DIR) EQUIV_THREADS=$(THREADS) \
   SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" tools/eqcheck/check.sh
 EQUIV_NETLISTS ?= cd $(PROJECT_ROOT) && EQUIV_THREADS=$(THREADS) tools/eqcheck/netlists.sh
+EQUIV_PAIRS ?= $(PROJECT_ROOT)/tools/eqcheck/pairs.sh
