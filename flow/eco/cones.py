@@ -10,11 +10,12 @@ from netlist import Failure, Netlist, Signatures, read_liberty
 
 
 # CHANGED ENDPOINTS
-def prove_equal(signatures, pairs, work):
-    """Indices of the pairs (a, b, inverted) that ABC's functional reduction
-    proves equal, or complementary where inverted is set. Both sides go into
-    one miter, and a pair counts as proved only where its output became
-    constant 0. A pair that it leaves open counts as unequal."""
+def prove_equal(signatures, pairs, work, prover):
+    """Indices of the pairs (a, b, inverted) that the equivalence checker
+    proves equal, or complementary where inverted is set. Each pair is one
+    output of a miter, high where the pair differs. The checker names the
+    outputs it finds a witness for; those pairs are dropped and the rest is
+    checked again, until a check proves every output left constant 0."""
     if not pairs:
         return set()
     names = {}
@@ -38,40 +39,48 @@ def prove_equal(signatures, pairs, work):
                 name = f'n{number}'
                 names[number] = name
                 if term[0] == 'constant':
-                    body.append(f'.names {name}' + ('\n1' if term[1] else ''))
+                    body.append(f"  assign {name} = 1'b{1 if term[1] else 0};")
                 elif term[0] == 'not':
-                    body.append(f'.names {names[children[0]]} {name}\n0 1')
+                    body.append(f'  assign {name} = ~{names[children[0]]};')
                 elif term[0] == 'gate':
                     count, table = term[1]
-                    rows = [format(row, f'0{count}b')[::-1] for row in range(1 << count) if table >> row & 1]
-                    body.append(f'.names {" ".join(names[child] for child in children)} {name}\n'
-                                + '\n'.join(row + ' 1' for row in rows))
+                    products = []
+                    for row in range(1 << count):
+                        if table >> row & 1:
+                            literals = [names[child] if row >> position & 1 else f'~{names[child]}'
+                                        for position, child in enumerate(children)]
+                            products.append('(' + ' & '.join(literals) + ')')
+                    value = ' | '.join(products) if products else "1'b0"
+                    body.append(f'  assign {name} = {value};')
                 else:
                     inputs.append(name)
-    outputs = []
+    compare = {}
     for index, (old, new, inverted) in enumerate(pairs):
-        rows = '11 1\n00 1' if inverted else '10 1\n01 1'
-        body.append(f'.names {names[old]} {names[new]} x{index}\n{rows}')
-        outputs.append(f'x{index}')
-    miter = os.path.join(work, 'miter.blif')
-    reduced = os.path.join(work, 'miter_reduced.blif')
-    with open(miter, 'w') as handle:
-        handle.write('.model miter\n.inputs ' + ' '.join(inputs) + '\n.outputs ' + ' '.join(outputs) + '\n'
-                     + '\n'.join(body) + '\n.end\n')
-    if os.path.exists(reduced):
-        os.remove(reduced)
-    script = f'read_blif {miter}; strash; fraig -C 10000; write_blif {reduced}'
-    result = subprocess.run(['yosys-abc', '-c', script], capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.isfile(reduced):
-        raise Failure(f'ABC did not reduce the miter:\n{result.stdout[-2000:]}{result.stderr[-2000:]}')
-    with open(reduced) as handle:
-        text = handle.read().replace('\\\n', ' ')
-    proved = set()
-    for match in re.finditer(r'^\.names ([^\n]*)\n((?:[01\- ]+\n)*)', text, flags=re.M):
-        signals = match.group(1).split()
-        if len(signals) == 1 and signals[0] in outputs and match.group(2).strip() in ('', '0'):
-            proved.add(int(signals[0][1:]))
-    return proved
+        operator = '~^' if inverted else '^'
+        compare[f'x{index}'] = f'  assign x{index} = {names[old]} {operator} {names[new]};'
+    folder = os.path.join(work, 'pairs')
+    os.makedirs(os.path.join(folder, 'inputs'), exist_ok=True)
+    open_outputs = sorted(compare, key=lambda output: int(output[1:]))
+    while open_outputs:
+        ports = inputs + open_outputs
+        head = ['module miter(' + ', '.join(ports) + ');'] + [f'  input {name};' for name in inputs] \
+            + [f'  output {name};' for name in open_outputs]
+        wires = [f'  wire {name};' for name in names.values() if name not in inputs]
+        with open(os.path.join(folder, 'inputs', 'miter.v'), 'w') as handle:
+            handle.write('\n'.join(head + wires + body + [compare[name] for name in open_outputs] + ['endmodule']) + '\n')
+        with open(os.path.join(folder, 'inputs', 'zero.v'), 'w') as handle:
+            handle.write('\n'.join(head + [f"  assign {name} = 1'b0;" for name in open_outputs] + ['endmodule']) + '\n')
+        result = subprocess.run([prover, folder], capture_output=True, text=True)
+        if result.returncode == 0:
+            break
+        differ_file = os.path.join(folder, 'differ.txt')
+        if result.returncode != 1 or not os.path.isfile(differ_file):
+            raise Failure(f'the pair proof ended with exit {result.returncode}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}')
+        differ = set(open(differ_file).read().split())
+        if not differ & set(open_outputs):
+            raise Failure('the pair proof named no open output as differing')
+        open_outputs = [name for name in open_outputs if name not in differ]
+    return {int(name[1:]) for name in open_outputs}
 
 
 # PATCH
@@ -106,10 +115,10 @@ class Patch:
                 inverters[cell_name] = inverters.get(cell_name, 0) + 1
         self.inverter = max(sorted(inverters), key=inverters.get) if inverters else None
 
-    def match(self, starts, work):
+    def match(self, starts, work, prover):
         """Layout nets of the same function as a net of the new cones, or of
         the opposite one, where the structure differs. Random simulation
-        proposes the pairs and ABC proves them."""
+        proposes the pairs and the equivalence checker proves them."""
         terms = self.signatures.terms
         wanted = []
         seen = set()
@@ -135,7 +144,7 @@ class Patch:
                 pairs.append((by_value[values[number]], number, False))
             elif self.inverter and mask & ~values[number] in by_value:
                 pairs.append((by_value[mask & ~values[number]], number, True))
-        proved = prove_equal(self.signatures, pairs, work)
+        proved = prove_equal(self.signatures, pairs, work, prover)
         self.equal = {pairs[index][1]: (pairs[index][0], pairs[index][2]) for index in sorted(proved)}
         return len(wanted), len(pairs), len(proved)
 
@@ -332,6 +341,7 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--skip-port', action='append', default=[], help='output ports that are not compared')
     parser.add_argument('--prefix', default='eco_', help='start of every new gate and net name')
+    parser.add_argument('--prover', required=True, help='command that proves the pairs of a miter in a work folder')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -366,7 +376,7 @@ def main():
     unsure = [point for point, old_value, _ in differ if old_value is None]
     compared = [entry for entry in differ if entry[1] is not None]
     equal = prove_equal(signatures, [(old_value, new_value, False) for _, old_value, new_value in compared],
-                        options.out)
+                        options.out, options.prover)
     changed = unsure + [compared[index][0] for index in range(len(compared)) if index not in equal]
     for key, pin in changed:
         if key in new.registers and pin in cells[new.instances[new.registers[key]][0]]['clocks']:
@@ -380,7 +390,7 @@ def main():
             raise Failure(f'new register {key} is in the layout already')
     made = patch.add_registers(new_state)
     starts = [new_signature[new_points[point]] for point in changed + added if new_points[point] is not None]
-    wanted, proposed, proved = patch.match(starts, options.out)
+    wanted, proposed, proved = patch.match(starts, options.out, options.prover)
     rewired = 0
     for point in sorted(changed + added, key=str):
         key, pin = point

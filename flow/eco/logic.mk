@@ -40,10 +40,11 @@ $(DIR)/0_start.v: $(START) layout_netlist.tcl
 # Endpoints whose cone changed between the two syntheses, the cells and nets
 # that bring the database's netlist to the new function, and the gates left
 # without a load
-$(DIR)/plan.txt: $(DIR)/0_start.v $(OLD_NETLIST) $(NEW_NETLIST) $(BUILD)/eco/registers.pass cones.py netlist.py
+$(DIR)/plan.txt: $(DIR)/0_start.v $(OLD_NETLIST) $(NEW_NETLIST) $(BUILD)/eco/registers.pass cones.py netlist.py \
+  $(EQUIV_PAIRS)
 	rm -f $@
 	python3 cones.py --old $(OLD_NETLIST) --new $(NEW_NETLIST) --layout $< \
-	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) --skip-port 'scan_out\[\d+\]' --out $(DIR)
+	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) --skip-port 'scan_out\[\d+\]' --prover $(EQUIV_PAIRS) --out $(DIR)
 
 $(DIR)/1_patched.odb: $(DIR)/plan.txt $(START) cones.tcl
 	rm -f $@
