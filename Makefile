@@ -284,15 +284,17 @@ eco-lockstep: eco-src $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv
 	  RUNS="$(ECO_LOCKSTEP_RUNS)"
 
 # ECO IN CONTINUOUS INTEGRATION
-# Both ECO levels read the same patched sources, so mutants and coverage run
-# once, on txp_osd. The early runs read the resynthesized netlist, since CI
-# does not place the ECO.
+# Both ECO levels read the same patched sources, so coverage runs once, on
+# txp_osd. Their mutants run in the whole sign-off runs: each mutant reruns
+# the deep run of the extra bench, 50 to 90 s, which a loaded CI machine can
+# take past the check's time limit (seen once). The early runs read the
+# resynthesized netlist, since CI does not place the ECO.
 OSD_CONFIG = signoff/txp_osd.toml
 SOUTH_OSD_CONFIG = signoff/txp_south_osd.toml
 
 .PHONY: eco-ci
 eco-ci: eco-synth
-	$(SIGNOFF) run $(OSD_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_osd_ci
+	$(SIGNOFF) run $(OSD_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff_osd_ci
 	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_south_osd_ci
 	$(MAKE) eco-lockstep
 	$(SIGNOFF) run $(OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_osd_early
