@@ -16,8 +16,14 @@ ones (87 in the configuration's window set, 8 in the blend). Of the new
 netlist's 23,827 endpoints, 2,536 differ from release 1.1's in structure
 and 61 in function. Only those 61 and the 285 new endpoints took new cones.
 Where a net of a new cone has the same function as a net still in the
-layout (471 nets, proved by the equivalence engine), the copy reads that
-net, which kept the class-row read in the blend out of the copy::
+layout (471 nets), the copy reads that net, which kept the class-row read
+in the blend out of the copy. In this run the pairs of nets were proved by
+an open tool's functional reduction. Since that step is one for the
+equivalence checker, the stage now proves them with it (commit 73d30a0):
+it proves the same 61 changed endpoints and 471 nets, and its first check
+of the base's 516 proposed pairs named 45 that differ, which it drops. The
+patched netlists and the base ECO's final DEF came out byte for byte as in
+this run::
 
     endpoints of the new netlist                 23827
       other structure                            2536
