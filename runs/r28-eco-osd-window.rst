@@ -20,8 +20,8 @@ layout (471 nets), the copy reads that net, which kept the class-row read
 in the blend out of the copy. In this run the pairs of nets were proved by
 an open tool's functional reduction. Since that step is one for the
 equivalence checker, the stage now proves them with it (commit 73d30a0):
-it proves the same 61 changed endpoints and 471 nets, and its first check
-of the base's 516 proposed pairs named 45 that differ, which it drops. The
+it proves the same 61 changed endpoints and 471 nets, and its checks
+of the base's 516 proposed pairs found 45 that differ, which it drops. The
 patched netlists and the base ECO's final DEF came out byte for byte as in
 this run::
 
