@@ -131,3 +131,17 @@ kept ones equal to the base ECO's). Worst paths of the base are those of
 release 1.1: the ``src_prev_data`` port budget (+0.516 ns) and the
 ``vec_out_ready`` budget in ``me_clk`` (+2.228 ns), and hold on scan paths
 in the classifier (+0.087 ns).
+
+What failed or was not checked
+------------------------------
+
+- The first trial repaired the whole layout after the ECO and rebuilt the
+  reset tree (recovery -1.39 ns in the reduced outline); the repairs are now
+  held to new cells and changed nets.
+- The record check failed on both levels for want of a row, as said above.
+- A local CI run beside this work failed the mutants check of ``txp_osd``:
+  its rerun of the deep run of the extra bench, 90 s on that machine,
+  ended with an empty log. CI now leaves the ECO levels' mutants to the
+  whole runs, where they passed here.
+- The reduced outline's ECO own checks other than its hand-off views were
+  not run in this checkout.
