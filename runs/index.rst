@@ -292,3 +292,14 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0
      - 644,054 (reduced 656,180)
+   * - R29 release 1.2
+     - 73d30a0
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF
+       PASS txp, txp_south, txp_osd and txp_south_osd at the release bars,
+       own checks of all four passed
+     - +0.511 (reduced +0.073); ECO +0.516 (reduced +0.070)
+     - 0
+     - +0.086 (reduced +0.090); ECO +0.087 (reduced +0.090)
+     - 0
+     - 0
+     - 634,581 (reduced 646,868); ECO 644,054 (reduced 656,180)
