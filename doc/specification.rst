@@ -642,6 +642,40 @@ other registers and ``CONFIG_ERROR`` differ from release 1.1 by design. With
 ``OSD_ENABLE = 0`` and no packet that names address 5 or 6, every output is
 the same as release 1.1's, clock for clock.
 
+OSD window hard key (release 1.3)
+=================================
+
+Release 1.3 keys every pixel of the OSD window hard. In release 1.2 a window
+block that meets an unprotected block takes the two-pixel ramp of Key with
+ramp on that side, so the outer two pixels of a menu's border are a quarter
+and three quarters interpolated. From release 1.3 a window block has no
+ramp.
+
+- With ``ENABLE = 1`` and ``OSD_ENABLE = 1``, every pixel of a block that
+  lies in the window gets ``k = 4`` on every line that does not pass
+  through, whatever its neighbours are. The window's blocks are still
+  gathered at offset 0.
+- A protected block outside the window keeps the ramp of Key with ramp, and
+  window blocks count as protected neighbours for it, as in release 1.2.
+- Unprotected blocks, lines at or beyond ``HEIGHT`` and ``ENABLE = 0`` are
+  unchanged (``k = 0``).
+
+History, classes, counts, averages, locked vectors, scroll candidates, the
+status word, the latency and the line timing are those of release 1.2.
+Outputs differ from release 1.2 only in ``out_data`` on the ramp pixels of
+window blocks, which are the pixels of a window block at distance 1 or 2
+from an unprotected neighbour block (``d`` of Key with ramp), on lines that
+are keyed.
+
+The blend registers the window flag of the centre block beside its class.
+The flag of fetch 0 (the block itself) is staged in the clock after its
+fetch, beside ``staged_center``, and moves into a second register with
+``center_class`` at slot 7. Both registers run on the free ``pix_clk`` tree
+with the rest of the fetch. A window block's key weights are then forced to
+``KEY_FULL`` on both pixels of the pair. Two registers and a few gates are
+added, so the change is made as a metal-only ECO from spare cells (see
+Metal-only ECO).
+
 Clocks, resets and modes
 ========================
 
@@ -1122,3 +1156,121 @@ outline and the placement of every cell of release 1.1 are held by the
 ``[frozen]`` table of each ECO level, which names the gates removed and the
 filler cells that gave way. The ECO levels also bound the cells added and
 removed and allow no start cell to move.
+
+Spare cells
+===========
+
+From release 1.3 both ECO layouts carry spare cells in their base layers, so
+that a late fix can be made in the metal layers alone once the base masks
+are made. A production block usually keeps 1 to 3% of its cells as spares.
+We keep 510 spares, 1.6% of the 31,349 placed cells of release 1.2's base
+layout, in 34 clusters of 15.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's only flop: a new register or pipeline stage, with reset
+       and a scan input
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any function, in two levels
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - the commonest complex gates of the netlist, one AND-OR level in one
+       cell
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a load enable in front of a flop
+   * - ``sg13g2_xor2_1``
+     - 1
+     - comparisons and parity
+   * - ``sg13g2_buf_4``
+     - 1
+     - drive for a long new net, and slew repair
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna repair of a new net
+
+The clusters sit at the points of a grid of 8 columns by 5 rows over the
+die, 330 by 333 um in the base outline, less the 6 points inside the notch.
+Each cluster is placed in the free rows nearest its point, where filler
+cells give way and no other cell moves, and a point over an SRAM takes the
+nearest free rows beside it. The reduced outline has the same points, less
+none, since its lowest row of points lies above its cut. No logic cell is
+then further than about 240 um from a spare of every master. The figure of
+each layout is measured by the spare report (``make spares-report``).
+
+Every input of a spare is tied low by ``sg13g2_tielo`` cells of its own
+cluster, at most 7 loads each, so 5 tie cells serve a cluster. A spare flop
+therefore sits with ``D``, ``SCD`` and ``SCE`` low (scan enable off), its
+clock ``CLK`` low and ``RESET_B`` low, held in reset with ``Q`` at 0. The tie
+nets are routed on Metal2 to Metal4 only, so that a later fix can cut them
+without touching Metal5. Spare outputs drive nothing.
+
+A spare flop taken into use is clocked from the same clock net as its
+pipeline neighbours, through a leaf that has room within the fanout limit
+of 8, takes its reset from its domain's reset net, and enters a scan chain
+by metal between two ``pix_clk`` flops of the chain, as the flops of release
+1.2 did. Its ``SCE`` then joins ``scan_en``.
+
+Every spare and tie cell is named ``spare_`` followed by its cluster and
+role (``spare_07_nand2_1``, ``spare_07_tie_2``), and so are the tie nets.
+The project's own checks that count flops (the scan-chain check, the
+registers behind a clock gate and the four-state reset run) report the
+spares apart by this prefix, hold each unused spare to its tied state, and
+fail on anything else.
+
+Metal-only ECO (release 1.3)
+============================
+
+The hard key is made on each outline's routed layout with spares (release
+1.2 plus the spare stage) in the metal layers Metal2 to Metal4 and the vias
+Via1 to Via3 alone. The base layers (every layer below Metal1's wiring: the
+cells, their places and the fill), Metal1, Via4, Metal5, TopVia1 and
+TopMetal1 are kept, so the fix needs only the six masks Via1, Metal2, Via2,
+Metal3, Via3 and Metal4. No cell is added, removed, resized or moved.
+
+One scripted stage serves both outlines:
+
+- The patched RTL (release 1.2's patches, then the hard key's) is
+  synthesized with the synthesis script of release 1.1. The stage stops if
+  any register maps to another RTL bit than in release 1.2.
+- The endpoints whose function changed are found and their changed logic is
+  taken from the new netlist as in release 1.2, reading nets of the layout
+  wherever they compute the same function. That logic is mapped again onto
+  the spares' masters only.
+- Each new cell is bound to a free spare of its master near the nets it
+  joins, no spare used twice, and the distances are reported. The gates
+  that the new logic replaces stay where they are, cut from their loads.
+  The spare's inputs are cut from its tie net.
+- A new flop is clocked from the free-tree leaf of its pipeline neighbours
+  that has room within the fanout limit of 8, takes its reset from the
+  ``pix_clk`` domain's reset net, and enters a scan chain by metal. Its
+  clock arrival against its neighbours' and its hold are reported.
+- The patched netlist is proved equal to the new netlist before routing.
+- Only the changed nets are routed, on Metal2 to Metal4, by the held-wire
+  method: a scratch session is read from the DEF with every other net held
+  as special wiring, the changed nets are routed, and their wiring is
+  spliced into the patched DEF. No repair, legalization, diode insertion or
+  fill runs. Antennas are fixed by the router's layer changes, or by a spare
+  diode.
+- Spares and taps are chosen so that no changed net had wiring on Metal5,
+  Via4 or above. A layer that still had to change is recorded with its
+  cause.
+
+The sign-off levels ``txp_metal`` (base) and ``txp_south_metal`` (reduced
+outline) hold the ports, pins, pin order, outline and base layers of the
+layout with spares in their ``[frozen]`` tables, with Metal1, Via4, Metal5,
+TopVia1 and TopMetal1 as kept layers, and allow no cell added, removed,
+resized or moved.
