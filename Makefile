@@ -300,6 +300,30 @@ eco-ci: eco-synth
 	$(SIGNOFF) run $(OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_osd_early
 	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_south_osd_early
 
+# METAL-ONLY ECO OF RELEASE 1.3
+# Release 1.2's patches and then the hard key's, applied to a copy of their
+# own in build/metal/src, so that build/eco/src and txp_osd stay as in
+# release 1.2.
+METAL_BUILD = $(BUILD)/metal
+METAL_SRC = $(METAL_BUILD)/src
+METAL_PATCHES = $(ECO_PATCHES) $(wildcard $(addprefix eco/metal/,rtl.patch model.patch bench.patch cases.patch))
+
+.PHONY: metal-src metal-synth
+metal-src:
+	mkdir -p $(METAL_SRC)
+	work=$$(mktemp -d $(METAL_BUILD)/src.XXXXXX) && \
+	cp -r rtl model tb tests $$work/ && \
+	for patch in $(METAL_PATCHES); do \
+	  patch -p1 -s -N --no-backup-if-mismatch -d $$work < $$patch || { rm -rf $$work; exit 1; }; \
+	done && \
+	rsync -rc --delete $$work/ $(METAL_SRC)/ && rm -rf $$work
+
+METAL_SYNTH_DIR = $(abspath $(METAL_BUILD))/synth
+METAL_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath $(METAL_SRC))/rtl/%,$(RTL_FILES))
+
+metal-synth: metal-src
+	$(MAKE) synth SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
-	  $(ECO_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
+	  $(ECO_BUILD) $(METAL_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
