@@ -671,10 +671,14 @@ The blend registers the window flag of the centre block beside its class.
 The flag of fetch 0 (the block itself) is staged in the clock after its
 fetch, beside ``staged_center``, and moves into a second register with
 ``center_class`` at slot 7. Both registers run on the free ``pix_clk`` tree
-with the rest of the fetch. A window block's key weights are then forced to
-``KEY_FULL`` on both pixels of the pair. Two registers and a few gates are
-added, so the change is made as a metal-only ECO from spare cells (see
-Metal-only ECO).
+with the rest of the fetch. The flag is set only with ``OSD_ENABLE = 1``,
+since the fetch's window test includes it. On a pair that release 1.2 keys
+(a protected block, an active line, ``ENABLE = 1``), a set flag forces both
+key weights to ``KEY_FULL``. Pairs that release 1.2 does not key keep
+``k = 0``, and pairs that lose their gather later (a line that passes
+through after an alignment error) still pass through, so only ramp pixels
+of window blocks change. Two registers and a few gates are added, so the
+change is made as a metal-only ECO from spare cells (see Metal-only ECO).
 
 Clocks, resets and modes
 ========================
@@ -1164,7 +1168,9 @@ From release 1.3 both ECO layouts carry spare cells in their base layers, so
 that a late fix can be made in the metal layers alone once the base masks
 are made. A production block usually keeps 1 to 3% of its cells as spares.
 We keep 510 spares, 1.6% of the 31,349 placed cells of release 1.2's base
-layout, in 34 clusters of 15.
+layout, in 34 clusters of 15, and 170 tie cells hold their inputs, so the
+stage adds 680 cells (2.2%). They serve no function until a fix uses them,
+which is the one exception to every cell serving the function.
 
 .. list-table:: One spare cluster
    :header-rows: 1
@@ -1226,10 +1232,16 @@ by metal between two ``pix_clk`` flops of the chain, as the flops of release
 
 Every spare and tie cell is named ``spare_`` followed by its cluster and
 role (``spare_07_nand2_1``, ``spare_07_tie_2``), and so are the tie nets.
-The project's own checks that count flops (the scan-chain check, the
-registers behind a clock gate and the four-state reset run) report the
-spares apart by this prefix, hold each unused spare to its tied state, and
-fail on anything else.
+A spare is unused while every input is on a ``spare_`` tie net and its
+output drives nothing. The project's own checks that count flops (the
+scan-chain check, the registers behind a clock gate and the four-state
+reset run) report the unused spares apart by this prefix, hold each to its
+tied state, and fail on anything else. A spare in use keeps its name and
+is counted as a register of the design.
+
+The layouts with spares are the ones that go to the base masks, so the
+ECO levels of release 1.2 (``txp_osd``, ``txp_south_osd``) are signed off
+on them, with their size goals grown by the 680 cells.
 
 Metal-only ECO (release 1.3)
 ============================
@@ -1254,10 +1266,16 @@ One scripted stage serves both outlines:
   joins, no spare used twice, and the distances are reported. The gates
   that the new logic replaces stay where they are, cut from their loads.
   The spare's inputs are cut from its tie net.
-- A new flop is clocked from the free-tree leaf of its pipeline neighbours
-  that has room within the fanout limit of 8, takes its reset from the
-  ``pix_clk`` domain's reset net, and enters a scan chain by metal. Its
-  clock arrival against its neighbours' and its hold are reported.
+- A new flop is clocked from the nearest free-tree leaf of ``pix_clk`` that
+  has room within the fanout limit of 8, takes its reset from a branch of
+  the ``pix_clk`` domain's reset tree and its ``SCE`` from a branch of the
+  ``scan_en`` tree, each with room within 8, and enters a scan chain by
+  metal between two ``pix_clk`` flops. The clock arrival of every sink on
+  a leaf that gained one, before and after, and the hold of both scan hops
+  in ``shift`` are reported.
+- A new flop keeps its spare's name. The equivalence proofs pair
+  registers by function, not by name, so no cell is renamed and the
+  ``[frozen]`` table sees no cell added or removed.
 - The patched netlist is proved equal to the new netlist before routing.
 - Only the changed nets are routed, on Metal2 to Metal4, by the held-wire
   method: a scratch session is read from the DEF with every other net held
@@ -1265,12 +1283,19 @@ One scripted stage serves both outlines:
   spliced into the patched DEF. No repair, legalization, diode insertion or
   fill runs. Antennas are fixed by the router's layer changes, or by a spare
   diode.
-- Spares and taps are chosen so that no changed net had wiring on Metal5,
-  Via4 or above. A layer that still had to change is recorded with its
-  cause.
+- The flow routes signals from Metal2 up (Metal1 holds only the cells'
+  pins and the Via1 landings on them), so a changed net has no Metal1 wire
+  to lose. Spares, leaves and taps are chosen so that no changed net had
+  wiring on Metal5, Via4 or above, and a net that only gains a pin keeps
+  its wiring. A layer that still had to change is recorded with its cause,
+  and ``signoff run --only frozen`` judges the kept layers before the whole
+  run.
+- The layouts carry no metal fill shapes (filler cells only, as since
+  release 1.0), so no fill is cut or added.
 
-The sign-off levels ``txp_metal`` (base) and ``txp_south_metal`` (reduced
-outline) hold the ports, pins, pin order, outline and base layers of the
+The scan shift run through every chain, the chain-length check and the
+four-state reset run are repeated on both metal layouts. The sign-off
+levels ``txp_metal`` (base) and ``txp_south_metal`` (reduced outline) hold the ports, pins, pin order, outline and base layers of the
 layout with spares in their ``[frozen]`` tables, with Metal1, Via4, Metal5,
 TopVia1 and TopMetal1 as kept layers, and allow no cell added, removed,
 resized or moved.
