@@ -324,6 +324,62 @@ METAL_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath $(METAL_SRC))/rtl/%
 metal-synth: metal-src
 	$(MAKE) synth SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
 
+# METAL-ONLY ECO LAYOUT
+# Each outline's layout with spares takes the hard key in Via1 to Metal4
+# alone (flow/metal/metal.mk): resynthesis, the register check, the cone
+# copy mapped onto spare masters and bound to free spares, equivalence
+# before routing, the changed nets routed with every other wire held, GDS,
+# and timing before and after.
+METAL_LAYOUT = $(MAKE) -C flow/metal -f metal.mk BUILD=$(abspath $(BUILD))
+
+.PHONY: metal metal-logic
+metal-logic: metal-synth spares
+	$(METAL_LAYOUT) registers
+	$(METAL_LAYOUT) logic equiv OUTLINE=base
+	$(METAL_LAYOUT) logic equiv OUTLINE=south
+
+metal: metal-logic
+	$(METAL_LAYOUT) layout OUTLINE=base
+	$(METAL_LAYOUT) layout OUTLINE=south
+
+# METAL-ONLY ECO SIGN-OFF
+# Whole sign-off of each metal level with its own checks, as for the ECO
+# levels of release 1.2. The reduced outline's views are held to the base's,
+# and both to release 1.0's pin order.
+METAL_CONFIG = signoff/txp_metal.toml
+SOUTH_METAL_CONFIG = signoff/txp_south_metal.toml
+METAL_REPORTS = $(MAKE) -C flow BUILD=$(abspath $(METAL_BUILD))/$(1) $(if $(filter south,$(1)),VARIANT=south) \
+  HANDOFF_DIR=$(abspath $(BUILD))/handoff_$(2) HANDOFF_WORK=$(abspath $(BUILD))/handoff_$(2)_work \
+  $(if $(filter south,$(1)),HANDOFF_REFERENCE=$(abspath $(BUILD))/handoff_metal \
+  HANDOFF_REFERENCE_BUILD=$(abspath $(METAL_BUILD))/base)
+
+.PHONY: metal-signoff south-metal-signoff metal-own-checks south-metal-own-checks
+metal-own-checks: metal
+	$(MAKE) -f tools/sim.mk reset-x RESET_X_RTL_DIR=$(abspath $(METAL_SRC)) RESET_X_DIR=$(abspath $(BUILD))/reset_x/metal_rtl
+	$(METAL_LAYOUT) checks OUTLINE=base
+	$(call METAL_REPORTS,base,metal) clock-report measure lu-windows handoff gated-registers
+	$(call METAL_REPORTS,base,metal) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_metal/parasitics
+	$(call METAL_REPORTS,base,metal) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_metal
+
+south-metal-own-checks: metal
+	$(METAL_LAYOUT) checks OUTLINE=south
+	$(call METAL_REPORTS,south,south_metal) clock-report measure lu-windows handoff gated-registers
+	$(call METAL_REPORTS,south,south_metal) test-nets worst-paths unit-picture \
+	  REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south_metal/parasitics
+	$(call METAL_REPORTS,south,south_metal) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south_metal
+
+metal-signoff: metal
+	status=0; \
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_metal || status=1; \
+	$(MAKE) metal-own-checks || status=1; \
+	exit $$status
+
+south-metal-signoff: metal
+	status=0; \
+	$(SIGNOFF) run $(SOUTH_METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_south_metal || status=1; \
+	$(MAKE) south-metal-own-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
 	  $(ECO_BUILD) $(METAL_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
