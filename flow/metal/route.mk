@@ -29,12 +29,19 @@ metal_log = > $(METAL_DIR)/$(1).log 2>&1 || { tail -20 $(METAL_DIR)/$(1).log; ex
 
 metal-route: $(METAL_DIR)/routed.pass
 
-# PIN CHANGES AND ROUTING INPUT
-$(METAL_DIR)/pin_changes.txt $(METAL_DIR)/route_input.def &: $(METAL_START_DEF) $(METAL_PATCHED_DEF) \
-  $(METAL_CHANGED_NETS) $(METAL_FLOW)/pin_changes.py
+# PIN SHAPES
+$(METAL_DIR)/pin_shapes.txt: $(METAL_PATCHED_DEF) $(METAL_CHANGED_NETS) $(METAL_FLOW)/pin_shapes.tcl
 	test -n "$(METAL_DIR)" && test -n "$(METAL_START_DEF)"
 	mkdir -p $(METAL_DIR)
-	python3 $(METAL_FLOW)/pin_changes.py $(METAL_START_DEF) $(METAL_PATCHED_DEF) $(METAL_CHANGED_NETS) \
+	METAL_PATCHED_DEF=$(METAL_PATCHED_DEF) METAL_CHANGED_NETS=$(METAL_CHANGED_NETS) METAL_PIN_SHAPES=$@ \
+	  TECH_LEF=$(METAL_TECH_LEF) SC_LEF=$(METAL_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(METAL_SESSION) $(METAL_FLOW)/pin_shapes.tcl $(call metal_log,pin_shapes)
+
+# PIN CHANGES AND ROUTING INPUT
+$(METAL_DIR)/pin_changes.txt $(METAL_DIR)/route_input.def &: $(METAL_START_DEF) $(METAL_PATCHED_DEF) \
+  $(METAL_CHANGED_NETS) $(METAL_DIR)/pin_shapes.txt $(METAL_FLOW)/route_input.py $(METAL_FLOW)/layer_changes.py
+	python3 $(METAL_FLOW)/route_input.py $(METAL_START_DEF) $(METAL_PATCHED_DEF) $(METAL_CHANGED_NETS) \
+	  --lef $(METAL_TECH_LEF) --pin-shapes $(METAL_DIR)/pin_shapes.txt --kept "$(METAL_KEPT_LAYERS)" \
 	  --changes $(METAL_DIR)/pin_changes.txt --route-input $(METAL_DIR)/route_input.def
 
 # HELD-WIRE ROUTE
@@ -42,7 +49,7 @@ $(METAL_DIR)/route_held.def $(METAL_DIR)/route_held.txt &: $(METAL_DIR)/pin_chan
   $(METAL_FLOW)/route_held.tcl
 	rm -f $(METAL_DIR)/route_held.def $(METAL_DIR)/route_held.txt
 	METAL_DIR=$(METAL_DIR) METAL_ROUTE_INPUT=$(METAL_DIR)/route_input.def METAL_PIN_CHANGES=$(METAL_DIR)/pin_changes.txt \
-	  METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
+	  METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_SIGNAL_TOP_LAYER=$(MAX_ROUTING_LAYER) \
 	  TECH_LEF=$(METAL_TECH_LEF) SC_LEF=$(METAL_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(METAL_SESSION) $(METAL_FLOW)/route_held.tcl $(call metal_log,route_held)
 	grep -E '^(TIME|ROUTED|Changed|Held)' $(METAL_DIR)/route_held.log
@@ -88,7 +95,7 @@ selftest-base selftest-south: selftest-%:
 	  TECH_LEF=$(METAL_TECH_LEF) SC_LEF=$(METAL_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(METAL_SESSION) $(METAL_ROOT)/tests/cases/metal_route_moves.tcl \
 	  > $(METAL_TEST_BUILD)/metal_test/$*/moves.log 2>&1 || { tail -20 $(METAL_TEST_BUILD)/metal_test/$*/moves.log; exit 1; }
-	grep '^MOVE' $(METAL_TEST_BUILD)/metal_test/$*/moves.log
+	grep -E '^(MOVE|SPLIT)' $(METAL_TEST_BUILD)/metal_test/$*/moves.log
 	started=$$(date +%s.%N); \
 	$(MAKE) --no-print-directory -f $(METAL_FLOW)/route.mk metal-route METAL_DIR=$(METAL_TEST_BUILD)/metal_test/$* \
 	  METAL_START_DEF=$(METAL_TEST_BUILD)/eco/$*/final.def || exit 1; \
