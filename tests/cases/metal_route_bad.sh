@@ -6,8 +6,8 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 test_dir=${1:-$root/build/metal_test/base}
 start=${2:-$root/build/eco/base/final.def}
-for file in "$start" "$test_dir/patched.def" "$test_dir/changed_nets.txt" "$test_dir/routed.def" \
-    "$test_dir/route_held.txt" "$test_dir/routed_check.txt"; do
+for file in "$start" "$test_dir/patched.def" "$test_dir/changed_nets.txt" "$test_dir/pin_shapes.txt" \
+    "$test_dir/routed.def" "$test_dir/route_held.txt" "$test_dir/routed_check.txt"; do
   if [ ! -s "$file" ]; then
     echo "missing $file: run make -f flow/metal/route.mk selftest-base first"
     exit 1
@@ -18,14 +18,24 @@ trap 'rm -rf "$work"' EXIT
 lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 failures=0
 
+# A check must fail with its own FAIL lines, not for another reason.
+failed() {
+  if ! grep '^FAIL' "$work/report.txt"; then
+    echo "the check failed without a FAIL line:"
+    tail -5 "$work/report.txt"
+    failures=$((failures + 1))
+  fi
+}
+
 # LIST WITHOUT ONE CHANGED NET
 sed 1d "$test_dir/changed_nets.txt" > "$work/changed_nets.txt"
-if python3 "$root/flow/metal/pin_changes.py" "$start" "$test_dir/patched.def" "$work/changed_nets.txt" \
-    --changes "$work/pin_changes.txt" --route-input "$work/route_input.def" > "$work/pins.log" 2>&1; then
-  echo "pin_changes passed a list without $(head -1 "$test_dir/changed_nets.txt")"
+if python3 "$root/flow/metal/route_input.py" "$start" "$test_dir/patched.def" "$work/changed_nets.txt" \
+    --lef "$lef" --pin-shapes "$test_dir/pin_shapes.txt" --changes "$work/pin_changes.txt" \
+    --route-input "$work/route_input.def" > "$work/report.txt" 2>&1; then
+  echo "route_input passed a list without $(head -1 "$test_dir/changed_nets.txt")"
   failures=$((failures + 1))
 else
-  grep -m 1 '^FAIL' "$work/pins.log"
+  failed
 fi
 
 # MOVED HELD NET AND SUPPLY STRAP
@@ -43,22 +53,22 @@ awk -v held="$held" '
 diff "$test_dir/routed.def" "$work/routed.def" | grep '^>' || true
 if python3 "$root/flow/metal/layer_changes.py" --lef "$lef" --start "$start" --routed "$work/routed.def" \
     --changed "$test_dir/changed_nets.txt" --checks "$test_dir/route_held.txt" "$test_dir/routed_check.txt" \
-    --out "$work/report.txt" > /dev/null 2>&1; then
+    --out "$work/report.txt" > "$work/report.log" 2>&1; then
   echo "layer_changes passed a moved held net and supply strap"
   failures=$((failures + 1))
 else
-  grep '^FAIL' "$work/report.txt"
+  failed
 fi
 
 # ROUTER VIOLATION
 sed 's/^drc 0$/drc 2/' "$test_dir/route_held.txt" > "$work/route_held.txt"
 if python3 "$root/flow/metal/layer_changes.py" --lef "$lef" --start "$start" --routed "$test_dir/routed.def" \
     --changed "$test_dir/changed_nets.txt" --checks "$work/route_held.txt" "$test_dir/routed_check.txt" \
-    --out "$work/report.txt" > /dev/null 2>&1; then
+    --out "$work/report.txt" > "$work/report.log" 2>&1; then
   echo "layer_changes passed a route with 2 violations"
   failures=$((failures + 1))
 else
-  grep '^FAIL' "$work/report.txt"
+  failed
 fi
 
 if [ "$failures" -ne 0 ]; then

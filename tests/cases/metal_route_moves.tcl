@@ -1,6 +1,8 @@
 # Moves one load pin from each of a few routed nets to a net whose driver
-# stands close by, as a metal-only ECO would, and writes the patched DEF and
-# the list of changed nets. The old wiring stays on both nets.
+# stands close by, one of them to a net with wiring on Metal5, and splits
+# two loads of one more net off into a new net, as a metal-only ECO would.
+# Writes the patched DEF and the list of changed nets. The old wiring stays
+# on every net.
 
 set pairs $::env(MOVE_PAIRS)
 set reach [expr { round($::env(MOVE_REACH) * 1000) }]
@@ -42,8 +44,9 @@ proc plain_net { net } {
   return [expr { $drivers == 1 && $loads >= 2 && $loads <= 6 }]
 }
 
-# Wiring only on Metal2 to Metal4 and Via1 to Via3
-proc lower_wiring { net } {
+# Layers of a net's wires, and of its vias by their top layer
+proc wiring_layers { net } {
+  set layers {}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   $shapes begin [$net getWire]
@@ -53,14 +56,21 @@ proc lower_wiring { net } {
       if { $via eq "NULL" || $via eq "" } {
         set via [$shape getVia]
       }
-      if { [[$via getTopLayer] getName] ni {Metal2 Metal3 Metal4} } {
-        return 0
-      }
-    } elseif { [[$shape getTechLayer] getName] ni {Metal2 Metal3 Metal4} } {
-      return 0
+      dict set layers [[$via getTopLayer] getName] 1
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
     }
   }
-  return 1
+  return [dict keys $layers]
+}
+
+proc lower_wiring { net } {
+  return [expr { [llength [lsearch -all -inline -not -regexp [wiring_layers $net] {^Metal[234]$}]] == 0 }]
+}
+
+proc upper_wiring { net } {
+  set layers [wiring_layers $net]
+  return [expr { "Metal5" in $layers && "Metal1" ni $layers }]
 }
 
 proc driver { net } {
@@ -69,6 +79,10 @@ proc driver { net } {
       return $iterm
     }
   }
+}
+
+proc last_load { net } {
+  return [lindex [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] end]
 }
 
 proc centre { iterm } {
@@ -84,21 +98,12 @@ foreach net [$block getNets] {
     dict lappend bins [list [expr { $x / $reach }] [expr { $y / $reach }]] $net
   }
 }
-
-# MOVES
-# Nets are taken in name order at a step that spans the whole list three
-# times over the moves, so that they spread over the die. A load moves to the nearest plain net whose driver lies within
-# the reach and is not the load's own cell.
-set used {}
-set moves {}
 set names [lsort [lmap net [concat {*}[dict values $bins]] { $net getName }]]
-set step [expr { max(1, [llength $names] / (3 * $pairs)) }]
-for { set index 0 } { $index < [llength $names] && [llength $moves] < $pairs } { incr index $step } {
-  set from [$block findNet [lindex $names $index]]
-  if { [dict exists $used $from] || ![lower_wiring $from] } {
-    continue
-  }
-  set load [lindex [lmap iterm [$from getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] end]
+
+# The nearest unused net that passes the test, with its driver within the
+# reach of the load and on another cell
+proc nearest { load test } {
+  global bins reach used
   lassign [centre $load] x y
   set best ""
   set best_distance $reach
@@ -108,28 +113,47 @@ for { set index 0 } { $index < [llength $names] && [llength $moves] < $pairs } {
       if { ![dict exists $bins $bin] } {
         continue
       }
-      foreach to [dict get $bins $bin] {
-        if { $to eq $from || [dict exists $used $to] || [[driver $to] getInst] eq [$load getInst] } {
+      foreach net [dict get $bins $bin] {
+        if { $net eq [$load getNet] || [dict exists $used $net] || [[driver $net] getInst] eq [$load getInst] } {
           continue
         }
-        lassign [centre [driver $to]] tx ty
-        set distance [expr { abs($tx - $x) + abs($ty - $y) }]
-        if { $distance < $best_distance && [lower_wiring $to] } {
-          set best $to
+        lassign [centre [driver $net]] net_x net_y
+        set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+        if { $distance < $best_distance && [$test $net] } {
+          set best $net
           set best_distance $distance
         }
       }
     }
   }
-  if { $best eq "" } {
-    continue
-  }
-  dict set used $from 1
-  dict set used $best 1
-  lappend moves [list $load $from $best $best_distance]
+  return [list $best $best_distance]
 }
-if { [llength $moves] < $pairs } {
-  utl::error FLW 1310 "Only [llength $moves] of $pairs moves were found."
+
+# MOVES
+# Nets are taken in name order at a step that spans the whole list three
+# times over the moves, so that they spread over the die.
+set used {}
+set moves {}
+set step [expr { max(1, [llength $names] / (3 * $pairs)) }]
+foreach {test count} [list lower_wiring $pairs upper_wiring 1] {
+  set found 0
+  for { set index 0 } { $index < [llength $names] && $found < $count } { incr index [expr { $test eq "lower_wiring" ? $step : 1 }] } {
+    set from [$block findNet [lindex $names $index]]
+    if { [dict exists $used $from] || ![lower_wiring $from] } {
+      continue
+    }
+    set load [last_load $from]
+    lassign [nearest $load $test] to distance
+    if { $to ne "" } {
+      dict set used $from 1
+      dict set used $to 1
+      lappend moves [list $load $from $to $distance]
+      incr found
+    }
+  }
+  if { $found < $count } {
+    utl::error FLW 1310 "Only $found of $count moves to nets with $test were found."
+  }
 }
 
 foreach move $moves {
@@ -139,6 +163,24 @@ foreach move $moves {
   puts [format "MOVE %s/%s from %s to %s, driver %.1f um away" [[$load getInst] getName] \
     [[$load getMTerm] getName] [$from getName] [$to getName] [expr { $distance / 1000.0 }]]
 }
+
+# SPLIT
+set split [odb::dbNet_create $block metal_test_split]
+for { set index [expr { $step / 2 }] } { $index < [llength $names] } { incr index } {
+  set from [$block findNet [lindex $names $index]]
+  set loads [lmap iterm [$from getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { ![dict exists $used $from] && [llength $loads] >= 3 && [lower_wiring $from] } {
+    break
+  }
+}
+foreach load [lrange $loads end-1 end] {
+  $load disconnect
+  $load connect $split
+  puts [format "SPLIT %s/%s from %s to %s" [[$load getInst] getName] [[$load getMTerm] getName] [$from getName] \
+    [$split getName]]
+}
+dict set used $from 1
+dict set used $split 1
 
 # PATCHED DEF AND CHANGED NETS
 write_def $::env(MOVE_PATCHED_DEF)
