@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--start", required=True, help="routed DEF before the change")
     parser.add_argument("--routed", required=True, help="routed DEF after the change")
     parser.add_argument("--changed", required=True, help="changed nets, one a line")
+    parser.add_argument("--released", help="nets whose pins stay but whose wiring the router may move")
     parser.add_argument("--checks", required=True, nargs="+", help="the router's counts, NAME VALUE a line")
     parser.add_argument("--kept", default="Metal1 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2",
                         help="layers that must not change")
@@ -129,6 +130,7 @@ def main():
     layers, lef_vias = lef_layers_and_vias(arguments.lef)
     kept = arguments.kept.split()
     changed = {plain(line.strip()) for line in open(arguments.changed) if line.strip()}
+    released = {plain(line.strip()) for line in open(arguments.released) if line.strip()} if arguments.released else set()
     start_nets, start_special, start_vias = design(arguments.start, lef_vias)
     routed_nets, routed_special, routed_vias = design(arguments.routed, lef_vias)
     lines, faults = [], []
@@ -147,7 +149,8 @@ def main():
     # only the others are read.
     same_text, same_shapes = defaultdict(int), defaultdict(int)
     differ = {"start": [], "routed": []}
-    for kind, before, after, free in (("net", start_nets, routed_nets, changed), ("special net", start_special, routed_special, set())):
+    for kind, before, after, free in (("net", start_nets, routed_nets, changed | released),
+                                      ("special net", start_special, routed_special, set())):
         for name in sorted(before.keys() | after.keys()):
             if name not in free and before.get(name) == after.get(name):
                 same_text[kind] += 1
@@ -176,10 +179,10 @@ def main():
         masks[label] = {layer: joined(found) for layer, found in mask.items()}
 
     lines.append("")
-    lines.append("Changed nets: wire length in um by layer and vias, before and after")
+    lines.append("Changed and released nets: wire length in um by layer and vias, before and after")
     totals = [0, 0]
     on_kept = []
-    for name in sorted(changed):
+    for name in sorted(changed | released):
         if name not in start_nets and name not in routed_nets:
             faults.append(f"changed net {name} is in neither DEF")
         row, sides = [], []
@@ -191,7 +194,7 @@ def main():
             totals[side] += sum(length.values()) / 1000
             sides.append({layer: {shape for shape in found[layer] if layer != "Metal1" or shape[0] != "via"}
                           for layer in kept if found.get(layer)})
-        lines.append(f"  {name}: {row[0]} -> {row[1]}")
+        lines.append(f"  {name}{' (released)' if name in released else ''}: {row[0]} -> {row[1]}")
         # Metal1 counts its wires and patches here; via pads are listed below.
         if any(sides[0].values()):
             moved = sorted(layer for layer in kept if sides[0].get(layer, set()) != sides[1].get(layer, set()))

@@ -7,12 +7,17 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(METAL_PATCHED_DEF)
 set block [ord::get_db_block]
 
-# PIN SHAPES OF THE CHANGED NETS
-# Every shape of every pin that each listed net has after the logic edits,
-# cell pins and ports alike
+# PIN SHAPES OF THE LISTED NETS
+# Every shape of every pin that each changed or released net has after the
+# logic edits, cell pins and ports alike
 set out [open $::env(METAL_PIN_SHAPES) w]
-set file [open $::env(METAL_CHANGED_NETS)]
-foreach name [split [read $file] "\n"] {
+set names {}
+foreach list $::env(METAL_NET_LISTS) {
+  set file [open $list]
+  lappend names {*}[split [read $file] "\n"]
+  close $file
+}
+foreach name $names {
   set name [string trim $name]
   set net [$block findNet $name]
   if { $net eq "NULL" || $net eq "" } {
@@ -35,5 +40,4 @@ foreach name [split [read $file] "\n"] {
     }
   }
 }
-close $file
 close $out

@@ -95,9 +95,77 @@ elapsed "global route"
 # route runs without timing, so that no cell is added.
 set drc_report [file join $metal_dir route_held.drc.rpt]
 set_net_routing -layers $bottom_layer-$top_layer [dict keys $changed]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $::env(METAL_SIGNAL_TOP_LAYER) \
-  -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1 \
-  -bridge_antennas -no_timing -output_drc $drc_report -verbose 1
+if { [catch {
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $::env(METAL_SIGNAL_TOP_LAYER) \
+    -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1 \
+    -bridge_antennas -no_timing -output_drc $drc_report -verbose 1
+} message] } {
+  # The router names only the first pin that it cannot reach. Every pin of a
+  # changed net without a Via1 of its own is listed with the held nets whose
+  # Metal1 or Metal2 comes within 0.3 um of it, which may be released to the
+  # router.
+  if { [string match *DRT-0073* $message] } {
+    dict for {net _} $changed {
+      set pin_vias {}
+      if { [$net getWire] ne "NULL" && [$net getWire] ne "" } {
+        $shapes begin [$net getWire]
+        while { [$shapes next $shape] } {
+          if { [$shape isVia] } {
+            set via [$shape getTechVia]
+            if { $via eq "NULL" || $via eq "" } {
+              set via [$shape getVia]
+            }
+            if { [[$via getBottomLayer] getName] eq "Metal1" } {
+              lappend pin_vias [$shape getViaXY]
+            }
+          }
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set boxes [lmap geometry [$iterm getGeometries] { lindex $geometry 1 }]
+        set wired 0
+        foreach point $pin_vias {
+          lassign $point x y
+          foreach box $boxes {
+            if { [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] } {
+              set wired 1
+            }
+          }
+        }
+        if { $wired } {
+          continue
+        }
+        set covering {}
+        foreach box $boxes {
+          foreach near $held {
+            foreach swire [$near getSWires] {
+              foreach sbox [$swire getWires] {
+                if { [$sbox isVia] } {
+                  set via [$sbox getTechVia]
+                  if { $via eq "NULL" || $via eq "" } {
+                    set via [$sbox getBlockVia]
+                  }
+                  set layer [[$via getBottomLayer] getName]
+                } else {
+                  set layer [[$sbox getTechLayer] getName]
+                }
+                if { $layer in {Metal1 Metal2} && [$sbox xMax] >= [$box xMin] - 300 && [$sbox xMin] <= [$box xMax] + 300
+                     && [$sbox yMax] >= [$box yMin] - 300 && [$sbox yMin] <= [$box yMax] + 300 } {
+                  dict set covering [$near getName] 1
+                }
+              }
+            }
+          }
+        }
+        puts "NEW PIN [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of [$net getName],\
+ held wires near it: [join [lsort [dict keys $covering]] {, }]"
+      }
+    }
+    utl::error FLW 1304 "A pin of a changed net cannot be reached past held wires. Release the nets\
+ listed with it (METAL_RELEASED_NETS) or choose another cell."
+  }
+  error $message
+}
 elapsed "detailed route"
 
 # CHECKS

@@ -138,6 +138,7 @@ def main():
     parser.add_argument("start", help="routed DEF before the change")
     parser.add_argument("patched", help="DEF after the logic edits")
     parser.add_argument("changed_nets")
+    parser.add_argument("--released", help="nets whose pins stay but whose wiring the router may move")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--pin-shapes", required=True, help="NET LAYER X1 Y1 X2 Y2 of the changed nets' pins")
     parser.add_argument("--kept", default="Metal1 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2",
@@ -169,6 +170,14 @@ def main():
                        "gained" if old < new else "lost" if new < old else "moved")
     for name in sorted(listed - before.keys() - after.keys()):
         faults.append(f"{name} is listed, but is in neither DEF")
+    for line in open(arguments.released) if arguments.released else []:
+        name = plain(line.strip())
+        if not name:
+            continue
+        if name in kinds or name not in before or name not in after:
+            faults.append(f"{name} is released, but its pins changed or it is new or removed")
+        else:
+            kinds[name] = "released"
     if faults:
         print("\n".join(f"FAIL {fault}" for fault in faults))
         sys.exit(1)
@@ -243,7 +252,7 @@ def main():
             spelled = (after.get(name) or before[name])[2]
             handed_vias = f", {len(handed[name])} pin vias handed over" if handed.get(name) else ""
             out.write(f"{spelled} {kinds[name]} {notes.get(name, 'no wiring')}{handed_vias}\n")
-    counts = {kind: list(kinds.values()).count(kind) for kind in ("gained", "lost", "moved", "new", "removed")}
+    counts = {kind: list(kinds.values()).count(kind) for kind in ("gained", "lost", "moved", "new", "removed", "released")}
     print("Changed nets: " + ", ".join(f"{count} {kind}" for kind, count in counts.items() if count))
 
 

@@ -27,17 +27,17 @@ def connections(statement):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Puts the changed nets' statements of the scratch session's DEF "
+    parser = argparse.ArgumentParser(description="Puts the routed nets' statements of the scratch session's DEF "
                                      "into the patched DEF, whose other bytes stay as they are.")
     parser.add_argument("patched")
     parser.add_argument("scratch")
-    parser.add_argument("changed_nets")
+    parser.add_argument("nets", help="the nets to splice, one a line, each name first")
     parser.add_argument("out")
     arguments = parser.parse_args()
 
     patched = open(arguments.patched).read()
     scratch = open(arguments.scratch).read()
-    names = [plain(line.strip()) for line in open(arguments.changed_nets) if line.strip()]
+    names = [plain(line.split()[0]) for line in open(arguments.nets) if line.strip()]
     into = net_statements(patched, arguments.patched)
     routed = net_statements(scratch, arguments.scratch)
 
