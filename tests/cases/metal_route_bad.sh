@@ -4,7 +4,7 @@
 # a router that left a violation. The inputs are those of the base self test.
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
-test_dir=${1:-$root/build/metal_test/base}
+test_dir=${1:-$root/build/metal_test/eco_base}
 start=${2:-$root/build/eco/base/final.def}
 for file in "$start" "$test_dir/patched.def" "$test_dir/changed_nets.txt" "$test_dir/pin_shapes.txt" \
     "$test_dir/routed.def" "$test_dir/route_held.txt" "$test_dir/routed_check.txt"; do

@@ -1,8 +1,8 @@
 # Moves one load pin from each of a few routed nets to a net whose driver
-# stands close by, one of them to a net with wiring on Metal5, and splits
-# two loads of one more net off into a new net, as a metal-only ECO would.
-# Writes the patched DEF and the list of changed nets. The old wiring stays
-# on every net.
+# stands close by, one of them to a net with wiring on Metal5, splits two
+# loads of one more net off into a new net, and puts two spare cells to use
+# where the layout has them, as a metal-only ECO would. Writes the patched
+# DEF and the list of changed nets. The old wiring stays on every net.
 
 set pairs $::env(MOVE_PAIRS)
 set reach [expr { round($::env(MOVE_REACH) * 1000) }]
@@ -101,7 +101,7 @@ foreach net [$block getNets] {
 set names [lsort [lmap net [concat {*}[dict values $bins]] { $net getName }]]
 
 # The nearest unused net that passes the test, with its driver within the
-# reach of the load and on another cell
+# reach of the load and on another cell, not a spare or its tie
 proc nearest { load test } {
   global bins reach used
   lassign [centre $load] x y
@@ -114,7 +114,8 @@ proc nearest { load test } {
         continue
       }
       foreach net [dict get $bins $bin] {
-        if { $net eq [$load getNet] || [dict exists $used $net] || [[driver $net] getInst] eq [$load getInst] } {
+        if { $net eq [$load getNet] || [dict exists $used $net] || [[driver $net] getInst] eq [$load getInst]
+             || [string match spare_* [[[driver $net] getInst] getName]] } {
           continue
         }
         lassign [centre [driver $net]] net_x net_y
@@ -181,6 +182,58 @@ foreach load [lrange $loads end-1 end] {
 }
 dict set used $from 1
 dict set used $split 1
+
+# SPARES
+# Where the layout has spare cells, a spare NAND2 and a spare inverter each
+# take over a load of a nearby net: their inputs leave their tie nets for
+# nearby nets, and each output drives a new net. The spares are tried from
+# the middle of the name order on, until one has nets within the reach.
+foreach master {sg13g2_nand2_1 sg13g2_inv_1} {
+  set spares [lsort [lmap inst [$block getInsts] {
+    expr { [string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $master ? [$inst getName] : [continue] }
+  }]]
+  set spares [concat [lrange $spares [expr { [llength $spares] / 2 }] end] [lrange $spares 0 [expr { [llength $spares] / 2 - 1 }]]]
+  foreach name $spares {
+    set spare [$block findInst $name]
+    set inputs [lmap iterm [$spare getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    set output [lindex [lmap iterm [$spare getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0]
+    set targets {}
+    set saved $used
+    foreach iterm [concat $inputs [list $output]] {
+      lassign [nearest $iterm lower_wiring] net
+      if { $net eq "" } {
+        break
+      }
+      lappend targets $net
+      dict set used $net 1
+    }
+    set used $saved
+    if { [llength $targets] == [llength $inputs] + 1 } {
+      break
+    }
+  }
+  if { [llength $spares] == 0 || [llength $targets] < [llength $inputs] + 1 } {
+    continue
+  }
+  foreach iterm $inputs to [lrange $targets 0 end-1] {
+    set tie [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $to
+    dict set used $tie 1
+    dict set used $to 1
+    puts "SPARE [$spare getName]/[[$iterm getMTerm] getName] from [$tie getName] to [$to getName]"
+  }
+  set from [lindex $targets end]
+  set load [last_load $from]
+  set net [odb::dbNet_create $block metal_test_[$spare getName]]
+  $load disconnect
+  $load connect $net
+  $output connect $net
+  dict set used $from 1
+  dict set used $net 1
+  puts "SPARE [$spare getName]/[[$output getMTerm] getName] drives [[$load getInst] getName]/[[$load getMTerm] getName]\
+ from [$from getName]"
+}
 
 # PATCHED DEF AND CHANGED NETS
 write_def $::env(MOVE_PATCHED_DEF)
