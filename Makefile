@@ -324,6 +324,53 @@ METAL_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath $(METAL_SRC))/rtl/%
 metal-synth: metal-src
 	$(MAKE) synth SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
 
+# METAL-ONLY ECO BENCH
+# The bench patched for the hard key on the hard-key RTL in build/metal/src,
+# with the runs that eco/metal/design.json gives, in Verilator and in the
+# four-state simulator. A run fails the target unless it ends with BENCH
+# PASS and exit 0. As for the ECO bench, the files are taken from METAL_SRC,
+# so that a bad-input case can build its own copy with one more patch.
+METAL_DESIGN = $(abspath eco/metal/design.json)
+METAL_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") \
+  for run in json.load(open("eco/metal/design.json"))["bench"]["plusargs"]))')
+METAL_BENCH_FILES = $(addprefix $(abspath $(METAL_SRC))/,$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+METAL_BENCH = $(MAKE) --no-print-directory -C tb DESIGN=$(METAL_DESIGN) RTL_FILES="$(METAL_RTL_FILES)" \
+  BENCH_FILES="$(METAL_BENCH_FILES)" BUILD=$(abspath $(METAL_BUILD))/bench
+
+.PHONY: metal-bench metal-bench-simulator metal-lockstep
+metal-bench: metal-src
+	$(METAL_BENCH) verilator RUNS="$(METAL_RUNS)"
+
+metal-bench-simulator: metal-src
+	$(METAL_BENCH) simulator RUNS="$(METAL_RUNS)"
+
+# LOCKSTEP WITH RELEASE 1.2
+# The hard-key RTL is the bench's txp, and release 1.2's patched RTL
+# (build/eco/src, every module prefixed with release_) runs beside it in
+# every run of the patched bench. Every output is compared on every clock,
+# except out_data on the pairs that the model names as ramp pairs of window
+# blocks, which differ by design and which the model checks on the hard-key
+# RTL. The wrapper is the patched copy of tb/lockstep/txp.sv, which takes
+# that flag from the bench. A prefixed file is written again only when its
+# text changes, so that the simulator is not rebuilt for nothing.
+METAL_LOCKSTEP = $(abspath $(METAL_BUILD))/lockstep
+METAL_LOCKSTEP_RUNS = $(METAL_RUNS)
+METAL_RELEASE = $(addprefix $(METAL_LOCKSTEP)/release/,$(notdir $(RTL_FILES)))
+
+metal-lockstep: eco-src metal-src
+	mkdir -p $(METAL_LOCKSTEP)/release
+	for file in $(notdir $(RTL_FILES)); do \
+	  sed -E 's/\btxp(_[a-z_]+)?\b/release_&/g' $(ECO_SRC)/rtl/$$file > $(METAL_LOCKSTEP)/release/$$file.new || exit 1; \
+	  cmp -s $(METAL_LOCKSTEP)/release/$$file.new $(METAL_LOCKSTEP)/release/$$file \
+	    && rm $(METAL_LOCKSTEP)/release/$$file.new || mv $(METAL_LOCKSTEP)/release/$$file.new $(METAL_LOCKSTEP)/release/$$file; \
+	done
+	grep -q 'compared with release 1.2' $(METAL_SRC)/tb/lockstep/txp.sv || { echo "no lockstep wrapper of release 1.3 in $(METAL_SRC)"; exit 1; }
+	$(MAKE) --no-print-directory -C tb lockstep DESIGN=$(METAL_DESIGN) RTL_DIR=$(abspath $(METAL_SRC)) RTL_FILES="$(METAL_RTL_FILES)" \
+	  BENCH_FILES="$(METAL_BENCH_FILES)" LOCKSTEP_DIR=$(METAL_LOCKSTEP) LOCKSTEP_RELEASE="$(METAL_RELEASE)" \
+	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(METAL_RTL_FILES)) $(METAL_LOCKSTEP)/txp_next.sv $(METAL_RELEASE) $(abspath $(METAL_SRC))/tb/lockstep/txp.sv" \
+	  RUNS="$(METAL_LOCKSTEP_RUNS)"
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
 	  $(ECO_BUILD) $(METAL_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
