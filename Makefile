@@ -427,6 +427,19 @@ metal-lockstep: eco-src metal-src
 	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(METAL_RTL_FILES)) $(METAL_LOCKSTEP)/txp_next.sv $(METAL_RELEASE) $(abspath $(METAL_SRC))/tb/lockstep/txp.sv" \
 	  RUNS="$(METAL_LOCKSTEP_RUNS)"
 
+# METAL-ONLY ECO IN CONTINUOUS INTEGRATION
+# txp_metal's sources, bench and mutants, the reduced outline's sources,
+# the lockstep with release 1.2 and both early runs on the resynthesized
+# netlist. The two metal levels share design and bench, so the bench runs
+# once.
+.PHONY: metal-ci
+metal-ci: metal-synth
+	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_metal_ci
+	$(SIGNOFF) run $(SOUTH_METAL_CONFIG) --only lock,design --out $(BUILD)/signoff_south_metal_ci
+	$(MAKE) metal-lockstep
+	$(SIGNOFF) run $(METAL_CONFIG) --early $(METAL_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_metal_early
+	$(SIGNOFF) run $(SOUTH_METAL_CONFIG) --early $(METAL_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_south_metal_early
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
 	  $(ECO_BUILD) $(METAL_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
