@@ -30,9 +30,10 @@ proc find_pin { name pin } {
 }
 
 # PLAN
-# A spare in use leaves its tie nets first; then the new nets, the cut
-# pins and the new connections follow in the plan's order. No cell is
-# created, removed or moved.
+# A spare in use leaves its tie nets and its output stub first, and a stub
+# left without a pin is removed; then the new nets, the cut pins and the
+# new connections follow in the plan's order. No cell is created, removed
+# or moved.
 set used {}
 set counts [dict create net 0 use 0 disconnect 0 connect 0 port 0]
 set plan [open $::env(METAL_PLAN)]
@@ -52,6 +53,9 @@ while { [gets $plan line] >= 0 } {
             utl::error FLW 1204 "Spare $first is not free: pin [[$iterm getMTerm] getName] is on [$net getName]."
           }
           $iterm disconnect
+          if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+            odb::dbNet_destroy $net
+          }
         }
       }
       lappend used $first

@@ -255,6 +255,9 @@ def main():
                 continue
             if net in kept or (net, instance) in used_links:
                 continue
+            # Synchronizer stages keep their own links.
+            if 'sync' in instance or 'sync' in source[0]:
+                continue
             ends = [layout.root(layout.pins[cell]['CLK'], through_gates=True)[0] for cell in (source[0], instance)]
             if any(end != clock_port for end in ends):
                 continue
@@ -279,9 +282,7 @@ def main():
     lines = [f'net {net}' for (net,) in plan['net']]
     for spare in used:
         lines.append(f'use {spare}')
-        for pin, net in layout.pins[spare].items():
-            if (spare, pin) in layout.loads.get(net, []):
-                changed_nets.add(net)
+        changed_nets.update(layout.pins[spare].values())
     for instance, pin in plan['disconnect']:
         lines.append(f'disconnect {instance} {pin}')
         changed_nets.add(layout.pins[instance][pin])
@@ -306,7 +307,7 @@ def main():
     # REPORT
     report = [f'{"new cells":<28} {len(bound)}', f'{"spares used":<28} {len(used)}',
               f'{"changed nets":<28} {len(changed_nets)}',
-              f'{"changed nets on kept layers":<28} {len(kept_changes)}', '',
+              f'{"changed nets with kept-layer wiring":<28} {len(kept_changes)}', '',
               f'{"cell":<40} {"master":<22} {"spare":<28} {"wire (um)":>9}']
     for name in sorted(bound):
         report.append(f'{name:<40} {new_cells[name]:<22} {bound[name]:<28} {cost(name, layout.place(bound[name])):9.1f}')
@@ -319,7 +320,8 @@ def main():
     for name, predecessor, successor, link_net in chain_links:
         report.append(f'  chain: {predecessor} -> {bound[name]} -> {successor}')
     for net in kept_changes:
-        report.append(f'kept layer changes on {net}: {", ".join(sorted(kept[net]))}')
+        report.append(f'changed net {net} has wiring on {", ".join(sorted(kept[net]))}; '
+                      'the route keeps it if the net only gains pins and fails otherwise')
     with open(os.path.join(options.out, 'bind.txt'), 'w') as handle:
         handle.write('\n'.join(report) + '\n')
     print('\n'.join(report[:5]))

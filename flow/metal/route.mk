@@ -72,14 +72,23 @@ $(METAL_DIR)/routed_check.txt: $(METAL_DIR)/routed.def $(METAL_FLOW)/route_check
 	  $(METAL_SESSION) $(METAL_FLOW)/route_check.tcl $(call metal_log,routed_check)
 	grep '^LAYOUT' $(METAL_DIR)/routed_check.log
 
+# The same checks of the start layout
+$(METAL_DIR)/start_check.txt: $(METAL_START_DEF) $(METAL_FLOW)/route_check.tcl
+	rm -f $@
+	mkdir -p $(METAL_DIR)
+	METAL_DIR=$(METAL_DIR) METAL_CHECK_DEF=$(METAL_START_DEF) METAL_CHECK_NAME=start \
+	  TECH_LEF=$(METAL_TECH_LEF) SC_LEF=$(METAL_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(METAL_SESSION) $(METAL_FLOW)/route_check.tcl $(call metal_log,start_check)
+	grep '^LAYOUT' $(METAL_DIR)/start_check.log
+
 # REPORT
 # The report stays for reading when it fails; only a pass leaves the mark.
 $(METAL_DIR)/routed.pass: $(METAL_DIR)/routed.def $(METAL_DIR)/route_held.txt $(METAL_DIR)/routed_check.txt \
-  $(METAL_START_DEF) $(METAL_FLOW)/layer_changes.py
+  $(METAL_DIR)/start_check.txt $(METAL_START_DEF) $(METAL_FLOW)/layer_changes.py
 	rm -f $@
 	python3 $(METAL_FLOW)/layer_changes.py --lef $(METAL_TECH_LEF) --start $(METAL_START_DEF) \
 	  --routed $(METAL_DIR)/routed.def --changed $(METAL_CHANGED_NETS) $(metal_released) \
-	  --checks $(METAL_DIR)/route_held.txt $(METAL_DIR)/routed_check.txt \
+	  --checks $(METAL_DIR)/route_held.txt $(METAL_DIR)/routed_check.txt --start-checks $(METAL_DIR)/start_check.txt \
 	  --kept "$(METAL_KEPT_LAYERS)" --out $(METAL_DIR)/routed_report.txt
 	touch $@
 

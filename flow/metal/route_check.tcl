@@ -1,4 +1,6 @@
 set metal_dir $::env(METAL_DIR)
+set check_def [expr { [info exists ::env(METAL_CHECK_DEF)] ? $::env(METAL_CHECK_DEF) : [file join $metal_dir routed.def] }]
+set check_name [expr { [info exists ::env(METAL_CHECK_NAME)] ? $::env(METAL_CHECK_NAME) : "routed" }]
 
 # DESIGN
 # The spliced DEF, every net read back as plain wiring
@@ -7,18 +9,18 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def [file join $metal_dir routed.def]
+read_def $check_def
 
 # CHECKS
-set antennas [check_antennas -report_file [file join $metal_dir routed.antennas.rpt]]
+set antennas [check_antennas -report_file [file join $metal_dir $check_name.antennas.rpt]]
 set opens [check_wiring]
-set check_report [file join $metal_dir routed.drc.rpt]
+set check_report [file join $metal_dir $check_name.drc.rpt]
 drt::check_drc -output_file $check_report
 set file [open $check_report]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 
-set file [open [file join $metal_dir routed_check.txt] w]
+set file [open [file join $metal_dir ${check_name}_check.txt] w]
 puts $file "layout_drc $violations"
 puts $file "layout_antennas $antennas"
 puts $file "layout_wiring $opens"

@@ -110,10 +110,12 @@ def prune(wiring, terminals):
         def live(node):
             return node in terminals or touches[node] > 1
 
+        # A via on a pin stays even where nothing leads on from it, so that a
+        # net cut down to one pin keeps its Via1 and Metal1 is not touched.
         kept = []
         for element in alive:
             if element[0] == "via":
-                if live((element[1], element[3])) and live((element[2], element[3])):
+                if (element[1], element[3]) in terminals or (live((element[1], element[3])) and live((element[2], element[3]))):
                     kept.append(element)
             elif element[0] == "segment":
                 points = sorted(point for point in nodes_by_layer[element[1]] if on_segment(point, element)
@@ -126,8 +128,49 @@ def prune(wiring, terminals):
             elif (element[1], element[2]) in terminals or touches[(element[1], element[2])] > 0:
                 kept.append(element)
         if kept == alive:
-            return kept
+            return land(kept, wiring)
         alive = kept
+
+
+STUB = 720  # database units of Metal2 left on a pin via that leads nowhere
+
+
+def land(kept, wiring):
+    """Gives each pin via that nothing kept leads on from a short piece of
+    the Metal2 segment that left it, so that its landing keeps the minimum
+    area. A piece of a wire that was already there keeps its spacing."""
+    reached = set()
+    for element in kept:
+        if element[0] == "segment":
+            reached |= {(element[1], element[2]), (element[1], element[3])}
+        elif element[0] == "via":
+            reached |= {(element[1], element[3])} if element[1] != "Metal1" else set()
+    landed = list(kept)
+    for element in kept:
+        if element[0] != "via" or element[1] != "Metal1":
+            continue
+        node = (element[2], element[3])
+        if node in reached or any(item[0] == "segment" and item[1] == element[2] and on_segment(element[3], item)
+                                  for item in kept):
+            continue
+        start = element[3]
+        length = 0
+        for item in wiring:
+            if item[0] == "segment" and item[1] == element[2] and start in (item[2], item[3]):
+                far = item[3] if item[2] == start else item[2]
+                step = [max(-STUB, min(STUB, far[axis] - start[axis])) for axis in (0, 1)]
+                landed.append(["segment", item[1], start, (start[0] + step[0], start[1] + step[1]), item[4], "", ""])
+                length = abs(step[0]) + abs(step[1])
+                break
+        if length < STUB:
+            # Too short a piece, or only a patch, left the via: the landing
+            # grows along Metal2's direction, on the patch's side if any.
+            side = 1
+            for item in wiring:
+                if item[0] == "patch" and item[1] == element[2] and item[2] == start:
+                    side = 1 if int(item[3][1]) + int(item[3][3]) >= 0 else -1
+            landed.append(["segment", element[2], start, (start[0], start[1] + side * STUB), "", "", ""])
+    return landed
 
 
 def main():

@@ -52,7 +52,7 @@ awk -v held="$held" '
   { print }' "$test_dir/routed.def" > "$work/routed.def"
 diff "$test_dir/routed.def" "$work/routed.def" | grep '^>' || true
 if python3 "$root/flow/metal/layer_changes.py" --lef "$lef" --start "$start" --routed "$work/routed.def" \
-    --changed "$test_dir/changed_nets.txt" --checks "$test_dir/route_held.txt" "$test_dir/routed_check.txt" \
+    --changed "$test_dir/changed_nets.txt" --checks "$test_dir/route_held.txt" "$test_dir/routed_check.txt" --start-checks "$test_dir/start_check.txt" \
     --out "$work/report.txt" > "$work/report.log" 2>&1; then
   echo "layer_changes passed a moved held net and supply strap"
   failures=$((failures + 1))
@@ -63,7 +63,7 @@ fi
 # ROUTER VIOLATION
 sed 's/^drc 0$/drc 2/' "$test_dir/route_held.txt" > "$work/route_held.txt"
 if python3 "$root/flow/metal/layer_changes.py" --lef "$lef" --start "$start" --routed "$test_dir/routed.def" \
-    --changed "$test_dir/changed_nets.txt" --checks "$work/route_held.txt" "$test_dir/routed_check.txt" \
+    --changed "$test_dir/changed_nets.txt" --checks "$work/route_held.txt" "$test_dir/routed_check.txt" --start-checks "$test_dir/start_check.txt" \
     --out "$work/report.txt" > "$work/report.log" 2>&1; then
   echo "layer_changes passed a route with 2 violations"
   failures=$((failures + 1))
