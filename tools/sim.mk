@@ -1,7 +1,8 @@
 # Bench runs in the four-state simulator (Poppy).
 # A run whose plusargs ask Verilator for a random start gets Poppy's random two-state start of txp.
 POPPY ?= poppy
-POPPY_THREADS ?= 4
+# THREADS, where a caller sets it, pins the simulator's threads too.
+POPPY_THREADS ?= $(or $(THREADS),4)
 SIM_BENCH = $(POPPY) sim --top txp_tb --threads $(POPPY_THREADS) --timescale 1ns/1ps -DFUNCTIONAL
 SIM_RANDOM_START = --two-state=random:7 --two-state-module txp
 
