@@ -4,8 +4,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 SIGNOFF ?= signoff
-# Cores of each whole sign-off run, so that the base and the reduced outline
-# can run side by side on the machine's 15 cores.
+# Cores of each sign-off run, so that the base and the reduced outline can
+# run side by side on the machine's 15 cores. CI sets its own.
 SIGNOFF_JOBS ?= 7
 CONFIG = signoff/txp.toml
 BUILD = build
@@ -15,11 +15,47 @@ PLACED_NETLIST = $(BUILD)/flow/placed.v
 .PHONY: ci bench candidates lockstep signoff-ci synth place checks equiv early picture final own-checks signoff base-signoff south south-own-checks south-signoff south-place south-early clean
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources, bench, mutants and coverage, the bench's runs with
-# one scroll candidate and in lockstep with release 1.0, the flow through placement with its checks, equivalence
-# of the placed netlist and the early sign-off of the placed DEF, for the base
-# and the reduced outline. Each step fails the target on its own.
-ci: signoff-ci candidates lockstep checks equiv early south-early eco-ci
+# The parts of CI run in lanes side by side. Each lane has a fixed number of
+# cores, runs its parts one after the other with every thread count set to
+# that number, and goes on after a part fails. The lanes together may take
+# no more than CI_CORES. Each part writes build/ci/PART.log, and make ci
+# ends with a table of the parts and the log of every part that failed.
+CI_CORES = 15
+CI_LOGS = $(BUILD)/ci
+
+# Levels with a design and bench of their own are signed off from their
+# sources with mutants and coverage, in a lane each. Levels that share the
+# design and bench of one of them run lock and design alone.
+CI_SOURCE_LEVELS = txp txp_osd
+CI_SOURCE_CORES = 6
+CI_SHARED_LEVELS = txp_south_osd
+
+# LANES
+$(foreach level,$(CI_SOURCE_LEVELS),$(eval CI_LANE_sources-$(level) = signoff-ci-$(level)))
+$(foreach level,$(CI_SOURCE_LEVELS),$(eval CI_CORES_sources-$(level) = $(CI_SOURCE_CORES)))
+CI_LANE_layout = synth checks equiv early south-early
+CI_CORES_layout = 1
+CI_LANE_eco = eco-synth osd-early south-osd-early $(addprefix signoff-ci-,$(CI_SHARED_LEVELS)) eco-lockstep
+CI_CORES_eco = 1
+CI_LANE_bench = candidates lockstep
+CI_CORES_bench = 1
+
+CI_LANES = $(addprefix sources-,$(CI_SOURCE_LEVELS)) layout eco bench
+CI_PARTS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_WIDTH = $(shell echo $(foreach lane,$(CI_LANES),$(CI_CORES_$(lane)) +) 0 | bc)
+ci_pinned = THREADS=$(1) NUM_CORES=$(1) SIGNOFF_JOBS=$(1)
+
+# The patched sources are written once before the lanes that read them start.
+ci: eco-src
+	@[ $(CI_WIDTH) -le $(CI_CORES) ] || { echo "CI's lanes take $(CI_WIDTH) cores, more than CI_CORES = $(CI_CORES)"; exit 1; }
+	@rm -rf $(CI_LOGS)
+	-@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES))
+	@sh .ci/summary $(CI_LOGS) $(CI_PARTS)
+
+ci-lane-%:
+	@status=0; for part in $(CI_LANE_$*); do \
+	  sh .ci/part $(CI_LOGS) $$part $(CI_CORES_$*) $(MAKE) -j1 --no-print-directory $$part $(call ci_pinned,$(CI_CORES_$*)) || status=1; \
+	done; exit $$status
 
 # BENCH
 bench:
@@ -37,8 +73,12 @@ candidates:
 lockstep:
 	$(MAKE) -C tb lockstep
 
-signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
+# SIGN-OFF OF THE SOURCES
+signoff-ci: signoff-ci-txp
+
+signoff-ci-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci_$* \
+	  --only $(if $(filter $*,$(CI_SHARED_LEVELS)),lock$(comma)design,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 
 # SYNTHESIS AND LAYOUT
 synth: $(SYNTH_NETLIST)
@@ -58,7 +98,7 @@ equiv: place
 
 # EARLY SIGN-OFF
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_early
 
 # SIGN-OFF
 # Every result from the committed files: synthesis, the flow to GDS, the whole
@@ -134,7 +174,7 @@ south-place: place
 	$(MAKE) -C flow place VARIANT=south BUILD=$(abspath $(BUILD))/south NETLIST=$(abspath $(PLACED_NETLIST))
 
 south-early: south-place
-	$(SIGNOFF) run $(SOUTH_CONFIG) --early $(BUILD)/south/placed.def --out $(BUILD)/signoff_south_early
+	$(SIGNOFF) run $(SOUTH_CONFIG) --early $(BUILD)/south/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_south_early
 
 # ECO OF RELEASE 1.2
 # The patches of eco/ applied to a copy of the RTL, model, bench and case
@@ -284,22 +324,23 @@ eco-lockstep: eco-src $(ECO_RELEASE) $(ECO_LOCKSTEP)/wrapper/txp.sv
 	  RUNS="$(ECO_LOCKSTEP_RUNS)"
 
 # ECO IN CONTINUOUS INTEGRATION
-# Both ECO levels read the same patched sources, so coverage runs once, on
-# txp_osd. Their mutants run in the whole sign-off runs: each mutant reruns
-# the deep run of the extra bench, 50 to 90 s, which a loaded CI machine can
-# take past the check's time limit (seen once). The early runs read the
-# resynthesized netlist, since CI does not place the ECO.
+# Both ECO levels read the same patched sources and bench, so txp_south_osd
+# runs lock and design alone. The early runs read the resynthesized netlist,
+# since CI does not place the ECO.
 OSD_CONFIG = signoff/txp_osd.toml
 SOUTH_OSD_CONFIG = signoff/txp_south_osd.toml
 
-.PHONY: eco-ci
-eco-ci: eco-synth
-	$(SIGNOFF) run $(OSD_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff_osd_ci
-	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_south_osd_ci
-	$(MAKE) eco-lockstep
-	$(SIGNOFF) run $(OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_osd_early
-	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_south_osd_early
+.PHONY: eco-ci osd-early south-osd-early
+eco-ci: signoff-ci-txp_osd signoff-ci-txp_south_osd eco-lockstep osd-early south-osd-early
+
+signoff-ci-txp_osd signoff-ci-txp_south_osd: eco-src
+
+osd-early: eco-synth
+	$(SIGNOFF) run $(OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_osd_early
+
+south-osd-early: eco-synth
+	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_south_osd_early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
-	  $(ECO_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci_* $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
+	  $(ECO_BUILD) $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early $(CI_LOGS)
