@@ -28,14 +28,14 @@ CI_LOGS = $(BUILD)/ci
 # design and bench of one of them run lock and design alone.
 CI_SOURCE_LEVELS = txp txp_osd
 CI_SOURCE_CORES = 6
-CI_SHARED_LEVELS = txp_south_osd
+CI_SHARED_LEVELS = txp_south txp_south_osd
 
 # LANES
 $(foreach level,$(CI_SOURCE_LEVELS),$(eval CI_LANE_sources-$(level) = signoff-ci-$(level)))
 $(foreach level,$(CI_SOURCE_LEVELS),$(eval CI_CORES_sources-$(level) = $(CI_SOURCE_CORES)))
-CI_LANE_layout = synth checks equiv early south-early
+CI_LANE_layout = synth checks equiv early south-early $(addprefix signoff-ci-,$(CI_SHARED_LEVELS))
 CI_CORES_layout = 1
-CI_LANE_eco = eco-synth osd-early south-osd-early $(addprefix signoff-ci-,$(CI_SHARED_LEVELS)) eco-lockstep
+CI_LANE_eco = eco-synth osd-early south-osd-early eco-lockstep
 CI_CORES_eco = 1
 CI_LANE_bench = candidates lockstep
 CI_CORES_bench = 1
