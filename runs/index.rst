@@ -303,3 +303,14 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0
      - 634,581 (reduced 646,868); ECO 644,054 (reduced 656,180)
+   * - R30 CI time
+     - 09b9cb5
+     - make ci in five pinned lanes on 15 cores: longest lane 853 s
+       (sign-off of txp's sources with mutants), against 1,906 s with the
+       parts one after the other; txp_osd's mutants back in CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
