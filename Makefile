@@ -43,7 +43,7 @@ CI_CORES_bench = 1
 
 CI_LANES = $(addprefix sources-,$(CI_SOURCE_LEVELS)) layout eco bench
 CI_PARTS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
-CI_WIDTH = $(shell echo $(foreach lane,$(CI_LANES),$(CI_CORES_$(lane)) +) 0 | bc)
+CI_WIDTH = $(shell echo $$(( $(foreach lane,$(CI_LANES),$(CI_CORES_$(lane)) +) 0 )))
 ci_pinned = THREADS=$(1) NUM_CORES=$(1) SIGNOFF_JOBS=$(1)
 
 # The patched sources are written once before the lanes that read them start.
