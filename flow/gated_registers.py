@@ -6,6 +6,9 @@ import re
 import sys
 
 
+SPARE = 'spare_'                          # name prefix of spare and tie cells
+
+
 class Failure(Exception):
     pass
 
@@ -69,6 +72,8 @@ def read_liberty(paths):
                 cell.update(kind='register', clock=pin_name(attribute(body, 'clocked_on')))
             elif re.search(r'\blatch\s*\(', body):
                 cell.update(kind='register', clock=pin_name(attribute(body, 'enable')))
+            elif not inputs and len(outputs) == 1 and functions.get(outputs[0]) == '0':
+                cell.update(kind='tie low', output=outputs[0])
             elif len(inputs) == 1 and len(outputs) == 1 and outputs[0] in functions:
                 function = re.sub(r'[()]', '', functions[outputs[0]])
                 if function == inputs[0]:
@@ -241,11 +246,35 @@ def main():
             if directions[pin] == 'output':
                 drivers[net] = (name, pin)
 
+    # SPARES
+    # A spare register whose clock is tied low in its own cluster is held,
+    # and every other input must be tied there too. One with a live clock is
+    # in use, is counted with its unit and may have no input left on a tie.
+    spare_ties = {}
+    for name, (cell_name, connections) in instances.items():
+        if name.startswith(SPARE) and cells[cell_name]['kind'] == 'tie low' and cells[cell_name]['output'] in connections:
+            spare_ties[connections[cells[cell_name]['output']]] = name
+    held = set()
+    for name, (cell_name, connections) in sorted(instances.items()):
+        cell = cells[cell_name]
+        if not name.startswith(SPARE) or cell['kind'] != 'register':
+            continue
+        cluster = '_'.join(name.split('_')[:2]) + '_'
+        pins = [pin for pin, direction in cell['directions'].items() if direction == 'input']
+        tied = [pin for pin in pins if spare_ties.get(connections.get(pin), '').startswith(cluster)]
+        if cell['clock'] in tied and len(tied) < len(pins):
+            raise Failure(f'spare {name}: clock tied low but {", ".join(sorted(set(pins) - set(tied)))} not tied in its cluster')
+        if cell['clock'] not in tied and tied:
+            raise Failure(f'spare {name}: clock {connections.get(cell["clock"], "unconnected")} is live but '
+                          f'{", ".join(tied)} still tied')
+        if cell['clock'] in tied:
+            held.add(name)
+
     # Registers by unit
     rows = {unit: {'registers': 0, 'gated': 0, 'gates': set(), 'clocks': set()} for unit in units + ['top level']}
     for name, (cell_name, connections) in sorted(instances.items()):
         cell = cells[cell_name]
-        if cell['kind'] != 'register':
+        if cell['kind'] != 'register' or name in held:
             continue
         if cell['clock'] not in connections:
             raise Failure(f'{name}: clock pin {cell["clock"]} of {cell_name} is unconnected')
@@ -278,6 +307,8 @@ def main():
             clocks = ' '.join(sorted(row['clocks']))
             writer.writerow([unit, row['registers'], row['gated'], f'{share:.1f}', len(row['gates']), clocks])
             lines.append(f'{unit:<13} {row["registers"]:>9} {row["gated"]:>7} {share:>6.1f}% {len(row["gates"]):>11}  {clocks}')
+    if held:
+        lines += ['', f'Spare registers held in reset with every input tied low in their cluster, left out above: {len(held)}']
     text = '\n'.join(lines) + '\n'
     with open(os.path.join(options.out, 'gated_registers.txt'), 'w') as handle:
         handle.write(text)

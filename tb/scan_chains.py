@@ -6,6 +6,9 @@ import sys
 from collections import defaultdict
 
 CHAINS = 8
+SPARE = "spare_"                          # name prefix of spare and tie cells
+SPARE_TIE = "sg13g2_tielo"
+SPARE_INPUTS = ("D", "SCD", "SCE", "CLK", "RESET_B")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
@@ -110,6 +113,14 @@ def trace(netlist, index, problems):
             return flops, latches, None, inverted
 
 
+def spare_ties(cells, ties, name):
+    """Inputs of a spare flop on a net that a tie cell of its own cluster drives, and those that are not."""
+    cluster = "_".join(name.split("_")[:2]) + "_"
+    pins = cells[name][1]
+    tied = [pin for pin in SPARE_INPUTS if ties.get(pins.get(pin), "").startswith(cluster)]
+    return tied, [pin for pin in SPARE_INPUTS if pin not in tied]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -138,7 +149,30 @@ def main():
             if name in on_chain:
                 problems.append(f"chain {index}: {name} is on two chains")
             on_chain.add(name)
-    missing = sorted(scan_flops - on_chain)
+    # SPARES
+    # A spare flop off the chains must have every input tied low in its own
+    # cluster and its output free. One on a chain is in use and must have no
+    # input left on a tie.
+    spares = sorted(name for name in scan_flops if name.startswith(SPARE))
+    ties = {pins.get("L_LO"): tie for tie, (cell, pins) in cells.items() if cell == SPARE_TIE}
+    uses = defaultdict(int)
+    for _, pins in cells.values():
+        for net in pins.values():
+            uses[net] += 1
+    held = []
+    for name in spares:
+        tied, free = spare_ties(cells, ties, name)
+        output = cells[name][1].get("Q")
+        read = output is not None and (output in netlist.ports or uses[output] > 1)
+        if name in on_chain and tied:
+            problems.append(f"spare {name} is on a chain with {', '.join(tied)} still tied")
+        elif name not in on_chain and free:
+            problems.append(f"spare {name} is on no chain and {', '.join(free)} not tied low in its cluster")
+        elif name not in on_chain and read:
+            problems.append(f"spare {name} is held but its output {output} is read")
+        elif name not in on_chain:
+            held.append(name)
+    missing = sorted(scan_flops - on_chain - set(spares))
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
 
@@ -146,8 +180,11 @@ def main():
     lengths = [len(flops) for flops, _, _, _ in chains]
     mean = sum(lengths) / CHAINS
     lines = [f"netlist {options.netlist}",
-             f"scan flops {len(scan_flops)}, on chains {len(on_chain)}",
-             "",
+             f"scan flops {len(scan_flops) - len(held)}, on chains {len(on_chain)}"]
+    if spares:
+        lines.append(f"spare flops {len(spares)}: {len(held)} held with {', '.join(SPARE_INPUTS[:-1])} and "
+                     f"{SPARE_INPUTS[-1]} tied low, {len(set(spares) & on_chain)} in use on chains")
+    lines += ["",
              "chain  length  latches  inverted  end           first flop / last flop"]
     for index, (flops, latches, port, inverted) in enumerate(chains):
         first = flops[0] if flops else "-"
