@@ -27,18 +27,25 @@ RESET_X_MODELS = $(foreach macro,1P_256x64 1P_256x48 1P_64x64 2P_256x32 2P_256x1
   $(RESET_X_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(RESET_X_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(RESET_X_CELL)/sg13g2_stdcell.v $(RESET_X_CELL)/sg13g2_udp.v
 
+# A netlist with spare cells also runs a second top that holds every spare
+# pin at its tied value from the first clock edge on. Any of its failures
+# fails the target.
+RESET_X_MONITOR = $(if $(RESET_X_NETLIST),python3 $(RESET_X_ROOT)/tb/spare_monitor.py $(RESET_X_DESIGN) \
+  --models $(RESET_X_CELL)/sg13g2_stdcell.v --scope txp_reset_x_tb.dut --clock txp_reset_x_tb.pix_clk --out spare_monitor.sv,true)
+
 .PHONY: reset-x
 
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	@for file in $(RESET_X_DESIGN) $(RESET_X_MODELS); do [ -f $$file ] || { echo "missing $$file"; echo "BENCH FAIL"; exit 1; }; done
-	@cd $(RESET_X_DIR) && start=$$(date +%s); \
-	  timeout $(RESET_X_TIMEOUT) $(RESET_X_POPPY) sim --top txp_reset_x_tb --threads $(RESET_X_THREADS) --timescale 1ns/1ps \
+	@cd $(RESET_X_DIR) && rm -f spare_monitor.sv && { $(RESET_X_MONITOR) > monitor.log 2>&1 || { cat monitor.log; echo "BENCH FAIL"; exit 1; }; } && \
+	  monitor=$$([ -f spare_monitor.sv ] && echo "--top txp_spare_monitor spare_monitor.sv"); start=$$(date +%s); \
+	  timeout $(RESET_X_TIMEOUT) $(RESET_X_POPPY) sim --top txp_reset_x_tb $$monitor --threads $(RESET_X_THREADS) --timescale 1ns/1ps \
 	    -DFUNCTIONAL $(RESET_X_OPTIONS) $(RESET_X_ROOT)/tb/txp_reset_x_tb.sv $(RESET_X_DESIGN) $(RESET_X_MODELS) > run.log 2>&1; \
 	  status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s" >> run.log; \
-	  grep -E ' FAIL |pairs out|watchdog|rror' run.log | head -30; \
+	  grep -E ' FAIL |pairs out|watchdog|rror|spare monitor' run.log | head -30; \
 	  last=$$(grep -v '^exit ' run.log | tail -1); echo "$$last"; \
-	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'spare monitor: FAIL' run.log
 
 # SCAN SHIFT RUN
 # The chains are traced in a stitched netlist and every chain is shifted
