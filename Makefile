@@ -300,6 +300,27 @@ eco-ci: eco-synth
 	$(SIGNOFF) run $(OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_osd_early
 	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) --early $(ECO_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_south_osd_early
 
+# SPARE CELLS
+# Spare clusters in the base layers of both ECO layouts, written to
+# build/spares/OUTLINE by flow/spares/spares.mk: 15 spares at each point of
+# an 8 x 5 grid, placed in free rows with every cell of release 1.2 locked,
+# every input tied low in its own cluster, the tie nets routed on Metal2 to
+# Metal4 alone, the rows filled again and the GDS merged. The spare report
+# checks each cluster, its ties and their wiring against the ECO layout, and
+# gives the distance from every logic cell to the nearest spare of each
+# master. Both fail the target on a fault.
+SPARE_BUILD = $(BUILD)/spares
+SPARE_LAYOUT = $(MAKE) -C flow/spares -f spares.mk BUILD=$(abspath $(BUILD))
+
+.PHONY: spares spares-report
+spares: eco
+	$(SPARE_LAYOUT) layout OUTLINE=base
+	$(SPARE_LAYOUT) layout OUTLINE=south
+
+spares-report: spares
+	$(SPARE_LAYOUT) report OUTLINE=base
+	$(SPARE_LAYOUT) report OUTLINE=south
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
-	  $(ECO_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
+	  $(ECO_BUILD) $(SPARE_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
