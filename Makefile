@@ -87,7 +87,7 @@ own-checks: final
 SIGNOFF_FLAGS ?=
 signoff: place
 	$(MAKE) -k -j2 final south
-	$(MAKE) eco
+	$(MAKE) spares
 	$(MAKE) -k -j4 base-signoff south-signoff osd-signoff south-osd-signoff SIGNOFF_JOBS=4
 
 base-signoff: final
@@ -179,7 +179,9 @@ eco-logic: eco-synth final south
 # routed and repaired incrementally, filled and written to GDS in
 # build/eco/OUTLINE (flow/eco/eco_route.mk). The frozen table of each ECO
 # level names the gates that the cone copy removed; eco-frozen writes it
-# again and fails if it differs from the committed one.
+# again and fails if it differs from the committed one. The fillers that
+# gave way to the ECO's cells and to the spares are not named, because the
+# frozen check counts no filler and fails on a name that matches no change.
 ECO_LAYOUT = $(MAKE) -C flow/eco -f eco_route.mk BUILD=$(abspath $(BUILD))
 
 .PHONY: eco eco-frozen eco-own-checks
@@ -196,39 +198,40 @@ eco-frozen: eco-logic
 	cmp $(ECO_BUILD)/txp_south_osd_frozen.toml eco/txp_south_osd_frozen.toml
 
 # ECO SIGN-OFF
-# Whole sign-off of each ECO level and its own checks: the scan shift run
-# through every chain and the four-state reset run on the ECO's netlist, and
-# the reports and hand-off views of each outline's build, made from the ECO's
-# layout. The reduced outline's ECO views are held to the base ECO's, and
-# both to release 1.0's pin order.
-ECO_REPORTS = $(MAKE) -C flow BUILD=$(abspath $(ECO_BUILD))/$(1) $(if $(filter south,$(1)),VARIANT=south) \
+# Whole sign-off of each ECO level and its own checks: the four-state reset
+# run of the patched RTL, the scan shift run through every chain, the
+# four-state reset run and the spare report on the netlist and layout with
+# spares (SPARE CELLS below), and the reports and hand-off views of each
+# outline's build with spares. The reduced outline's ECO views are held to
+# the base ECO's, and both to release 1.0's pin order.
+ECO_REPORTS = $(MAKE) -C flow BUILD=$(abspath $(SPARE_BUILD))/$(1) $(if $(filter south,$(1)),VARIANT=south) \
   HANDOFF_DIR=$(abspath $(BUILD))/handoff_$(2) HANDOFF_WORK=$(abspath $(BUILD))/handoff_$(2)_work \
   $(if $(filter south,$(1)),HANDOFF_REFERENCE=$(abspath $(BUILD))/handoff_osd \
-  HANDOFF_REFERENCE_BUILD=$(abspath $(ECO_BUILD))/base)
+  HANDOFF_REFERENCE_BUILD=$(abspath $(SPARE_BUILD))/base)
 
 .PHONY: osd-signoff south-osd-signoff osd-own-checks south-osd-own-checks
-osd-own-checks: eco
+osd-own-checks: spares
 	$(MAKE) -f tools/sim.mk reset-x RESET_X_RTL_DIR=$(abspath $(ECO_SRC)) RESET_X_DIR=$(abspath $(BUILD))/reset_x/eco_rtl
-	$(ECO_LAYOUT) checks OUTLINE=base
+	$(SPARE_LAYOUT) checks report OUTLINE=base
 	$(call ECO_REPORTS,base,osd) clock-report measure lu-windows handoff gated-registers
 	$(call ECO_REPORTS,base,osd) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_osd/parasitics
 	$(call ECO_REPORTS,base,osd) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_osd
 
-south-osd-own-checks: eco
-	$(ECO_LAYOUT) checks OUTLINE=south
+south-osd-own-checks: spares
+	$(SPARE_LAYOUT) checks report OUTLINE=south
 	$(call ECO_REPORTS,south,south_osd) clock-report measure lu-windows handoff gated-registers
 	$(call ECO_REPORTS,south,south_osd) test-nets worst-paths unit-picture \
 	  REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south_osd/parasitics
 	$(call ECO_REPORTS,south,south_osd) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south_osd
 
-osd-signoff: eco
+osd-signoff: spares
 	status=0; \
 	$(SIGNOFF) run $(OSD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_osd || status=1; \
 	$(MAKE) eco-frozen || status=1; \
 	$(MAKE) osd-own-checks || status=1; \
 	exit $$status
 
-south-osd-signoff: eco
+south-osd-signoff: spares
 	status=0; \
 	$(SIGNOFF) run $(SOUTH_OSD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_south_osd || status=1; \
 	$(MAKE) south-osd-own-checks || status=1; \

@@ -1,20 +1,22 @@
-# Release 1.2: the OSD window as a functional ECO on the routed base layout
+# Release 1.2: the OSD window as a functional ECO on the routed reduced layout
 # of release 1.1. The design is the patched copy that make eco-src writes.
+# From release 1.3 the layout carries the spare cells of make spares.
 include = ["signoff/txp.limits.toml", "signoff/txp_common.toml", "signoff/power_sources.toml",
   "eco/txp_south_osd_frozen.toml"]
 design = "eco/design.json"
 
 [files]
 synth = "build/eco/synth/txp.v"
-def = "build/eco/south/final.def"
-gds = "build/eco/south/final.gds"
+def = "build/spares/south/final.def"
+gds = "build/spares/south/final.gds"
 
 # ECO SIZE
 # The frozen table (eco/txp_south_osd_frozen.toml) starts from release 1.1's routed
 # layout of this outline, holds ports, pins, pin order, outline and the place
 # of every start cell, and names the gates that the cone copy removed. The
 # patch adds 489 cells (95 flops); clock leaves, tree leaves and repair
-# buffers add about 160 more.
+# buffers add about 160 more. The spare stage adds 510 spares and 170 tie
+# cells in 34 clusters, so the bound on added cells grows by 680.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -25,7 +27,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 1480
 
 [[goal]]
 figure = "cells_removed"
