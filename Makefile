@@ -315,7 +315,7 @@ eco-ci: eco-synth
 SPARE_BUILD = $(BUILD)/spares
 SPARE_LAYOUT = $(MAKE) -C flow/spares -f spares.mk BUILD=$(abspath $(BUILD))
 
-.PHONY: spares spares-report
+.PHONY: spares spares-report spares-picture
 spares: eco
 	$(SPARE_LAYOUT) layout OUTLINE=base
 	$(SPARE_LAYOUT) layout OUTLINE=south
@@ -323,6 +323,10 @@ spares: eco
 spares-report: spares
 	$(SPARE_LAYOUT) report OUTLINE=base
 	$(SPARE_LAYOUT) report OUTLINE=south
+
+# Both outlines side by side in build/spares/spares.png, spares by kind
+spares-picture: spares
+	$(SPARE_LAYOUT) picture
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \

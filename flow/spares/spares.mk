@@ -4,7 +4,7 @@ OUTLINE ?= base
 DIR = $(BUILD)/spares/$(OUTLINE)
 
 .DEFAULT_GOAL := layout
-.PHONY: place layout report checks
+.PHONY: place layout report checks picture
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -86,3 +86,13 @@ report: $(REPORT_DEF)
 checks: $(DIR)/final.v
 	$(MAKE) -C $(ROOT) -f tools/sim.mk scan-check SCAN_NETLIST=$(DIR)/final.v SCAN_DIR=$(BUILD)/scan_check/spares_$(OUTLINE)
 	$(MAKE) -C $(ROOT) -f tools/sim.mk reset-x RESET_X_NETLIST=$(DIR)/final.v RESET_X_DIR=$(BUILD)/reset_x/spares_$(OUTLINE)
+
+# PICTURE
+# Both outlines side by side, with the spares drawn by kind
+PICTURE_PNG ?= $(BUILD)/spares/spares.png
+picture: $(BUILD)/spares/base/final.def $(BUILD)/spares/south/final.def spare_picture.py
+	rm -f $(PICTURE_PNG)
+	SPARE_PICTURE_DEFS="$(BUILD)/spares/base/final.def $(BUILD)/spares/south/final.def" \
+	  SPARE_PICTURE_TITLES="base outline,reduced outline" SPARE_PICTURE_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  SPARE_PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen timeout 600 klayout -zz -r spare_picture.py
+	test -s $(PICTURE_PNG)
