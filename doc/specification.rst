@@ -1207,8 +1207,13 @@ die, 330 by 333 um in the base outline, less the 6 points inside the notch.
 Each cluster is placed in the free rows nearest its point, where filler
 cells give way and no other cell moves, and a point over an SRAM takes the
 nearest free rows beside it. The reduced outline has the same points, less
-none, since its lowest row of points lies above its cut. No logic cell is
-then further than about 240 um from a spare of every master. The figure of
+none, since its lowest row of points lies above its cut. The two lowest rows
+of points lie over SRAM rows, so their clusters stand in the rows beside
+them, with spares up to 90 um along rows and columns from their point in
+the base outline and 160 um in the reduced one, and the channel between
+those SRAM rows is then the farthest from a spare. No logic cell is further
+than 280 um in a straight line (390 um along rows and columns) from a spare
+of every master. The figure of
 each layout is measured by the spare report (``make spares-report``).
 
 Every input of a spare is tied low by ``sg13g2_tielo`` cells of its own
