@@ -241,7 +241,9 @@ def main():
     changes = []
     if options.start:
         _start_units, start_components, start_nets = read_def(options.start)
-        filler = lambda master: PHYSICAL.match(master) and "antenna" not in master
+        def filler(master):
+            return PHYSICAL.match(master) and "antenna" not in master
+
         moved = [name for name, value in start_components.items()
                  if not filler(value[0]) and name in components and components[name] != value]
         removed = [name for name, value in start_components.items() if not filler(value[0]) and name not in components]
@@ -252,10 +254,10 @@ def main():
         rerouted = sorted(name for name, value in start_nets.items() if name in nets and nets[name][2] != value[2])
         repinned = sorted(name for name, value in start_nets.items()
                           if name in nets and sorted(nets[name][0]) != sorted(value[0]))
-        for kind, names in (("moved", moved), ("removed", removed), ("added that are no spares", strange),
-                            ("with other pins", repinned)):
+        for kind, names in (("cells of the start moved", moved), ("cells of the start removed", removed),
+                            ("cells added that are no spares", strange), ("nets of the start with other pins", repinned)):
             if names:
-                problems.append(f"{len(names)} cells or nets of the start {kind}, first {names[0]}")
+                problems.append(f"{len(names)} {kind}, first {names[0]}")
         changes = [
             f"start {options.start}",
             f"cells added {len(added) - fillers_added} (spares and ties), fillers removed {fillers_removed}, "
