@@ -328,6 +328,146 @@ spares-report: spares
 spares-picture: spares
 	$(SPARE_LAYOUT) picture
 
+# METAL-ONLY ECO OF RELEASE 1.3
+# Release 1.2's patches and then the hard key's, applied to a copy of their
+# own in build/metal/src, so that build/eco/src and txp_osd stay as in
+# release 1.2.
+METAL_BUILD = $(BUILD)/metal
+METAL_SRC = $(METAL_BUILD)/src
+METAL_PATCHES = $(ECO_PATCHES) $(wildcard $(addprefix eco/metal/,rtl.patch model.patch bench.patch cases.patch))
+
+.PHONY: metal-src metal-synth
+metal-src:
+	mkdir -p $(METAL_SRC)
+	work=$$(mktemp -d $(METAL_BUILD)/src.XXXXXX) && \
+	cp -r rtl model tb tests $$work/ && \
+	for patch in $(METAL_PATCHES); do \
+	  patch -p1 -s -N --no-backup-if-mismatch -d $$work < $$patch || { rm -rf $$work; exit 1; }; \
+	done && \
+	rsync -rc --delete $$work/ $(METAL_SRC)/ && rm -rf $$work
+
+METAL_SYNTH_DIR = $(abspath $(METAL_BUILD))/synth
+METAL_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(abspath $(METAL_SRC))/rtl/%,$(RTL_FILES))
+
+metal-synth: metal-src
+	$(MAKE) synth SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+
+# METAL-ONLY ECO LAYOUT
+# Each outline's layout with spares takes the hard key in Via1 to Metal4
+# alone (flow/metal/metal.mk): resynthesis, the register check, the cone
+# copy mapped onto spare masters and bound to free spares, equivalence
+# before routing, the changed nets routed with every other wire held, GDS,
+# and timing before and after.
+METAL_LAYOUT = $(MAKE) -C flow/metal -f metal.mk BUILD=$(abspath $(BUILD))
+
+.PHONY: metal metal-logic
+metal-logic: metal-synth spares
+	$(METAL_LAYOUT) registers
+	$(METAL_LAYOUT) logic equiv OUTLINE=base
+	$(METAL_LAYOUT) logic equiv OUTLINE=south
+
+metal: metal-logic
+	$(METAL_LAYOUT) layout OUTLINE=base
+	$(METAL_LAYOUT) layout OUTLINE=south
+
+# METAL-ONLY ECO SIGN-OFF
+# Whole sign-off of each metal level with its own checks, as for the ECO
+# levels of release 1.2. The reduced outline's views are held to the base's,
+# and both to release 1.0's pin order.
+METAL_CONFIG = signoff/txp_metal.toml
+SOUTH_METAL_CONFIG = signoff/txp_south_metal.toml
+METAL_REPORTS = $(MAKE) -C flow BUILD=$(abspath $(METAL_BUILD))/$(1) $(if $(filter south,$(1)),VARIANT=south) \
+  HANDOFF_DIR=$(abspath $(BUILD))/handoff_$(2) HANDOFF_WORK=$(abspath $(BUILD))/handoff_$(2)_work \
+  $(if $(filter south,$(1)),HANDOFF_REFERENCE=$(abspath $(BUILD))/handoff_metal \
+  HANDOFF_REFERENCE_BUILD=$(abspath $(METAL_BUILD))/base)
+
+.PHONY: metal-signoff south-metal-signoff metal-own-checks south-metal-own-checks
+metal-own-checks: metal
+	$(MAKE) -f tools/sim.mk reset-x RESET_X_RTL_DIR=$(abspath $(METAL_SRC)) RESET_X_DIR=$(abspath $(BUILD))/reset_x/metal_rtl
+	$(METAL_LAYOUT) checks OUTLINE=base
+	$(call METAL_REPORTS,base,metal) clock-report measure lu-windows handoff gated-registers
+	$(call METAL_REPORTS,base,metal) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_metal/parasitics
+	$(call METAL_REPORTS,base,metal) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_metal
+
+south-metal-own-checks: metal
+	$(METAL_LAYOUT) checks OUTLINE=south
+	$(call METAL_REPORTS,south,south_metal) clock-report measure lu-windows handoff gated-registers
+	$(call METAL_REPORTS,south,south_metal) test-nets worst-paths unit-picture \
+	  REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south_metal/parasitics
+	$(call METAL_REPORTS,south,south_metal) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south_metal
+
+metal-signoff: metal
+	status=0; \
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_metal || status=1; \
+	$(MAKE) metal-own-checks || status=1; \
+	exit $$status
+
+south-metal-signoff: metal
+	status=0; \
+	$(SIGNOFF) run $(SOUTH_METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_south_metal || status=1; \
+	$(MAKE) south-metal-own-checks || status=1; \
+	exit $$status
+
+# METAL-ONLY ECO BENCH
+# The bench patched for the hard key on the hard-key RTL in build/metal/src,
+# with the runs that eco/metal/design.json gives, in Verilator and in the
+# four-state simulator. A run fails the target unless it ends with BENCH
+# PASS and exit 0. As for the ECO bench, the files are taken from METAL_SRC,
+# so that a bad-input case can build its own copy with one more patch.
+METAL_DESIGN = $(abspath eco/metal/design.json)
+METAL_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") \
+  for run in json.load(open("eco/metal/design.json"))["bench"]["plusargs"]))')
+METAL_BENCH_FILES = $(addprefix $(abspath $(METAL_SRC))/,$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+METAL_BENCH = $(MAKE) --no-print-directory -C tb DESIGN=$(METAL_DESIGN) RTL_FILES="$(METAL_RTL_FILES)" \
+  BENCH_FILES="$(METAL_BENCH_FILES)" BUILD=$(abspath $(METAL_BUILD))/bench
+
+.PHONY: metal-bench metal-bench-simulator metal-lockstep
+metal-bench: metal-src
+	$(METAL_BENCH) verilator RUNS="$(METAL_RUNS)"
+
+metal-bench-simulator: metal-src
+	$(METAL_BENCH) simulator RUNS="$(METAL_RUNS)"
+
+# LOCKSTEP WITH RELEASE 1.2
+# The hard-key RTL is the bench's txp, and release 1.2's patched RTL
+# (build/eco/src, every module prefixed with release_) runs beside it in
+# every run of the patched bench. Every output is compared on every clock,
+# except out_data on the pairs that the model names as ramp pairs of window
+# blocks, which differ by design and which the model checks on the hard-key
+# RTL. The wrapper is the patched copy of tb/lockstep/txp.sv, which takes
+# that flag from the bench. A prefixed file is written again only when its
+# text changes, so that the simulator is not rebuilt for nothing.
+METAL_LOCKSTEP = $(abspath $(METAL_BUILD))/lockstep
+METAL_LOCKSTEP_RUNS = $(METAL_RUNS)
+METAL_RELEASE = $(addprefix $(METAL_LOCKSTEP)/release/,$(notdir $(RTL_FILES)))
+
+metal-lockstep: eco-src metal-src
+	mkdir -p $(METAL_LOCKSTEP)/release
+	for file in $(notdir $(RTL_FILES)); do \
+	  sed -E 's/\btxp(_[a-z_]+)?\b/release_&/g' $(ECO_SRC)/rtl/$$file > $(METAL_LOCKSTEP)/release/$$file.new || exit 1; \
+	  cmp -s $(METAL_LOCKSTEP)/release/$$file.new $(METAL_LOCKSTEP)/release/$$file \
+	    && rm $(METAL_LOCKSTEP)/release/$$file.new || mv $(METAL_LOCKSTEP)/release/$$file.new $(METAL_LOCKSTEP)/release/$$file; \
+	done
+	grep -q 'compared with release 1.2' $(METAL_SRC)/tb/lockstep/txp.sv || { echo "no lockstep wrapper of release 1.3 in $(METAL_SRC)"; exit 1; }
+	$(MAKE) --no-print-directory -C tb lockstep DESIGN=$(METAL_DESIGN) RTL_DIR=$(abspath $(METAL_SRC)) RTL_FILES="$(METAL_RTL_FILES)" \
+	  BENCH_FILES="$(METAL_BENCH_FILES)" LOCKSTEP_DIR=$(METAL_LOCKSTEP) LOCKSTEP_RELEASE="$(METAL_RELEASE)" \
+	  LOCKSTEP_RTL="$(filter-out %/txp.sv,$(METAL_RTL_FILES)) $(METAL_LOCKSTEP)/txp_next.sv $(METAL_RELEASE) $(abspath $(METAL_SRC))/tb/lockstep/txp.sv" \
+	  RUNS="$(METAL_LOCKSTEP_RUNS)"
+
+# METAL-ONLY ECO IN CONTINUOUS INTEGRATION
+# txp_metal's sources, bench and mutants, the reduced outline's sources,
+# the lockstep with release 1.2 and both early runs on the resynthesized
+# netlist. The two metal levels share design and bench, so the bench runs
+# once.
+.PHONY: metal-ci
+metal-ci: metal-synth
+	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_metal_ci
+	$(SIGNOFF) run $(SOUTH_METAL_CONFIG) --only lock,design --out $(BUILD)/signoff_south_metal_ci
+	$(MAKE) metal-lockstep
+	$(SIGNOFF) run $(METAL_CONFIG) --early $(METAL_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_metal_early
+	$(SIGNOFF) run $(SOUTH_METAL_CONFIG) --early $(METAL_SYNTH_DIR)/txp.v --out $(BUILD)/signoff_south_metal_early
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
-	  $(ECO_BUILD) $(SPARE_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
+	  $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(BUILD)/signoff_osd_ci $(BUILD)/signoff_south_osd_ci $(BUILD)/signoff_osd_early $(BUILD)/signoff_south_osd_early
