@@ -23,9 +23,9 @@ export SPARE_DIR = $(DIR)
 export SPARE_START_DB = $(START)/final.odb
 
 # SPARE CLUSTERS
-# One cluster of 15 spares at each point of an 8 x 5 grid over the base
+# One cluster of 24 spares at each point of an 8 x 5 grid over the base
 # outline's die. Every input is tied low by a tie cell of its own cluster
-# with at most 7 loads, within the kit's fanout limit of 8.
+# with at most 7 loads, one below the kit's fanout limit of 8.
 BASE_DEF = $(BUILD)/eco/base/final.def
 export SPARE_FRAME := $(shell awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
   /^DIEAREA/ { left = right = $$3; bottom = top = $$4; \
@@ -33,8 +33,8 @@ export SPARE_FRAME := $(shell awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
   if ($$(i + 1) < bottom) bottom = $$(i + 1); if ($$(i + 1) > top) top = $$(i + 1) } \
   print left / units, bottom / units, right / units, top / units; exit }' $(BASE_DEF) 2>/dev/null)
 export SPARE_GRID = 8 5
-export SPARE_CLUSTER = sg13g2_sdfrbpq_1:2 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_1:2 sg13g2_a21oi_1:1 \
-  sg13g2_o21ai_1:1 sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_buf_4:1 sg13g2_dlygate4sd3_1:1 sg13g2_antennanp:1
+export SPARE_CLUSTER = sg13g2_sdfrbpq_1:2 sg13g2_nand2_1:4 sg13g2_nor2_1:4 sg13g2_inv_1:4 sg13g2_a21oi_1:2 \
+  sg13g2_o21ai_1:2 sg13g2_mux2_1:2 sg13g2_xor2_1:1 sg13g2_buf_4:1 sg13g2_dlygate4sd3_1:1 sg13g2_antennanp:1
 export SPARE_TIE = sg13g2_tielo
 export SPARE_TIE_LOADS = 7
 export SPARE_LAYERS = Metal2-Metal4
@@ -66,10 +66,24 @@ $(DIR)/final.odb $(DIR)/final.def $(DIR)/final.v &: $(DIR)/1_placed.odb $(DIR)/s
   $(ROOT)/flow/modes.tcl
 	rm -f $(DIR)/final.odb $(DIR)/final.def $(DIR)/final.v
 	$(ROUTE_TOOL) spares_route.tcl $(call session_log,final)
-	grep -E '^(TIME|TIMING|  (slow|fast|shift_slow|shift_fast) |Tie|Endpoints|  (setup|hold) |Antenna|Fillers)' $(DIR)/final.log
+	grep -E '^(TIME|TIMING|  (slow|fast|shift_slow|shift_fast) |Tie|Output|Endpoints|  (setup|hold) |Antenna|Fillers)' $(DIR)/final.log
+
+# ROUTER CHECKS
+# The router's DRC, antenna and wiring checks of the whole layout, output
+# stubs included, as the metal-only ECO runs them on its result. The wiring
+# check may count only the stubs' dead ends that the route stage wrote.
+$(DIR)/stub_check/routed_check.txt: $(DIR)/final.def $(ROOT)/flow/metal/route_check.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	ln -s ../final.def $(@D)/routed.def
+	METAL_DIR=$(@D) $(ROUTE_TOOL) $(ROOT)/flow/metal/route_check.tcl $(call session_log,stub_check)
+	cat $@
+	ends=$$(awk '$$1 == "dead_ends" { print $$2 }' $(DIR)/stubs.txt); \
+	  awk -v ends=$${ends:-none} '$$1 == "layout_wiring" ? $$2 != ends : $$2 != 0 { faults++ } END { exit faults > 0 }' $@ \
+	  || { mv $@ $(@D)/routed_check.failed; exit 1; }
 
 # GDS
-$(DIR)/final.gds: $(DIR)/final.def $(ROOT)/flow/eco/eco_gds.py
+$(DIR)/final.gds: $(DIR)/final.def $(DIR)/stub_check/routed_check.txt $(ROOT)/flow/eco/eco_gds.py
 	python3 $(ROOT)/flow/eco/eco_gds.py $(DIR) $(call session_log,final_gds)
 
 # SPARE REPORT
