@@ -18,16 +18,36 @@ class Failure(Exception):
 
 # LEF
 def read_lef(paths):
-    """Macro name to (width, height, is_block, {pin: direction})."""
+    """Macro name to (width, height, is_block, {pin: direction}); via name to
+    {layer: [rect]}; routing layer to wire width, all in microns."""
     macros = {}
+    vias = {}
+    widths = {}
     for path in paths:
         macro = None
         pin = None
+        via = None
+        layer = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
                 if not words:
                     continue
+                if words[0].upper() == "VIA" and len(words) > 1 and macro is None:
+                    via = words[1]
+                    vias[via] = collections.defaultdict(list)
+                elif via is not None:
+                    if words[0] == "LAYER":
+                        layer = words[1]
+                    elif words[0] == "RECT" and layer:
+                        vias[via][layer].append(tuple(float(word) for word in words[1:5]))
+                    elif words[0] == "END" and len(words) > 1 and words[1] == via:
+                        via = None
+                    continue
+                if words[0] == "LAYER" and macro is None and len(words) > 1:
+                    layer = words[1]
+                elif words[0] == "WIDTH" and macro is None and layer and layer not in widths:
+                    widths[layer] = float(words[1])
                 if words[0] == "MACRO":
                     macro = words[1]
                     macros[macro] = [0.0, 0.0, False, {}]
@@ -47,7 +67,45 @@ def read_lef(paths):
                     pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
-    return macros
+    return macros, vias, widths
+
+
+def shapes(routing, units, vias, widths):
+    """Rectangles in microns of a net's routing, as (layer, x1, y1, x2, y2),
+    and its vias as (name, x, y)."""
+    rects, placed = [], []
+    for path in re.split(r"\bNEW\b|\bROUTED\b", routing):
+        match = re.match(r"\s*(\w+)\s+(.*?)\s*;?\s*$", path, flags=re.S)
+        if not match:
+            continue
+        layer, body = match.groups()
+        points = []
+        for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)", body):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+        half = widths.get(layer, 0.0) / 2
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            rects.append((layer, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+        patch = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", body)
+        name = re.search(r"\)\s+([A-Za-z]\w*)\s*$", body)
+        if patch and points:
+            x, y = points[-1]
+            dx1, dy1, dx2, dy2 = (int(value) / units for value in patch.groups())
+            rects.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+        elif name and points and name.group(1) in vias:
+            x, y = points[-1]
+            placed.append((name.group(1), x, y))
+            for via_layer, boxes in vias[name.group(1)].items():
+                rects += [(via_layer, x + x1, y + y1, x + x2, y + y2) for x1, y1, x2, y2 in boxes]
+    return rects, placed
+
+
+def area(rect):
+    return max(0.0, rect[3] - rect[1]) * max(0.0, rect[4] - rect[2])
+
+
+def overlap(first, second):
+    return (first[0], max(first[1], second[1]), max(first[2], second[2]), min(first[3], second[3]), min(first[4], second[4]))
 
 
 # DEF
@@ -121,11 +179,12 @@ def main():
     parser.add_argument("--tie", required=True, help="tie cell master")
     parser.add_argument("--tie-loads", type=int, required=True, help="most inputs on one tie net")
     parser.add_argument("--layers", required=True, help="routing layers of the tie nets, such as Metal2-Metal4")
+    parser.add_argument("--landing-area", type=float, default=0.144, help="least Metal2 area of an output stub, um2")
     parser.add_argument("--start", help="DEF of the layout before the spares, for the changes")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    macros = read_lef(options.lef)
+    macros, vias, widths = read_lef(options.lef)
     units, components, nets = read_def(options.definition)
     recipe = {}
     for word in options.cluster.split():
@@ -174,6 +233,7 @@ def main():
     allowed = {f"Metal{level}" for level in range(low, high + 1)} | {f"Via{level}" for level in range(low - 1, high)}
     tie_layers = collections.Counter()
     tie_nets = set()
+    stubs = {}
     for cluster, found in clusters.items():
         for master, names in found.items():
             for name in names:
@@ -189,8 +249,13 @@ def main():
                             problems.append(f"input {pin} of {name} is on {net}, which no tie cell of {cluster} drives")
                         else:
                             tie_nets.add(net)
-                    elif net is not None and (master != options.tie or not net.startswith(cluster + "_")):
-                        problems.append(f"output {pin} of {name} drives {net}")
+                    elif master == options.tie:
+                        if net is None or not net.startswith(cluster + "_low_"):
+                            problems.append(f"tie {name} drives {net or 'nothing'}, no tie net of {cluster}")
+                    elif net != f"{name}_out":
+                        problems.append(f"output {pin} of {name} is on {net or 'no net'}, not on its stub {name}_out")
+                    else:
+                        stubs[net] = name
     for net in sorted(tie_nets):
         pins, layers, routing = nets[net]
         loads = [pin for pin in pins if components.get(pin[0], ("",))[0] != options.tie]
@@ -204,6 +269,72 @@ def main():
         if outside:
             problems.append(f"tie net {net} has wiring on {', '.join(outside)}")
         tie_layers.update(layers)
+
+    # OUTPUT STUBS
+    # A stub net holds its spare's output pin alone, exactly one Via1 inside
+    # the cell and Metal2 of at least the minimum area, and no other net's
+    # Metal2 or Metal3 wire lies over its landing.
+    landings = {}
+    for net, name in sorted(stubs.items()):
+        pins, _layers, routing = nets[net]
+        rects, placed = shapes(routing, units, vias, widths)
+        master, x, y, orient = components[name]
+        width, height = macros[master][0:2]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        cell = ("", x / units, y / units, x / units + width, y / units + height)
+        metal2 = [rect for rect in rects if rect[0] == "Metal2"]
+        wires = [rect for rect in metal2 if rect not in
+                 [("Metal2", vx + x1, vy + y1, vx + x2, vy + y2) for via, vx, vy in placed for x1, y1, x2, y2 in vias[via]["Metal2"]]]
+        if len(pins) != 1:
+            problems.append(f"stub {net} has {len(pins)} pins")
+        if len(placed) != 1 or not placed[0][0].startswith("Via1") \
+                or not (cell[1] <= placed[0][1] <= cell[3] and cell[2] <= placed[0][2] <= cell[4]):
+            problems.append(f"stub {net} has not exactly one Via1 on its pin: {[via for via, *_ in placed]}")
+        elif len(wires) != 1 or {rect[0] for rect in rects} != {"Metal1", "Via1", "Metal2"}:
+            problems.append(f"stub {net} has other wiring than one Via1 and one Metal2 wire")
+        else:
+            pad = next(rect for rect in metal2 if rect not in wires)
+            landing = area(wires[0]) + area(pad) - area(overlap(wires[0], pad))
+            if landing < options.landing_area - 1e-6:
+                problems.append(f"stub {net} has {landing:.3f} um2 of Metal2, less than {options.landing_area}")
+            landings[net] = wires[0]
+
+    # Other nets' wiring on the landings: Metal2 there is a fault, Metal3 over
+    # part of one is counted, and Metal3 over all of one is a fault too,
+    # since it leaves the landing reachable from Metal2 alone.
+    buckets = collections.defaultdict(list)
+    for net, rect in landings.items():
+        buckets[(int(rect[1] // 10), int(rect[2] // 10))].append((net, rect))
+    metal3 = collections.defaultdict(list)
+    for net, (_pins, _layers, routing) in nets.items():
+        if not routing or net in landings:
+            continue
+        for rect in shapes(routing, units, vias, widths)[0]:
+            if rect[0] not in ("Metal2", "Metal3"):
+                continue
+            for i in range(int(rect[1] // 10) - 1, int(rect[3] // 10) + 1):
+                for j in range(int(rect[2] // 10) - 1, int(rect[4] // 10) + 1):
+                    for stub, landing in buckets.get((i, j), []):
+                        cover = overlap(rect, landing)
+                        if cover[3] > cover[1] and cover[4] > cover[2]:
+                            if rect[0] == "Metal2":
+                                problems.append(f"{net} has Metal2 on the landing of {stub}")
+                            else:
+                                metal3[stub].append(cover)
+    under_metal3 = 0
+    for stub, covers in metal3.items():
+        landing = landings[stub]
+        upright = landing[4] - landing[2] > landing[3] - landing[1]
+        spans = sorted((cover[2], cover[4]) if upright else (cover[1], cover[3]) for cover in covers)
+        reach = landing[2] if upright else landing[1]
+        for low, high in spans:
+            if low > reach + 1e-6:
+                break
+            reach = max(reach, high)
+        if reach >= (landing[4] if upright else landing[3]) - 1e-6:
+            under_metal3 += 1
+            problems.append(f"other nets' Metal3 lies over the whole landing of {stub}")
 
     # REACH
     # Straight and Manhattan distance from the centre of every logic cell to
@@ -267,7 +398,9 @@ def main():
         ]
 
     # REPORT
-    lines = [f"layout {options.definition}", f"clusters {len(clusters)}, tie nets {len(tie_nets)}", "",
+    lines = [f"layout {options.definition}",
+             f"clusters {len(clusters)}, tie nets {len(tie_nets)}, output stubs {len(stubs)}",
+             f"stub landings with other nets' Metal3 over part {len(metal3) - under_metal3}, over all {under_metal3}", "",
              f"{'master':<22} {'spares':>6} {'farthest logic cell, um':>24} {'manhattan, um':>14}  cell"]
     for master in masters:
         if master in reach:

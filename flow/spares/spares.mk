@@ -90,7 +90,7 @@ $(DIR)/final.gds: $(DIR)/final.def $(DIR)/stub_check/routed_check.txt $(ROOT)/fl
 REPORT_DEF ?= $(DIR)/final.def
 REPORT_OUT ?= $(DIR)/spare_report.txt
 report: $(REPORT_DEF)
-	python3 spare_report.py $(REPORT_DEF) --start $(START)/final.def $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) \
+	python3 spare_report.py $(REPORT_DEF) --start $(START)/final.def $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) \
 	  --cluster "$(SPARE_CLUSTER)" --tie $(SPARE_TIE) --tie-loads $(SPARE_TIE_LOADS) --layers $(SPARE_LAYERS) \
 	  --out $(REPORT_OUT)
 

@@ -95,7 +95,8 @@ elapsed "detailed route"
 # area of 0.144 um2. The wire goes first where the router's Metal2 left the
 # via, else along the other directions or across the via, and is taken only
 # where it keeps 0.21 um (0.24 um from wide metal) from every other net's
-# Metal2, the other stubs included. The rest of the join goes, and the output takes a net of
+# Metal2, the other stubs included, and where it can, only where other nets'
+# Metal3 leaves part of it free. The rest of the join goes, and the output takes a net of
 # its own named after its cell, so that a later connection lands on that
 # Metal2 and draws no new Via1.
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -144,13 +145,15 @@ dict for {cluster members} $outputs {
   }
 }
 set metal2_boxes {}
-proc add_box { owner box } {
-  global near bucket metal2_boxes
+set metal3_boxes {}
+proc add_box { owner box { layer metal2_boxes } } {
+  global near bucket
+  upvar #0 $layer boxes
   lassign $box x1 y1 x2 y2
   for { set i [expr { $x1 / $bucket }] } { $i <= $x2 / $bucket } { incr i } {
     for { set j [expr { $y1 / $bucket }] } { $j <= $y2 / $bucket } { incr j } {
       if { [dict exists $near $i,$j] } {
-        dict lappend metal2_boxes $i,$j [list $owner {*}$box]
+        dict lappend boxes $i,$j [list $owner {*}$box]
       }
     }
   }
@@ -188,10 +191,44 @@ foreach net [$block getNets] {
       }
     } elseif { [[$shape getTechLayer] getName] eq "Metal2" } {
       add_box $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    } elseif { [[$shape getTechLayer] getName] eq "Metal3" } {
+      add_box $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] metal3_boxes
     }
   }
 }
 elapsed "metal2 index"
+
+# A landing is shut in where other nets' Metal3 wires lie over the whole of
+# it, since a later route can then reach it only along Metal2.
+proc shut_in { box } {
+  global metal3_boxes bucket
+  lassign $box x1 y1 x2 y2
+  set upright [expr { $y2 - $y1 > $x2 - $x1 }]
+  set spans {}
+  for { set i [expr { $x1 / $bucket }] } { $i <= $x2 / $bucket } { incr i } {
+    for { set j [expr { $y1 / $bucket }] } { $j <= $y2 / $bucket } { incr j } {
+      if { ![dict exists $metal3_boxes $i,$j] } {
+        continue
+      }
+      foreach other [dict get $metal3_boxes $i,$j] {
+        lassign $other name ox1 oy1 ox2 oy2
+        if { $ox1 < $x2 && $ox2 > $x1 && $oy1 < $y2 && $oy2 > $y1 } {
+          lappend spans [expr { $upright ? [list [expr { max($oy1, $y1) }] [expr { min($oy2, $y2) }]] \
+                                  : [list [expr { max($ox1, $x1) }] [expr { min($ox2, $x2) }]] }]
+        }
+      }
+    }
+  }
+  set reach [expr { $upright ? $y1 : $x1 }]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if { $low > $reach } {
+      break
+    }
+    set reach [expr { max($reach, $high) }]
+  }
+  return [expr { $reach >= ($upright ? $y2 : $x2) }]
+}
 
 proc clear { owner boxes } {
   global metal2_boxes bucket spacing wide_spacing wide
@@ -223,6 +260,7 @@ proc clear { owner boxes } {
 set stubs 0
 set dead_ends 0
 set turned 0
+set shut 0
 set directions {{0 1} {0 -1} {1 0} {-1 0}}
 foreach net $join_nets {
   set vias {}
@@ -295,17 +333,22 @@ foreach net $join_nets {
       }
     }
     set chosen {}
-    foreach candidate $candidates {
-      lassign $candidate dx dy low high
-      set x1 [expr { $x + $dx * $low }]
-      set y1 [expr { $y + $dy * $low }]
-      set x2 [expr { $x + $dx * $high }]
-      set y2 [expr { $y + $dy * $high }]
-      set boxes [via_boxes $via $x $y Metal2]
-      lappend boxes [list [expr { min($x1, $x2) - $half_width }] [expr { min($y1, $y2) - $half_width }] \
-                       [expr { max($x1, $x2) + $half_width }] [expr { max($y1, $y2) + $half_width }]]
-      if { [clear ${name}_out $boxes] } {
-        set chosen [list $x1 $y1 $x2 $y2]
+    foreach pass {open any} {
+      foreach candidate $candidates {
+        lassign $candidate dx dy low high
+        set x1 [expr { $x + $dx * $low }]
+        set y1 [expr { $y + $dy * $low }]
+        set x2 [expr { $x + $dx * $high }]
+        set y2 [expr { $y + $dy * $high }]
+        set wire_box [list [expr { min($x1, $x2) - $half_width }] [expr { min($y1, $y2) - $half_width }] \
+                        [expr { max($x1, $x2) + $half_width }] [expr { max($y1, $y2) + $half_width }]]
+        set boxes [concat [via_boxes $via $x $y Metal2] [list $wire_box]]
+        if { [clear ${name}_out $boxes] && ($pass eq "any" || ![shut_in $wire_box]) } {
+          set chosen [list $x1 $y1 $x2 $y2]
+          break
+        }
+      }
+      if { $chosen ne "" } {
         break
       }
     }
@@ -314,6 +357,9 @@ foreach net $join_nets {
     }
     if { $candidate ne [list {*}$best 0 $landing] } {
       incr turned
+    }
+    if { $pass eq "any" } {
+      incr shut
     }
     foreach box $boxes {
       add_box ${name}_out $box
@@ -347,7 +393,8 @@ foreach net $join_nets {
   }
   odb::dbNet_destroy $net
 }
-puts "Output stubs: $stubs, $turned of them turned away from the router's Metal2"
+puts "Output stubs: $stubs, $turned of them turned away from the router's Metal2,\
+ $shut under other nets' Metal3 along their whole length"
 
 # The wiring check counts a dead end at each stub's Via1 and at each end of
 # its Metal2 wire away from the via.
