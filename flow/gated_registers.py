@@ -248,8 +248,18 @@ def main():
 
     # SPARES
     # A spare register whose clock is tied low in its own cluster is held,
-    # and every other input must be tied there too. One with a live clock is
-    # in use, is counted with its unit and may have no input left on a tie.
+    # every other input must be tied there too, and its output may drive
+    # nothing: its net, such as the spare's own _out stub, holds its pin
+    # alone. One with a live clock is in use, is counted with its unit and
+    # may have no input left on a tie.
+    uses = {}
+    for _cell_name, connections in instances.values():
+        for net in connections.values():
+            uses[net] = uses.get(net, 0) + 1
+    for net in inputs:
+        uses[net] = uses.get(net, 0) + 1
+    for source in assigns.values():
+        uses[source] = uses.get(source, 0) + 1
     spare_ties = {}
     for name, (cell_name, connections) in instances.items():
         if name.startswith(SPARE) and cells[cell_name]['kind'] == 'tie low' and cells[cell_name]['output'] in connections:
@@ -268,6 +278,10 @@ def main():
             raise Failure(f'spare {name}: clock {connections.get(cell["clock"], "unconnected")} is live but '
                           f'{", ".join(tied)} still tied')
         if cell['clock'] in tied:
+            read = [connections[pin] for pin, direction in cell['directions'].items()
+                    if direction == 'output' and pin in connections and uses.get(connections[pin], 0) > 1]
+            if read:
+                raise Failure(f'spare {name}: held, but its output {read[0]} is read')
             held.add(name)
 
     # Registers by unit

@@ -32,12 +32,30 @@ def main():
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    cells, _aliases = read_netlist(options.netlist)
+    cells, aliases = read_netlist(options.netlist)
     models = read_models(options.models)
     spares = sorted(name for name in cells if name.startswith(SPARE))
     if not spares:
         print(f"no spare cell in {options.netlist}: no monitor")
         return 0
+
+    # UNUSED OUTPUTS
+    # A spare's output drives nothing: its net, the spare's own _out stub,
+    # holds that pin alone. Ties are the drivers of their nets.
+    uses = {}
+    for _cell, pins in cells.values():
+        for net in pins.values():
+            uses[net] = uses.get(net, 0) + 1
+    for net in aliases.values():
+        uses[net] = uses.get(net, 0) + 1
+    for name in spares:
+        cell, pins = cells[name]
+        if cell not in models or cell.endswith("tielo"):
+            continue
+        for pin in models[cell]["output"]:
+            if uses.get(pins.get(pin), 0) > 1:
+                print(f"FAIL {name}: output {pin} drives {pins[pin]}, which other pins or ports read", file=sys.stderr)
+                return 1
 
     # CHECKS
     # Every input must be 0 and every output known, and the outputs of flops

@@ -1,6 +1,7 @@
 #!/bin/sh
 # The checks that count flops must fail on a spare flop with an input left
-# untied and on one whose clock pin is moved to a clock net of the design.
+# untied, on one whose clock pin is moved to a clock net of the design, and
+# on one whose output stub another spare's input reads.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-$root/build/spares/base/final.v}
@@ -15,9 +16,10 @@ fi
 # BAD COPIES
 # untied: the spare flop's D pin is left open
 # clocked: its CLK pin joins the first leaf net of the pix_clk tree
+# read: input A of a NAND spare of the same cluster moves to its output stub
 work=$root/build/spare_checks_bad
 rm -rf "$work"
-mkdir -p "$work/untied" "$work/clocked"
+mkdir -p "$work/untied" "$work/clocked" "$work/read"
 python3 - "$netlist" "$work" "$spare" <<'PYTHON' || exit 1
 import re
 import sys
@@ -34,6 +36,13 @@ for case, pin, net in (("untied", "D", None), ("clocked", "CLK", leaf.group(0)))
         sys.exit(f"{case}: pin {pin} of {spare} not found")
     print(f"{case}: {spare} ({pins.split(chr(10))[0]} ...)")
     open(f"{work}/{case}/final.v", "w").write(text[:match.start(1)] + pins + text[match.end(1):])
+stub = re.search(r"\.Q\((\S+?)\)", match.group(1))
+nand = re.search(r"sg13g2_nand2_1 " + spare.rsplit("_", 2)[0] + r"_nand2_0 \((.*?)\);", text, flags=re.S)
+if not stub or not stub.group(1).endswith("_out") or not nand:
+    sys.exit(f"read: no output stub of {spare} or no NAND spare beside it")
+pins = re.sub(r"\.A\([^)]*\)", f".A({stub.group(1)})", nand.group(1), count=1)
+print(f"read: {stub.group(1)} on input A of {spare.rsplit('_', 2)[0]}_nand2_0")
+open(f"{work}/read/final.v", "w").write(text[:nand.start(1)] + pins + text[nand.end(1):])
 PYTHON
 
 # CHECKS
@@ -47,7 +56,7 @@ expect_failure() {
   fi
 }
 
-for case in untied clocked; do
+for case in untied clocked read; do
   copy=$work/$case/final.v
   check=scan-check log=$work/$case/scan.log
   expect_failure make -s -C "$root" -f tools/sim.mk scan-check SCAN_NETLIST="$copy" SCAN_DIR="$work/$case/scan"
