@@ -1,7 +1,8 @@
 #!/bin/sh
 # The spare report must fail on a layout that lacks one spare of a master,
-# on one with a spare input cut from its tie, and on one whose tie net has
-# a wire on Metal5.
+# on one with a spare input cut from its tie, on one whose tie net has a
+# wire on Metal5, on one whose output stub lost its Via1, and on one whose
+# stub landing is shorter than the Metal2 minimum area allows.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 outline=${1:-base}
@@ -40,10 +41,19 @@ write("untied", re.sub(r"\( spare_05_nand2_0 B \)", "", text, count=1))
 
 # metal5: a tie net of cluster 05 gets a short wire on Metal5
 write("metal5", re.sub(r"(- spare_05_low_0 [^;]*?\+ ROUTED )", r"\1Metal5 ( 1000000 1000000 ) ( 1001000 * )\n      NEW ", text, count=1, flags=re.S))
+
+# novia: the output stub of a NAND spare of cluster 05 loses its Via1
+write("novia", re.sub(r"(- spare_05_nand2_1_out [^;]*?)\n\s*NEW Metal1 \( \d+ \d+ \) Via1_\w+", r"\1", text, count=1, flags=re.S))
+
+# short: its Metal2 landing is cut to 0.2 um
+def shorten(match):
+    x, y, end, rest = match.groups()
+    return f"{match.group(0)[:match.start(3) - match.start(0)]}{int(x) + (200 if int(end) > int(x) else -200)}{rest}"
+write("short", re.sub(r"- spare_05_nand2_1_out [^;]*?ROUTED Metal2 \( (\d+) (\d+) \) \( (\d+)( \* \))", shorten, text, count=1, flags=re.S))
 PYTHON
 
 # CHECKS
-for case in missing untied metal5; do
+for case in missing untied metal5 novia short; do
   if make -s -C "$root/flow/spares" -f spares.mk report BUILD="$root/build" OUTLINE="$outline" \
       REPORT_DEF="$work/$case.def" REPORT_OUT="$work/$case.txt" > "$work/$case.log" 2>&1; then
     echo "$case: the spare report passed the bad layout"
