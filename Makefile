@@ -305,13 +305,14 @@ eco-ci: eco-synth
 
 # SPARE CELLS
 # Spare clusters in the base layers of both ECO layouts, written to
-# build/spares/OUTLINE by flow/spares/spares.mk: 15 spares at each point of
+# build/spares/OUTLINE by flow/spares/spares.mk: 24 spares at each point of
 # an 8 x 5 grid, placed in free rows with every cell of release 1.2 locked,
 # every input tied low in its own cluster, the tie nets routed on Metal2 to
-# Metal4 alone, the rows filled again and the GDS merged. The spare report
-# checks each cluster, its ties and their wiring against the ECO layout, and
-# gives the distance from every logic cell to the nearest spare of each
-# master. Both fail the target on a fault.
+# Metal4 alone, every output given a stub of one Via1 and a Metal2 landing,
+# the router's checks run, the rows filled again and the GDS merged. The
+# spare report checks each cluster, its ties, stubs and their wiring against
+# the ECO layout, and gives the distance from every logic cell to the
+# nearest spare of each master. Both fail the target on a fault.
 SPARE_BUILD = $(BUILD)/spares
 SPARE_LAYOUT = $(MAKE) -C flow/spares -f spares.mk BUILD=$(abspath $(BUILD))
 

@@ -1167,9 +1167,9 @@ Spare cells
 From release 1.3 both ECO layouts carry spare cells in their base layers, so
 that a late fix can be made in the metal layers alone once the base masks
 are made. A production block usually keeps 1 to 3% of its cells as spares.
-We keep 510 spares, 1.6% of the 31,349 placed cells of release 1.2's base
-layout, in 34 clusters of 15, and 170 tie cells hold their inputs, so the
-stage adds 680 cells (2.2%). They serve no function until a fix uses them,
+We keep 816 spares, 2.6% of the 31,349 placed cells of release 1.2's base
+layout, in 34 clusters of 24, and 272 tie cells hold their inputs, so the
+stage adds 1,088 cells (3.5%). They serve no function until a fix uses them,
 which is the one exception to every cell serving the function.
 
 .. list-table:: One spare cluster
@@ -1183,17 +1183,17 @@ which is the one exception to every cell serving the function.
      - the design's only flop: a new register or pipeline stage, with reset
        and a scan input
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
+     - 4 each
      - any function, in two levels
    * - ``sg13g2_inv_1``
-     - 2
+     - 4
      - polarity
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 1 each
+     - 2 each
      - the commonest complex gates of the netlist, one AND-OR level in one
        cell
    * - ``sg13g2_mux2_1``
-     - 1
+     - 2
      - a load enable in front of a flop
    * - ``sg13g2_xor2_1``
      - 1
@@ -1208,6 +1208,13 @@ which is the one exception to every cell serving the function.
      - 1
      - antenna repair of a new net
 
+The mix follows what a fix of a few endpoints maps onto. The hard key of
+release 1.3 takes 5 ``a21oi``, 4 ``nor2``, 3 ``nand2``, 3 ``inv``, one
+``o21ai`` and 2 flops, which three neighbouring clusters hold. With one
+``a21oi`` a cluster, as first planned, the same fix was spread over five
+clusters up to about 600 um apart, and its held-wire route left DRC
+violations and took nets up to Metal5.
+
 The clusters sit at the points of a grid of 8 columns by 5 rows over the
 die, 330 by 333 um in the base outline, less the 6 points inside the notch.
 Each cluster is placed in the free rows nearest its point, where filler
@@ -1215,19 +1222,46 @@ cells give way and no other cell moves, and a point over an SRAM takes the
 nearest free rows beside it. The reduced outline has the same points, less
 none, since its lowest row of points lies above its cut. The two lowest rows
 of points lie over SRAM rows, so their clusters stand in the rows beside
-them, with spares up to 90 um along rows and columns from their point in
-the base outline and 160 um in the reduced one, and the channel between
-those SRAM rows is then the farthest from a spare. No logic cell is further
-than 280 um in a straight line (390 um along rows and columns) from a spare
-of every master. The figure of
-each layout is measured by the spare report (``make spares-report``).
+them, with spares up to 90 um from their point in the base outline and
+160 um in the reduced one, and the channel between those SRAM rows is then
+the farthest from a spare. No logic cell is further than 280 um in a
+straight line (390 um along rows and columns) from a spare of every master.
+The spare report (``make spares-report``) measures it for each layout:
+
+.. list-table:: Largest distance from a logic cell to the nearest spare
+   :header-rows: 1
+
+   * - Outline
+     - Straight, um
+     - Along rows and columns, um
+     - Master
+   * - base
+     - 277.1
+     - 387.4
+     - ``sg13g2_dlygate4sd3_1``
+   * - reduced
+     - 258.6
+     - 361.3
+     - ``sg13g2_xor2_1``
 
 Every input of a spare is tied low by ``sg13g2_tielo`` cells of its own
-cluster, at most 7 loads each, so 5 tie cells serve a cluster. A spare flop
-therefore sits with ``D``, ``SCD`` and ``SCE`` low (scan enable off), its
-clock ``CLK`` low and ``RESET_B`` low, held in reset with ``Q`` at 0. The tie
-nets are routed on Metal2 to Metal4 only, so that a later fix can cut them
-without touching Metal5. Spare outputs drive nothing.
+cluster, at most 7 loads each, one below the kit's fanout limit of 8, so 8
+tie cells serve the 53 inputs of a cluster. A spare flop therefore sits with
+``D``, ``SCD`` and ``SCE`` low (scan enable off), its clock ``CLK`` low and
+``RESET_B`` low, held in reset with ``Q`` at 0. The tie nets are routed on
+Metal2 to Metal4 only, so that a later fix can cut them without touching
+Metal5.
+
+Every spare output (``Y``, ``X`` or ``Q``) is on a net of its own, named
+after its cell with ``_out`` (``spare_07_nand2_1_out``), which drives
+nothing. Its wiring is exactly one Via1 on the output pin and one Metal2
+wire from that via, 0.49 um long (0.54 um where the wire runs across the
+via), so that with the via's pad the Metal2 meets its minimum area of
+0.144 um2. The landing keeps the Metal2 spacing to every other net, and no
+other net's Metal3 lies over the whole of it. A later fix then reaches the
+output from Metal2 or Via2 and draws no new Via1, which would change Metal1
+and Via1 in the layer comparison. An input needs no stub, because its Via1
+on the tie net moves with the pin to its new net.
 
 A spare flop taken into use is clocked from the same clock net as its
 pipeline neighbours, through a leaf that has room within the fanout limit
@@ -1236,17 +1270,18 @@ by metal between two ``pix_clk`` flops of the chain, as the flops of release
 1.2 did. Its ``SCE`` then joins ``scan_en``.
 
 Every spare and tie cell is named ``spare_`` followed by its cluster and
-role (``spare_07_nand2_1``, ``spare_07_tie_2``), and so are the tie nets.
-A spare is unused while every input is on a ``spare_`` tie net and its
-output drives nothing. The project's own checks that count flops (the
-scan-chain check, the registers behind a clock gate and the four-state
-reset run) report the unused spares apart by this prefix, hold each to its
-tied state, and fail on anything else. A spare in use keeps its name and
-is counted as a register of the design.
+role (``spare_07_nand2_1``, ``spare_07_tie_2``), and so are the tie nets
+and output stubs. A spare is unused while every input is on a ``spare_``
+tie net and its output drives nothing, that is, its net holds its output
+pin alone. The project's own checks that count flops (the scan-chain check,
+the registers behind a clock gate and the four-state reset run) report the
+unused spares apart by this prefix, hold each to its tied state, and fail
+on anything else. A spare in use keeps its name and is counted as a
+register of the design.
 
 The layouts with spares are the ones that go to the base masks, so the
 ECO levels of release 1.2 (``txp_osd``, ``txp_south_osd``) are signed off
-on them, with their size goals grown by the 680 cells.
+on them, with their size goals grown by the 1,088 cells.
 
 Metal-only ECO (release 1.3)
 ============================

@@ -15,8 +15,8 @@ gds = "build/spares/south/final.gds"
 # layout of this outline, holds ports, pins, pin order, outline and the place
 # of every start cell, and names the gates that the cone copy removed. The
 # patch adds 489 cells (95 flops); clock leaves, tree leaves and repair
-# buffers add about 160 more. The spare stage adds 510 spares and 170 tie
-# cells in 34 clusters, so the bound on added cells grows by 680.
+# buffers add about 160 more. The spare stage adds 816 spares and 272 tie
+# cells in 34 clusters, so the bound on added cells grows by 1,088.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -27,7 +27,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1480
+max = 1888
 
 [[goal]]
 figure = "cells_removed"
