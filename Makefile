@@ -119,17 +119,27 @@ own-checks: final
 	$(MAKE) -C flow test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff/parasitics
 	$(MAKE) -C flow power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff
 
-# Both outlines and both whole runs: the base and the reduced outline are laid
-# out side by side once the base is placed, since the reduced outline starts
-# from the base's placed netlist. Each outline's whole run and own checks then
-# run side by side with the other's, on SIGNOFF_JOBS cores each. Any failure
-# fails the target, after both have ended. SIGNOFF_FLAGS=--release holds the
-# release bars.
+# Every level: the base and the reduced outline are laid out side by side
+# once the base is placed, since the reduced outline starts from the base's
+# placed netlist. The whole runs and own checks of txp and txp_south then
+# run on 5 cores each beside the ECO stages (release 1.2's ECO, the spares
+# and the metal-only ECO, one after the other), and the four ECO levels
+# follow on 3 cores each, so that the machine's 15 cores are never
+# oversubscribed. Any failure fails the target, after every part has ended.
+# SIGNOFF_FLAGS=--release holds the release bars.
 SIGNOFF_FLAGS ?=
 signoff: place
 	$(MAKE) -k -j2 final south
+	status=0; \
+	$(MAKE) -k -j3 base-signoff south-signoff eco-stages SIGNOFF_JOBS=5 || status=1; \
+	$(MAKE) -k -j4 osd-signoff south-osd-signoff metal-signoff south-metal-signoff SIGNOFF_JOBS=3 || status=1; \
+	exit $$status
+
+.PHONY: eco-stages
+eco-stages:
+	$(MAKE) eco
 	$(MAKE) spares
-	$(MAKE) -k -j4 base-signoff south-signoff osd-signoff south-osd-signoff SIGNOFF_JOBS=4
+	$(MAKE) metal
 
 base-signoff: final
 	status=0; \
