@@ -48,14 +48,28 @@ def main():
             uses[net] = uses.get(net, 0) + 1
     for net in aliases.values():
         uses[net] = uses.get(net, 0) + 1
+    # A spare whose inputs have all left the tie nets and whose output is
+    # read is in use: it is logic of the design and is not held. A spare
+    # between the two states fails.
+    in_use = []
     for name in spares:
         cell, pins = cells[name]
         if cell not in models or cell.endswith("tielo"):
             continue
-        for pin in models[cell]["output"]:
-            if uses.get(pins.get(pin), 0) > 1:
-                print(f"FAIL {name}: output {pin} drives {pins[pin]}, which other pins or ports read", file=sys.stderr)
-                return 1
+        tied = [pin for pin in models[cell]["input"] if pins.get(pin, "").startswith(SPARE)]
+        read = [pin for pin in models[cell]["output"] if uses.get(pins.get(pin), 0) > 1]
+        if not tied and read:
+            in_use.append(name)
+            continue
+        for pin in read:
+            print(f"FAIL {name}: output {pin} drives {pins[pin]}, which other pins or ports read", file=sys.stderr)
+            return 1
+        if len(tied) != len(models[cell]["input"]):
+            print(f"FAIL {name}: only {len(tied)} of its inputs are on tie nets", file=sys.stderr)
+            return 1
+    if in_use:
+        print(f"spare monitor: {len(in_use)} spares in use, not held: {' '.join(in_use)}")
+    spares = [name for name in spares if name not in in_use]
 
     # CHECKS
     # Every input must be 0 and every output known, and the outputs of flops
