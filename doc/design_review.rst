@@ -598,3 +598,151 @@ had only the requirements and the changed specification and interface note
      - Goals on cells added, removed and moved; the locked limits, the
        power goal included, apply to the workload with a window.
      - sign-off of both ECO levels
+
+Metal-only ECO of release 1.3
+=============================
+
+The plan of the spare cells and the hard key was reviewed before it was
+started (M1 to M7), and the changed specification was then read by a
+reviewer who had only the requirements and the specification (G1 to G11).
+``txp_metal`` and ``txp_south_metal`` are the metal levels, and ``hardkey``
+names the patched bench's runs of the hard key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Release 1.2's ECO stage destroys and reroutes whole nets on Metal2
+       to Metal5, repairs, resizes, legalizes, adds diodes and refills, so
+       a metal level built with it fails its frozen base and kept layers.
+     - serious
+     - A stage of its own: only the changed nets are routed, on Metal2 to
+       Metal4, with every other wire held, and no repair, legalization,
+       diode or fill command runs.
+     - ``signoff run --only frozen`` and the whole runs of both metal
+       levels
+   * - M2
+     - Unused spare flops are on no chain and have their clock on a tie
+       cell, which the scan-chain check and the clock-gate report fail.
+     - serious
+     - Spares carry the ``spare_`` prefix, and the checks that count
+       flops report them apart, hold each to its tied state and fail on
+       anything else; a spare in use is design logic.
+     - those checks on all six layouts, reports of releases 1.1 and 1.2
+       unchanged (R31), and ``tests/cases/spare_checks_bad.sh``
+   * - M3
+     - Six levels at four threads each overload the machine, and the
+       mutants' deep rerun times out.
+     - serious
+     - ``txp`` and ``txp_south`` sign off beside the ECO stages, then the
+       four ECO levels at a thread count within the cores, with
+       ``patience`` where needed.
+     - the release run of release 1.3
+   * - M4
+     - CI's 20 minutes cannot rest on a faster clock-gate model, since the
+       locked wrapper instantiates the kit's cell.
+     - serious
+     - Each identical bench once, the mutants of each distinct design
+       pinned from the start, and the measured time recorded with what
+       holds it above 20 minutes.
+     - the timed CI run on a clean clone
+   * - M5
+     - The hard key's two flags are on the free tree, not on a gated net,
+       and a metal-only change cannot resize a leaf to balance it.
+     - minor
+     - Each flag takes a free-tree leaf with room, and its arrival and
+       hold are reported.
+     - the stage's timing report; hold at both corners in both metal
+       levels
+   * - M6
+     - Lockstep on window-off runs only compares nothing that changed.
+     - minor
+     - Lockstep over every run, masking ``out_data`` only on the pairs
+       that the model names as ramp pixels of window blocks.
+     - ``make metal-lockstep`` and its bad input
+   * - M7
+     - Extending release 1.2's patched copy would rebuild ``txp_osd`` with
+       the hard key in new cells.
+     - minor
+     - The hard key's patches have a copy, synthesis folder and design
+       file of their own.
+     - ``txp_osd``'s netlist equal to release 1.2's (``make eco-synth``
+       unchanged)
+   * - G1
+     - Read literally, the force keyed window blocks on lines beyond
+       ``HEIGHT``, with ``ENABLE = 0`` and after an alignment error.
+     - serious
+     - The force applies only to pairs that release 1.2 keys; the flag
+       includes ``OSD_ENABLE``.
+     - the ``hardkey`` run's cases; ``make metal-lockstep``
+   * - G2
+     - Metal1 was a kept layer while changed nets were said to be routed
+       whole.
+     - serious
+     - The flow draws no Metal1 wire; a net that only gains a pin keeps
+       its wiring; kept layers are judged before the whole run.
+     - ``signoff run --only frozen`` of both metal levels
+   * - G3
+     - A used spare flop under its spare name seemed to break name-based
+       checks, and a rename would count as a removed and an added cell.
+     - serious
+     - Spares keep their names; both proofs pair registers by function;
+       an unused spare is one whose inputs are all on tie nets.
+     - the stage's equivalence proof; sign-off's ``equiv`` and ``rtl``
+   * - G4
+     - The reset and ``scan_en`` branches had no fanout rule.
+     - minor
+     - Each branch that a new flop joins must have room within 8.
+     - sign-off's electrical check of both metal levels
+   * - G5
+     - The distance claim of 240 um does not hold beside the notch's west
+       edge (277 um on the ideal grid).
+     - minor
+     - The figure is taken from the spare report of each layout: 277 um in
+       the base and 259 um in the reduced outline, in the statistics
+       channel between SRAM rows 1 and 2 (R31). No cluster was added.
+     - ``make spares-report``
+   * - G6
+     - One ``a21oi``, ``o21ai`` and ``mux2`` a cluster make a fix of a few
+       bits span four or five clusters.
+     - minor
+     - Seen on the first pass: the hard key's five ``a21oi`` were bound
+       over five clusters and the route failed. Clusters now hold 24
+       spares, two or four of each logic master, and the hard key binds
+       within three clusters (R31, R32).
+     - the metal stage's binding report and route
+   * - G7
+     - A new sink moves the other sinks of its leaf, and the scan hops
+       carry hold risk in ``shift``.
+     - minor
+     - Every sink of a changed leaf is reported before and after, and the
+       hold of both hops in ``shift``.
+     - the stage's timing report; sign-off's slack check
+   * - G8
+     - Metal fill was not addressed.
+     - minor
+     - The layouts carry no metal fill shapes, so none is cut or added.
+     - documentation
+   * - G9
+     - The layouts with spares, which go to the base masks, had no
+       sign-off of their own.
+     - minor
+     - ``txp_osd`` and ``txp_south_osd`` sign off on them.
+     - the whole runs of both ECO levels with spares
+   * - G10
+     - The scan and reset runs were not repeated on the metal layouts.
+     - minor
+     - They are, on both outlines.
+     - ``make metal-own-checks`` and ``south-metal-own-checks``
+   * - G11
+     - The count left out the 170 tie cells, and spares serve no function.
+     - minor
+     - 680 cells (2.2%) are stated, and spares are the one exception to
+       every cell serving the function.
+     - documentation
