@@ -514,8 +514,9 @@ had only the requirements and the changed specification and interface note
      - A frozen placement of every release 1.1 cell contradicts the removal
        of dead gates and the refill of filler cells.
      - serious
-     - Removed gates and the fillers that give way are named under the
-       frozen table's exceptions, with their reason.
+     - Removed gates are named under the frozen table's exceptions, with
+       their reason. The frozen check counts no filler, so the fillers
+       that give way need no entry (R31 found an entry for one failing).
      - sign-off's frozen check of both ECO levels
    * - F4
      - One flag for three fetched blocks.

@@ -1157,9 +1157,10 @@ One scripted stage serves both outlines:
 The scan shift run through every chain, the chain-length check and the
 four-state reset run are repeated on both ECO layouts. Pins, pin order,
 outline and the placement of every cell of release 1.1 are held by the
-``[frozen]`` table of each ECO level, which names the gates removed and the
-filler cells that gave way. The ECO levels also bound the cells added and
-removed and allow no start cell to move.
+``[frozen]`` table of each ECO level, which names the gates removed. The
+frozen check counts no filler cell, so the fillers that gave way are not
+named (a table that named one failed, R31). The ECO levels also bound the
+cells added and removed and allow no start cell to move.
 
 Spare cells
 ===========
