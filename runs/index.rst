@@ -314,3 +314,26 @@ holds the figures of the last recorded whole run of each outline.
      - \-
      - \-
      - \-
+   * - R31 spare cells
+     - 979f549
+     - 34 clusters of 24 spares, 272 ties and 782 output stubs in both ECO
+       layouts, no cell moved; frozen, slack, electrical, placement,
+       routing, antenna and DRC of txp_osd passed on them
+     - +0.516 (reduced +0.070)
+     - 0
+     - +0.089 (reduced +0.090)
+     - 0
+     - 0
+     - 657,256 (reduced 669,381)
+   * - R32 metal-only ECO and ECO levels
+     - f457469
+     - hard key on 18 spares per outline, routed on Metal2 to Metal4 with
+       Metal1, Via1 and Via4 up unchanged; SIGNOFF PASS txp_osd,
+       txp_south_osd, txp_metal and txp_south_metal (whole runs, not at the
+       release bars)
+     - +0.516 (reduced +0.070)
+     - 0
+     - +0.083 (reduced +0.092)
+     - 0
+     - 0
+     - 657,256 (reduced 669,381)
