@@ -1220,8 +1220,8 @@ The clusters sit at the points of a grid of 8 columns by 5 rows over the
 die, 330 by 333 um in the base outline, less the 6 points inside the notch.
 Each cluster is placed in the free rows nearest its point, where filler
 cells give way and no other cell moves, and a point over an SRAM takes the
-nearest free rows beside it. The reduced outline has the same points, less
-none, since its lowest row of points lies above its cut. The two lowest rows
+nearest free rows beside it. The reduced outline keeps all 34 points, since
+its lowest row of points lies above its cut. The two lowest rows
 of points lie over SRAM rows, so their clusters stand in the rows beside
 them, with spares up to 90 um from their point in the base outline and
 160 um in the reduced one, and the channel between those SRAM rows is then
@@ -1264,11 +1264,11 @@ output from Metal2 or Via2 and draws no new Via1, which would change Metal1
 and Via1 in the layer comparison. An input needs no stub, because its Via1
 on the tie net moves with the pin to its new net.
 
-A spare flop taken into use is clocked from the same clock net as its
-pipeline neighbours, through a leaf that has room within the fanout limit
-of 8, takes its reset from its domain's reset net, and enters a scan chain
-by metal between two ``pix_clk`` flops of the chain, as the flops of release
-1.2 did. Its ``SCE`` then joins ``scan_en``.
+A spare flop taken into use is clocked from the clock tree of its pipeline
+neighbours, through the nearest leaf of that tree that has room within the
+fanout limit of 8, takes its reset from its domain's reset tree, and enters
+a scan chain by metal between two ``pix_clk`` flops of the chain, as the
+flops of release 1.2 did. Its ``SCE`` then joins ``scan_en``.
 
 Every spare and tie cell is named ``spare_`` followed by its cluster and
 role (``spare_07_nand2_1``, ``spare_07_tie_2``), and so are the tie nets
@@ -1328,9 +1328,11 @@ One scripted stage serves both outlines:
   pins and the Via1 landings on them), so a changed net has no Metal1 wire
   to lose. Spares, leaves and taps are chosen so that no changed net had
   wiring on Metal5, Via4 or above, and a net that only gains a pin keeps
-  its wiring. A layer that still had to change is recorded with its cause,
-  and ``signoff run --only frozen`` judges the kept layers before the whole
-  run.
+  its wiring. A net cut down to one pin (the output of a replaced gate, a
+  tie net that lost its loads) keeps its pin's Via1 with a Metal2 landing
+  of minimum area. A layer that still had to change is recorded with its
+  cause, and ``signoff run --only frozen`` judges the kept layers before
+  the whole run.
 - The layouts carry no metal fill shapes (filler cells only, as since
   release 1.0), so no fill is cut or added.
 
