@@ -140,6 +140,24 @@ one for one. The own checks of the ECO levels (``make osd-own-checks`` and
 reduced outline's ECO views are held to the base ECO's, and the pin order
 of both to release 1.0's tables.
 
+Release 1.3
+===========
+
+Release 1.3 keys every pixel of an OSD window block hard (specification,
+section OSD window hard key). For integration it changes only
+``out_data`` on the two outer pixels of a window edge that meets an
+unprotected block, which release 1.2 blended by a quarter and three
+quarters. The register map, ports, pins, pin order, outline and supply pins
+stay as in release 1.2. The layouts carry 816 spare cells and 272 tie cells
+in their base layers, and the fix is drawn in Via1 to Metal4 alone, so a
+chip that has taken release 1.2's layouts with spares needs new masks for
+those six layers only. The views come from the metal levels ``txp_metal``
+(base) and ``txp_south_metal`` (reduced outline); their own checks (``make
+metal-own-checks`` and ``make south-metal-own-checks``) write them to
+``build/handoff_metal`` and ``build/handoff_south_metal``, with the same
+files and notes as below, the reduced outline's held to the base's and the
+pin order of both to release 1.0's tables.
+
 Hand-off views
 ==============
 

@@ -387,6 +387,9 @@ Where requests meet
      - reaches past it; blocks outside the frame are never keyed
    * - OSD window turned on or off between frames
      - changes exactly the next frame, rows 0 and 1 included
+   * - OSD window block beside an unprotected block (release 1.3)
+     - every pixel keyed hard; release 1.2 gave its two outer pixels the
+       ramp of a protected block
    * - ``pix_rst_n`` during a transfer
      - the link closes; words in both FIFOs and a partial packet are lost;
        the last inbound word accepted before ``vec_in_ready`` fell may be
