@@ -264,12 +264,34 @@ with little room left on a shared machine. The bench time above sets both
 parts, and within the locked files CI can only shorten them by giving the
 mutants more cores.
 
+Timed run with three designs
+----------------------------
+
+With ``txp_metal`` added (three sources lanes of 4 cores, the metal levels'
+synthesis and early runs in the layout lane and the lockstep with release
+1.2 in the bench lane), ``.ci/run`` ran once on a clean clone of commit
+9b87d2a with an empty ``HOME``, on a machine running nothing else of size.
+Every part passed, in 1,261 s (21 minutes)::
+
+    part                       cores   wall s    cpu s  result
+    signoff-ci-txp                 4     1139     4063  PASS
+    signoff-ci-txp_osd             4     1260     4201  PASS
+    signoff-ci-txp_metal           4     1214     4290  PASS
+    eco-lockstep                   1      368      361  PASS
+    metal-lockstep                 1      393      393  PASS
+    candidates                     1      317      330  PASS
+    CI PASS
+    CI wall 1261.14 s
+
+The three mutants checks hold CI about a minute above the requirements'
+20 minutes; the one-core lanes end within 14 minutes.
+
 What failed or went unchecked
 -----------------------------
 
-- The whole ``make ci`` was not run at once on 15 cores, since the machine
-  was shared. The total above is the longest of the lanes, each measured
-  pinned to its own cores.
+- With two designs the whole ``make ci`` was not run at once on 15 cores,
+  since the machine was shared; the total above is the longest of the
+  lanes, each measured pinned to its own cores. With three it was (above).
 - The cause of the mutants failure of R28 rests on the reasoning above,
   since its logs were gone.
 - The bench's cost was measured by run times alone. Verilator was not
