@@ -307,7 +307,8 @@ holds the figures of the last recorded whole run of each outline.
      - 09b9cb5
      - make ci in five pinned lanes on 15 cores: longest lane 853 s
        (sign-off of txp's sources with mutants), against 1,906 s with the
-       parts one after the other; txp_osd's mutants back in CI
+       parts one after the other; txp_osd's mutants back in CI; with
+       txp_metal, a clean clone passed in 1,261 s
      - \-
      - \-
      - \-
