@@ -226,7 +226,10 @@ kept every port register within 300 ps of the mean, the layout measurements
 passed (49.8% over the L in the base, 54.7% reduced; 32,437 and 32,818
 cells), the hand-off views agreed with one another and with release 1.0's
 332 pin shapes, and the test-net, worst-path and power-group reports were
-written (the power groups equal sign-off's figure). The hard key's bench
+written (the power groups equal sign-off's figure). LU.c and LU.c1 found
+no marker in any window of the four layouts (``make -C flow lu-windows``,
+48 windows of each base layout in 3,360 s and 40 of each reduced one in
+2,500 s, 3 jobs each, all four side by side). The hard key's bench
 passed its 12 runs in Verilator and in the four-state simulator, and
 ``make metal-lockstep`` passed every run with 1,170 (``osd``) and 1,218
 (workload) ramp pairs left out, none in the other runs; its two bad inputs
@@ -250,5 +253,4 @@ What failed or went unchecked
 - The four-state reset run of the metal layouts first failed on the spares
   in use; the spare monitor now passes a spare whose inputs have all left
   the tie nets and whose output is read, and still fails one in between.
-- Not run: the latch-up windows on the four layouts, and any run at the
-  release bars.
+- Not run: any run at the release bars.
