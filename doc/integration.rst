@@ -106,7 +106,9 @@ Clocks, resets and test
   through a synchronizer in each domain. Each must be held low for at least
   16 ``me_clk`` cycles, with both clocks running.
 - In ``shift`` both clock ports take the same 25 MHz tester clock, and
-  ``test_mode`` and ``scan_en`` are 1. There are 8 scan chains,
+  ``test_mode`` and ``scan_en`` are 1. In capture, ``pix_clk`` and
+  ``me_clk`` are pulsed in separate cycles, and ATPG defines them as two
+  clocks. There are 8 scan chains,
   ``scan_in[7:0]`` to ``scan_out[7:0]``, of 793 or 794 flops. Chain 0 ends
   with the ``me_clk`` flops behind a lockup latch.
 

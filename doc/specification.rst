@@ -115,7 +115,9 @@ Timing rules for the streams:
   source pairs for ``x``. The tolerance is zero. An interpolated line whose
   ``sol`` does not come exactly 64 clocks after a source ``sol`` (or whose
   ``sof`` does not come 64 clocks after a source ``sof``) sets
-  ``ALIGN_ERROR`` and passes through unprotected to its end.
+  ``ALIGN_ERROR`` and passes through unprotected to its end. Alignment is
+  judged from the first source ``sof`` after ``pix_rst_n`` is released.
+  Interpolated lines before it pass through without ``ALIGN_ERROR``.
 
 Pixel format
 ------------
@@ -538,7 +540,8 @@ Once per frame, within 512 clocks after the last pair of the last active
 line, the status word is offered to the outbound FIFO. It carries
 ``CONFIG_ERROR``, ``ALIGN_ERROR`` and ``DROPS`` (locked vectors dropped,
 saturating at 65,535). If the FIFO is full, the status word waits, and a
-waiting status word is replaced by the next one. The status word has
+waiting status word is replaced by the next one. A waiting word carries the
+fields as they stand when it enters the FIFO. The status word has
 priority over locked vectors. The three fields are sticky until
 ``pix_rst_n`` or a committed packet with ``CLEAR_STATUS = 1``.
 
