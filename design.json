@@ -1,20 +1,20 @@
 {
   "top": "txp",
   "files": [
-    "rtl/txp_sync.sv",
-    "rtl/txp_reset_sync.sv",
-    "rtl/txp_clock_gate.sv",
-    "rtl/txp_sram_sp.sv",
-    "rtl/txp_sram_tp.sv",
-    "rtl/txp_link.sv",
-    "rtl/txp_config.sv",
-    "rtl/txp_scroll.sv",
-    "rtl/txp_classify.sv",
-    "rtl/txp_source.sv",
-    "rtl/txp_window.sv",
-    "rtl/txp_stats.sv",
-    "rtl/txp_blend.sv",
-    "rtl/txp.sv"
+    "build/repair/src/rtl/txp_sync.sv",
+    "build/repair/src/rtl/txp_reset_sync.sv",
+    "build/repair/src/rtl/txp_clock_gate.sv",
+    "build/repair/src/rtl/txp_sram_sp.sv",
+    "build/repair/src/rtl/txp_sram_tp.sv",
+    "build/repair/src/rtl/txp_link.sv",
+    "build/repair/src/rtl/txp_config.sv",
+    "build/repair/src/rtl/txp_scroll.sv",
+    "build/repair/src/rtl/txp_classify.sv",
+    "build/repair/src/rtl/txp_source.sv",
+    "build/repair/src/rtl/txp_window.sv",
+    "build/repair/src/rtl/txp_stats.sv",
+    "build/repair/src/rtl/txp_blend.sv",
+    "build/repair/src/rtl/txp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,13 +44,13 @@
   "bench": {
     "top": "txp_tb",
     "files": [
-      "model/txp_model_pkg.sv",
-      "tb/txp_tb_scene_pkg.sv",
-      "tb/txp_tb.sv"
+      "build/repair/src/model/txp_model_pkg.sv",
+      "build/repair/src/tb/txp_tb_scene_pkg.sv",
+      "build/repair/src/tb/txp_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/repair/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -64,11 +64,12 @@
       "+test=config +seed=7",
       "+test=cadence +seed=8",
       "+test=reset_alone +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_min +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset_min +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=osd +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/txp_model_pkg.sv",
+  "model": "build/repair/src/model/txp_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",

@@ -166,11 +166,14 @@ test-nets:
 	  $(REPORT_TOOL) test_nets.tcl > $(TEST_NETS_DIR)/test_nets.log 2>&1 || { tail -30 $(TEST_NETS_DIR)/test_nets.log; exit 1; }
 	cat $(TEST_NETS_DIR)/test_nets.txt
 
+# Top RTL of design.json, for the names of the unit instances
+TOP_RTL = $(ROOT)/$(filter %/txp.sv,$(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
 # Registers of each unit, and how many take their clock through a clock gate
 GATED_NETLIST ?= $(BUILD)/final.v
 GATED_DIR ?= $(BUILD)/gated_registers
 gated-registers:
-	python3 gated_registers.py $(GATED_NETLIST) --rtl $(ROOT)/rtl/txp.sv --out $(GATED_DIR) \
+	python3 gated_registers.py $(GATED_NETLIST) --rtl $(TOP_RTL) --out $(GATED_DIR) \
 	  $(addprefix --liberty ,$(SLOW_LIB_FILES))
 
 # Worst setup paths of each clock at slow and worst hold paths at fast, and
@@ -204,7 +207,7 @@ UNIT_PNG ?= $(BUILD)/unit_picture.png
 unit-picture:
 	mkdir -p $(dir $(UNIT_PNG))
 	rm -f $(UNIT_PNG)
-	UNIT_DEF=$(UNIT_DEF) UNIT_PNG=$(UNIT_PNG) UNIT_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" UNIT_RTL=$(ROOT)/rtl/txp.sv \
+	UNIT_DEF=$(UNIT_DEF) UNIT_PNG=$(UNIT_PNG) UNIT_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" UNIT_RTL=$(TOP_RTL) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 klayout -zz -r unit_picture.py
 	test -s $(UNIT_PNG)
 

@@ -11,5 +11,5 @@ gds = "build/flow/final.gds"
 # more than the 40 s that the main bench has for all its runs.
 [[extra_bench]]
 top = "txp_tb"
-files = ["model/txp_model_pkg.sv", "tb/txp_tb_scene_pkg.sv", "tb/txp_tb.sv"]
+files = ["build/repair/src/model/txp_model_pkg.sv", "build/repair/src/tb/txp_tb_scene_pkg.sv", "build/repair/src/tb/txp_tb.sv"]
 plusargs = ["+test=deep +seed=12"]

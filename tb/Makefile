@@ -4,11 +4,13 @@ BUILD ?= $(PROJECT_ROOT)/build/bench
 THREADS ?= 4
 
 # SOURCES
-# The RTL list and the bench files come from design.json, so that these runs build what sign-off builds.
+# The RTL list, the bench files and the runs come from design.json, so that these runs build what sign-off
+# builds. RTL_DIR is the folder that holds the RTL's rtl/, so that a copy of the RTL can stand in for it.
 DESIGN = $(PROJECT_ROOT)/design.json
 json = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))')
-RTL_DIR ?= $(PROJECT_ROOT)
-RTL_FILES ?= $(addprefix $(RTL_DIR)/,$(call json,d["files"]))
+DESIGN_FILES = $(call json,d["files"])
+RTL_DIR ?= $(abspath $(PROJECT_ROOT)/$(dir $(firstword $(DESIGN_FILES)))..)
+RTL_FILES ?= $(addprefix $(RTL_DIR)/rtl/,$(notdir $(DESIGN_FILES)))
 BENCH_FILES = $(addprefix $(PROJECT_ROOT)/,$(call json,d["bench"]["files"]))
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -22,18 +24,8 @@ MODELS = $(SRAM_MODELS) $(CELL_MODELS)
 # One word a run, its plusargs separated by commas; +period_ns is added last, as sign-off does.
 PERIOD_NS = 7.212
 comma = ,
-RUNS = \
-  test=workload,seed=1 \
-  test=logo,seed=2 \
-  test=ticker,seed=3 \
-  test=menu,seed=4 \
-  test=tall,seed=11 \
-  test=random,seed=23 \
-  test=backpressure,seed=6 \
-  test=config,seed=7 \
-  test=cadence,seed=8 \
-  test=reset_alone,seed=9,verilator+rand+reset+2,verilator+seed+9 \
-  test=reset_min,seed=10,verilator+rand+reset+2,verilator+seed+10
+RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") \
+  for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 # Frames of 848 lines reach history memory 3 and take far longer than the main runs, so they run apart from
 # them, as sign-off's extra bench.
 EXTRA_RUNS = test=deep,seed=12
@@ -99,6 +91,7 @@ extra-simulator:
 # ONE SCROLL CANDIDATE
 # The copy is taken from RTL_DIR, so that a bad-input case can hand in its own RTL.
 CANDIDATE_RTL = $(BUILD)/rtl_candidates1
+CANDIDATE_FILES = $(addprefix $(CANDIDATE_RTL)/rtl/,$(notdir $(RTL_FILES)))
 candidate_rtl = rm -rf $(CANDIDATE_RTL) && mkdir -p $(CANDIDATE_RTL) && cp -r $(RTL_DIR)/rtl $(CANDIDATE_RTL)/rtl \
   && sed -i 's/^  parameter int SCROLL_CANDIDATES = 2$$/  parameter int SCROLL_CANDIDATES = 1/' $(CANDIDATE_RTL)/rtl/txp.sv \
   && grep -q '^  parameter int SCROLL_CANDIDATES = 1$$' $(CANDIDATE_RTL)/rtl/txp.sv \
@@ -107,12 +100,12 @@ candidate_rtl = rm -rf $(CANDIDATE_RTL) && mkdir -p $(CANDIDATE_RTL) && cp -r $(
 candidates:
 	@$(candidate_rtl)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) verilator RUNS="$(CANDIDATE_RUNS)" \
-	  RTL_DIR=$(CANDIDATE_RTL) VERILATOR_DIR=$(BUILD)/verilator_candidates1
+	  RTL_DIR=$(CANDIDATE_RTL) RTL_FILES="$(CANDIDATE_FILES)" VERILATOR_DIR=$(BUILD)/verilator_candidates1
 
 candidates-simulator:
 	@$(candidate_rtl)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) simulator RUNS="$(CANDIDATE_RUNS)" \
-	  RTL_DIR=$(CANDIDATE_RTL) SIM_DIR=$(BUILD)/simulator_candidates1
+	  RTL_DIR=$(CANDIDATE_RTL) RTL_FILES="$(CANDIDATE_FILES)" SIM_DIR=$(BUILD)/simulator_candidates1
 
 # LOCKSTEP WITH RELEASE 1.0
 # The bench's runs drive a txp that holds the current RTL (its top renamed

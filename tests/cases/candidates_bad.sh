@@ -5,11 +5,15 @@
 # change in a scratch folder and passes only if the bench fails there.
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# The design's RTL, the patched copy that design.json names
+make -s -C "$root" repair-src > /dev/null
+rtl=$root/$(cd "$root" && python3 -c 'import json, os; print(os.path.dirname(json.load(open("design.json"))["files"][0]))')
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-cp -r "$root/rtl" "$work/rtl"
+cp -r "$rtl" "$work/rtl"
 sed -i "s/ && word_bins\[i\].bin != 8'd128//" "$work/rtl/txp_scroll.sv"
-if cmp -s "$root/rtl/txp_scroll.sv" "$work/rtl/txp_scroll.sv"; then
+if cmp -s "$rtl/txp_scroll.sv" "$work/rtl/txp_scroll.sv"; then
   echo "candidates_bad: the zero-bin exclusion was not found in txp_scroll.sv"
   exit 1
 fi

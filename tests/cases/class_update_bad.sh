@@ -7,13 +7,17 @@
 # the check's own message in both.
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# The design's RTL, the patched copy that design.json names
+make -s -C "$root" repair-src > /dev/null
+rtl=$root/$(cd "$root" && python3 -c 'import json, os; print(os.path.dirname(json.load(open("design.json"))["files"][0]))')
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 status=0
 
 # LONGER UPDATE
 mkdir -p "$work/longer"
-cp -r "$root/rtl" "$work/longer/rtl"
+cp -r "$rtl" "$work/longer/rtl"
 sed -i \
   -e 's/^  logic        stage1_valid;$/&\n  logic [2:0]  stage1_delay;/' \
   -e "s/^      stage1_valid <= 1'b0;$/&\n      stage1_delay <= '0;/" \
@@ -22,7 +26,7 @@ sed -i \
 
 # LATE PREFETCH
 mkdir -p "$work/late"
-cp -r "$root/rtl" "$work/late/rtl"
+cp -r "$rtl" "$work/late/rtl"
 sed -i "s/end else if (word_advance && stage3_col\[6:3\] != LAST_WORD) begin/end else if (stage3_valid \&\& stage3_col[2:0] == 3'd7 \&\& stage3_col[6:3] != LAST_WORD) begin/" \
   "$work/late/rtl/txp_classify.sv"
 
@@ -32,7 +36,7 @@ for case in longer late; do
     longer) changes=4; message='over 8 clocks' ;;
     late) changes=1; message='not captured before its first block' ;;
   esac
-  found=$(diff "$root/rtl/txp_classify.sv" "$work/$case/rtl/txp_classify.sv" | grep -c '^>' || true)
+  found=$(diff "$rtl/txp_classify.sv" "$work/$case/rtl/txp_classify.sv" | grep -c '^>' || true)
   if [ "$found" -ne "$changes" ]; then
     echo "class_update_bad: $case: the edit of txp_classify.sv did not apply ($found of $changes lines)"
     status=1

@@ -5,9 +5,13 @@
 # scratch folder and passes only if the deep run fails there.
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# The design's RTL, the patched copy that design.json names
+make -s -C "$root" repair-src > /dev/null
+rtl=$root/$(cd "$root" && python3 -c 'import json, os; print(os.path.dirname(json.load(open("design.json"))["files"][0]))')
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-cp -r "$root/rtl" "$work/rtl"
+cp -r "$rtl" "$work/rtl"
 
 # READ ENABLE OF MEMORY 3 ONLY
 sed -i "s/^  parameter int WIDTH = 64,$/&\n  parameter bit READ_STUCK = 1'b0,/" "$work/rtl/txp_sram_sp.sv"

@@ -1,6 +1,10 @@
 #!/bin/sh
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# The design's RTL, the patched copy that design.json names
+make -s -C "$root" repair-src > /dev/null
+rtl=$root/$(cd "$root" && python3 -c 'import json, os; print(os.path.dirname(json.load(open("design.json"))["files"][0]))')
 status=0
 
 # $1 name, then pairs of file and sed expression
@@ -10,7 +14,7 @@ run_case() {
   work=$root/build/reset_x_bad/$name
   rm -rf "$work"
   mkdir -p "$work/rtl"
-  cp "$root"/rtl/*.sv "$work/rtl/"
+  cp "$rtl"/*.sv "$work/rtl/"
   while [ $# -gt 0 ]; do
     cp "$work/rtl/$1" "$work/before.sv"
     sed -i "$2" "$work/rtl/$1"
@@ -45,7 +49,7 @@ run_case row_written \
 work=$root/build/reset_x_bad/row_written
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 if ! make -s -C "$root" -f tools/tools.mk THREADS=4 SYNTH_DIR="$work/synth" \
-    RTL_FILES="$(for file in $files; do printf '%s ' "$work/$file"; done)" "$work/synth/txp.v" > "$work/synth.log" 2>&1; then
+    RTL_FILES="$(for file in $files; do printf '%s ' "$work/rtl/$(basename $file)"; done)" "$work/synth/txp.v" > "$work/synth.log" 2>&1; then
   echo "row_written_netlist: synthesis of the unguarded copy failed"
   tail -5 "$work/synth.log"
   status=1
