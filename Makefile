@@ -142,63 +142,92 @@ south-place: place
 south-early: south-place
 	$(SIGNOFF) run $(SOUTH_CONFIG) --early $(BUILD)/south/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_south_early
 
-# OWN CHECKS
-own-checks: final
-	$(MAKE) -f tools/sim.mk reset-x
-	$(MAKE) -f tools/sim.mk reset-x RESET_X_NETLIST=$(BUILD)/flow/final.v RESET_X_DIR=$(abspath $(BUILD))/reset_x/final
-	$(MAKE) -f tools/sim.mk scan-check SCAN_NETLIST=$(abspath $(BUILD))/flow/final.v SCAN_DIR=$(abspath $(BUILD))/scan_check/final
-	$(MAKE) -C flow clock-report
-	$(MAKE) -C flow measure
-	$(MAKE) -C flow lu-windows
-	$(MAKE) -C flow handoff
-	$(MAKE) -C flow gated-registers
-	$(MAKE) -C flow test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff/parasitics
-	$(MAKE) -C flow power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff
+# SPARE CELLS
+# Spare clusters in the base layers of both routed layouts, written to
+# build/spares/OUTLINE by flow/spares/spares.mk: 24 spares at each point of
+# an 8 x 5 grid, placed in free rows with every cell of the layout locked,
+# every input tied low in its own cluster, the tie nets routed on Metal2 to
+# Metal4 alone, every output given a stub of one Via1 and a Metal2 landing,
+# the router's checks run, the rows filled again and the GDS merged. The
+# spare report checks each cluster, its ties, stubs and their wiring against
+# the routed layout, and gives the distance from every logic cell to the
+# nearest spare of each master. Both fail the target on a fault. Both
+# levels are signed off on the layouts with spares.
+SPARE_BUILD = $(BUILD)/spares
+SPARE_LAYOUT = $(MAKE) -C flow/spares -f spares.mk BUILD=$(abspath $(BUILD))
 
-south-own-checks: south final
-	$(MAKE) -f tools/sim.mk reset-x RESET_X_NETLIST=$(BUILD)/south/final.v RESET_X_DIR=$(abspath $(BUILD))/reset_x/south
-	$(MAKE) -f tools/sim.mk scan-check SCAN_NETLIST=$(abspath $(BUILD))/south/final.v SCAN_DIR=$(abspath $(BUILD))/scan_check/south
-	$(MAKE) -C flow clock-report VARIANT=south BUILD=$(abspath $(BUILD))/south
-	$(MAKE) -C flow measure VARIANT=south BUILD=$(abspath $(BUILD))/south
-	$(MAKE) -C flow lu-windows VARIANT=south BUILD=$(abspath $(BUILD))/south
-	$(MAKE) -C flow handoff VARIANT=south BUILD=$(abspath $(BUILD))/south
-	$(MAKE) -C flow gated-registers VARIANT=south BUILD=$(abspath $(BUILD))/south
-	$(MAKE) -C flow test-nets worst-paths VARIANT=south BUILD=$(abspath $(BUILD))/south \
-	  REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south/parasitics
-	$(MAKE) -C flow power-groups VARIANT=south BUILD=$(abspath $(BUILD))/south \
-	  POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south
+.PHONY: spares spares-base spares-south spares-report spares-picture
+spares: spares-base spares-south
+
+spares-base: final
+	$(SPARE_LAYOUT) layout OUTLINE=base
+
+spares-south: south
+	$(SPARE_LAYOUT) layout OUTLINE=south
+
+spares-report: spares
+	$(SPARE_LAYOUT) report OUTLINE=base
+	$(SPARE_LAYOUT) report OUTLINE=south
+
+# Both outlines side by side in build/spares/spares.png, spares by kind
+spares-picture: spares
+	$(SPARE_LAYOUT) picture
+
+# OWN CHECKS
+# The four-state reset run of the RTL; on each layout with spares the spare
+# checks (scan shift through every chain, the four-state reset run with the
+# spare monitor) and the spare report; then the reports and hand-off views
+# of that layout. The reduced outline's views are held to the base's, and
+# both to release 1.0's pin order.
+SPARE_REPORTS = $(MAKE) -C flow BUILD=$(abspath $(SPARE_BUILD))/$(1) \
+  $(if $(filter south,$(1)),VARIANT=south HANDOFF_REFERENCE_BUILD=$(abspath $(SPARE_BUILD))/base)
+
+own-checks: spares-base
+	$(MAKE) -f tools/sim.mk reset-x
+	$(SPARE_LAYOUT) checks report OUTLINE=base
+	$(call SPARE_REPORTS,base) clock-report measure lu-windows handoff gated-registers
+	$(call SPARE_REPORTS,base) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff/parasitics
+	$(call SPARE_REPORTS,base) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff
+
+south-own-checks: spares-south spares-base
+	$(SPARE_LAYOUT) checks report OUTLINE=south
+	$(call SPARE_REPORTS,south) clock-report measure lu-windows handoff gated-registers
+	$(call SPARE_REPORTS,south) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south/parasitics
+	$(call SPARE_REPORTS,south) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of the routed layout in
+# GDS, LEF, Liberty, netlist, SPEF and SDC of the base layout with spares in
 # build/handoff, with a check that their pins agree and that the timing
 # models' delays fall from slow to typical to fast; part of own-checks
 .PHONY: handoff
-handoff:
-	$(MAKE) -C flow handoff
+handoff: spares-base
+	$(call SPARE_REPORTS,base) handoff
 
 # SIGN-OFF
 # Every result from the committed files: synthesis, both layouts side by
 # side once the base is placed (the reduced outline starts from the base's
-# placed netlist), and then the whole runs and own checks of txp and
-# txp_south side by side. A failure of any step fails it, after every part
-# of that step has ended. SIGNOFF_FLAGS=--release holds the release bars.
+# placed netlist), the spares in both, and then the whole runs and own
+# checks of txp and txp_south side by side. A failure of any step fails it,
+# after every part of that step has ended. SIGNOFF_FLAGS=--release holds the
+# release bars.
 SIGNOFF_FLAGS ?=
 signoff: place
 	$(MAKE) -k -j2 final south
+	$(MAKE) spares
 	$(MAKE) -k -j2 base-signoff south-signoff
 
-base-signoff: final
+base-signoff: spares-base
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks LU_JOBS=$(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
-south-signoff: south
+south-signoff: spares-south spares-base
 	status=0; \
 	$(SIGNOFF) run $(SOUTH_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_south || status=1; \
-	$(MAKE) south-own-checks || status=1; \
+	$(MAKE) south-own-checks LU_JOBS=$(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/south $(EQUIV_DIR) $(BUILD)/signoff_ci_* $(BUILD)/signoff_early $(BUILD)/signoff_south_early \
-	  $(REPAIR_BUILD) $(CI_LOGS)
+	  $(REPAIR_BUILD) $(SPARE_BUILD) $(CI_LOGS)

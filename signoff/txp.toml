@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/txp.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/spares/base/final.def"
+gds = "build/spares/base/final.gds"
 
 # EXTRA BENCH
 # Three frames of 848 lines reach history memory 3 (rows 51 and up). They take about 50 s,

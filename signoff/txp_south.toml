@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/txp.v"
-def = "build/south/final.def"
-gds = "build/south/final.gds"
+def = "build/spares/south/final.def"
+gds = "build/spares/south/final.gds"
 
 # FROZEN
 # The reduced outline starts from the base's scan-stitched netlist after

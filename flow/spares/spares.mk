@@ -14,7 +14,7 @@ include $(ROOT)/tools/flow_hooks.mk
 # Each outline's own settings, as its flow had them
 SDC ?= $(ROOT)/constraints/txp_flow.sdc
 include $(ROOT)/flow/$(if $(filter south,$(OUTLINE)),south,config).mk
-START = $(BUILD)/eco/$(OUTLINE)
+START = $(BUILD)/$(if $(filter south,$(OUTLINE)),south,flow)
 
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -26,7 +26,7 @@ export SPARE_START_DB = $(START)/final.odb
 # One cluster of 24 spares at each point of an 8 x 5 grid over the base
 # outline's die. Every input is tied low by a tie cell of its own cluster
 # with at most 7 loads, one below the kit's fanout limit of 8.
-BASE_DEF = $(BUILD)/eco/base/final.def
+BASE_DEF = $(BUILD)/flow/final.def
 export SPARE_FRAME := $(shell awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
   /^DIEAREA/ { left = right = $$3; bottom = top = $$4; \
   for (i = 3; i < NF; i += 4) { if ($$i < left) left = $$i; if ($$i > right) right = $$i; \
@@ -54,7 +54,7 @@ $(DIR)/1_placed.odb: $(SPARE_START_DB) $(BASE_DEF) spares_place.tcl $(ROOT)/flow
 	$(PLACE_TOOL) spares_place.tcl $(call session_log,1_placed)
 	grep -E '^(Cells|Grid|Legalized|Spare|Placement)' $(DIR)/1_placed.log
 
-# TIMING OF RELEASE 1.2
+# TIMING BEFORE THE SPARES
 $(DIR)/start_slacks.txt: $(SPARE_START_DB) spares_start.tcl $(ROOT)/flow/eco/eco_route_common.tcl \
   $(ROOT)/flow/route_layers.tcl $(ROOT)/flow/modes.tcl
 	mkdir -p $(DIR)

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. eco eco_place_common.tcl]
 
 # DESIGN
-# The outline's ECO layout of release 1.2, routed and filled
+# The outline's routed and filled layout
 set spare_dir $::env(SPARE_DIR)
 read_db $::env(SPARE_START_DB)
 set block [ord::get_db_block]
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 1101 "The start layout holds spare cells already: [$inst getName]"
   }
 }
-puts "Cells of release 1.2: [dict size $start_cells] and $fillers fillers"
+puts "Cells of the start layout: [dict size $start_cells] and $fillers fillers"
 
 # GRID
 # The points are the centres of an even grid over the base outline's die,
@@ -148,7 +148,7 @@ dict for {inst place} $start_cells {
 global_connect
 
 # CHECKS
-# Every cell of release 1.2 keeps its place, orientation and status, and
+# Every cell of the start layout keeps its place, orientation and status, and
 # every spare input is on a tie net of its own cluster.
 set changed 0
 dict for {inst place} $start_cells {
@@ -158,7 +158,7 @@ dict for {inst place} $start_cells {
   }
 }
 if { $changed > 0 } {
-  utl::error FLW 1103 "$changed cells of release 1.2 moved."
+  utl::error FLW 1103 "$changed cells of the start layout moved."
 }
 foreach inst $spares {
   foreach iterm [$inst getITerms] {

@@ -422,8 +422,8 @@ puts "Fillers added in the gaps: [expr { $fillers_after - $fillers_before }]"
 global_connect
 check_placement
 
-# TIMING AGAINST RELEASE 1.2
-# An endpoint fails where its slack lies below both its release 1.2 slack
+# TIMING AGAINST THE START
+# An endpoint fails where its slack lies below both its start slack
 # and the ECO's repair margin (setup 0.5 ns, hold 0.05 ns), by more than 5 ps.
 eco::extract [file join $spare_dir final.spef]
 eco::report_timing "with spares"
@@ -448,18 +448,18 @@ dict for {key slack} [eco::endpoint_slacks] {
     lappend below [list $slack $start $check $scene $endpoint]
   }
 }
-puts "Endpoints more than 5 ps below their release 1.2 slack: [llength $worse]"
+puts "Endpoints more than 5 ps below their start slack: [llength $worse]"
 foreach entry [lrange [lsort -real -index 0 $worse] 0 9] {
   lassign $entry loss slack start check scene endpoint
-  puts [format "  %-4s %-10s %+.3f (release 1.2 %+.3f) %s" [expr { $check eq "max" ? "setup" : "hold" }] $scene $slack $start $endpoint]
+  puts [format "  %-4s %-10s %+.3f (start %+.3f) %s" [expr { $check eq "max" ? "setup" : "hold" }] $scene $slack $start $endpoint]
 }
-puts "Endpoints below their release 1.2 slack and the margin: [llength $below]"
+puts "Endpoints below their start slack and the margin: [llength $below]"
 foreach entry [lrange [lsort -real -index 0 $below] 0 19] {
   lassign $entry slack start check scene endpoint
-  puts [format "  %-4s %-10s %+.3f (release 1.2 %+.3f) %s" [expr { $check eq "max" ? "setup" : "hold" }] $scene $slack $start $endpoint]
+  puts [format "  %-4s %-10s %+.3f (start %+.3f) %s" [expr { $check eq "max" ? "setup" : "hold" }] $scene $slack $start $endpoint]
 }
 if { [llength $below] > 0 } {
-  utl::error FLW 1113 "[llength $below] endpoints fell below their release 1.2 slack and the margin."
+  utl::error FLW 1113 "[llength $below] endpoints fell below their start slack and the margin."
 }
 elapsed "timing"
 
