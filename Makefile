@@ -162,7 +162,7 @@ spares: spares-base spares-south
 spares-base: final
 	$(SPARE_LAYOUT) layout OUTLINE=base
 
-spares-south: south
+spares-south: south final
 	$(SPARE_LAYOUT) layout OUTLINE=south
 
 spares-report: spares
@@ -213,7 +213,7 @@ handoff: spares-base
 SIGNOFF_FLAGS ?=
 signoff: place
 	$(MAKE) -k -j2 final south
-	$(MAKE) spares
+	$(MAKE) -k -j2 spares-base spares-south
 	$(MAKE) -k -j2 base-signoff south-signoff
 
 base-signoff: spares-base
