@@ -29,7 +29,7 @@ REPAIR_PATCHES = $(addprefix eco/,$(addsuffix .patch,$(PATCH_ORDER))) \
   $(wildcard $(foreach folder,eco/metal eco/repair,$(addprefix $(folder)/,$(addsuffix .patch,$(PATCH_ORDER)))))
 REPAIR_UNKNOWN = $(filter-out $(REPAIR_PATCHES),$(wildcard eco/metal/*.patch eco/repair/*.patch))
 
-.PHONY: repair-src FORCE
+.PHONY: repair-src
 # Each call patches a folder of its own, so that two targets may run at once.
 repair-src:
 	@[ -z "$(REPAIR_UNKNOWN)" ] || { echo "patches out of the known order: $(REPAIR_UNKNOWN)"; exit 1; }
