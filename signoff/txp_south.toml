@@ -12,8 +12,8 @@ gds = "build/spares/south/final.gds"
 [frozen]
 start = "build/flow/placed.def"
 keep = ["logic", "pins", "pin_order"]
-except = ["vec_in_*", "vec_out_*", "me_clk", "me_rst_n"]
-reason = "the south pins move north with the south edge by the cut, keeping their x positions and order"
+except = ["vec_in_*", "vec_out_*", "me_clk", "me_rst_n", "spare_*_sdfrbpq_*"]
+reason = "the south pins move north with the south edge by the cut, keeping their x positions and order; the spare stage adds 34 clusters after routing, and their 68 flops, held in reset with the clock low, feed nothing"
 
 # OUTLINE
 # The core notch is 924.96 x 665.28 um in both outlines, since the cut leaves
