@@ -747,3 +747,104 @@ names the patched bench's runs of the hard key.
      - 680 cells (2.2%) are stated, and spares are the one exception to
        every cell serving the function.
      - documentation
+
+Repairs of release 1.4
+======================
+
+Four faults of release 1.3 were repaired: a class that outlived a change of
+its slot's vector, ``vec_in`` taking words after ``pix_rst_n`` fell, a
+half-cleared word written into the inbound FIFO by ``me_rst_n``, and gated
+registers that kept random values through a reset in two-state simulation
+(specification, section Repairs). The changed specification was then read
+by a reviewer who had only the requirements, the specification and the
+interface note (V1 to V10). The repair's bench patch extends three runs:
+``ticker`` gives both slots another vector while blocks are locked to them
+and lowers ``HEIGHT`` over a locked row, ``reset_alone`` resets each domain
+during ``vec_in`` traffic and with a packet's last word in the port
+register, and ``reset_min`` starts from a random two-state state with both
+resets low before the first clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The FIFO words were not named among the registers without an
+       asynchronous reset, so under ``me_rst_n`` alone a word could clear
+       bit by bit while the pix side popped it, and the rule that opens
+       gates in reset would clock the words to the port's idle value.
+     - serious
+     - The words have no reset, and a word's gate opens only for a push at
+       the storage pointer, never in reset (as the RTL already had it).
+     - ``reset_alone`` with the link's edge check
+   * - V2
+     - The interface note said that a block whose slot changed gets class
+       0 at its next update even when it matches zero or the other slot,
+       against step 5.
+     - serious
+     - The note now gives step 5's outcomes: class 0 only for a block that
+       matches nothing, the matched class with count 1 otherwise.
+     - ``ticker``
+   * - V3
+     - The interface note counted a slot left invalid as a change that
+       marks rows unwritten, and named the frame after the pick, which is a
+       repeat with ``CADENCE = 1``.
+     - minor
+     - Rows are marked unwritten only when a slot of the statistics set is
+       changed, beyond the last row of the next new-pair frame.
+     - documentation
+   * - V4
+     - A new-pair frame cut short by an early ``sof`` makes no pick, so the
+       next frame may gather its updated rows with the vectors of the
+       candidate set before the last pick.
+     - minor
+     - Not repaired. Frame geometry now states the outcome and that the
+       next complete new-pair frame restores every row. It lies outside
+       the stream timing that the specification requires.
+     - none; listed as open in the README
+   * - V5
+     - A scroll lookup of a row beyond the last row in the clock that marks
+       it unwritten had no stated outcome.
+     - minor
+     - The clock is stated, and the interface note makes the order free.
+     - documentation
+   * - V6
+     - No budget bounds the path from a reset pin to ``vec_in_ready``, so
+       "no word after the first edge" rested on an unstated delay.
+     - minor
+     - The specification states the rule with the path's delay ``t_R`` and
+       the port's 3.6 ns budget, and the integration notes give ``t_R``
+       from the layout.
+     - the measurement in the integration notes
+   * - V7
+     - The reset table and the port table said that ``pix_rst_n`` resets
+       only ``pix_clk`` logic.
+     - minor
+     - Both name ``vec_in_ready`` as the exception.
+     - documentation
+   * - V8
+     - ``vec_out_data`` bits cleared at different times from
+       ``vec_out_valid`` under ``me_rst_n``, and ``pix_rst_n`` let up to
+       three outbound words through although the note said they are lost.
+     - minor
+     - ``vec_out_data`` has no reset, so a word offered as the reset falls
+       is whole, and the note says that words already passed may still be
+       delivered, whole and in order.
+     - ``reset_alone`` and ``reset_min``
+   * - V9
+     - The classifier's outbound word has no reset and its gate stays shut
+       in reset, against "take their idle values from the clock".
+     - minor
+     - Only the control bits take idle values; data registers keep theirs.
+     - the four-state reset runs
+   * - V10
+     - The specification did not list how release 1.4's outputs differ
+       from release 1.3's or how it is built.
+     - minor
+     - Section Repairs lists both.
+     - documentation

@@ -29,7 +29,8 @@ Ports
      - 1
      - async
      - west
-     - reset of the ``pix_clk`` domain, active low
+     - reset of the ``pix_clk`` domain, active low; also clears
+       ``vec_in_ready``
    * - ``src_prev_data``
      - in
      - 40
@@ -187,8 +188,10 @@ Every link word carries a tag in bits 31:30.
      - Fields
    * - 10
      - locked vector
-     - 29:23 block row, 22:16 block column, 15:8 vector (0 for class 1),
-       7:0 the block's new history byte (class, count, average)
+     - 29:23 block row, 22:16 block column, 15:8 vector (0 for class 1,
+       else the vector of the slot that the class names, which the block
+       matched against that vector), 7:0 the block's new history byte
+       (class, count, average)
    * - 11
      - status
      - 29 ``CONFIG_ERROR``, 28 ``ALIGN_ERROR``, 27:16 zero, 15:0 ``DROPS``
@@ -377,6 +380,19 @@ Where requests meet
    * - ``OSD_START`` and ``OSD_END`` in two packets around a ``sof``
      - one frame runs with the new start and the old end; a window moves
        in one frame only when both are written in one packet
+   * - A pick gives a slot another vector, or leaves it invalid, while
+       blocks are locked to it
+     - at its next update a block whose class names the slot and that
+       matches nothing gets class 0 and count 0, so it is not protected and
+       sends no locked vector with the new vector; a block that matches zero
+       or a slot takes that class with count 1 (specification, Update of one
+       block, step 5). When the next new-pair frame writes its last row while
+       a slot of its statistics set is changed, every row beyond that row
+       reads as unwritten from the clock of that write until it is written
+       again
+   * - Scroll lookup of a row beyond the last row while the last row's
+       final word is written
+     - the order is free: the lookup sees the row written or unwritten
    * - OSD window and a locked block of the history in one block
      - the window wins: class 1, offset 0; the history byte is not changed
    * - OSD window with ``ENABLE = 0``
@@ -391,11 +407,23 @@ Where requests meet
      - every pixel keyed hard; release 1.2 gave its two outer pixels the
        ramp of a protected block
    * - ``pix_rst_n`` during a transfer
-     - the link closes; words in both FIFOs and a partial packet are lost;
-       the last inbound word accepted before ``vec_in_ready`` fell may be
-       lost
+     - ``vec_in_ready`` falls at the port within ``t_R`` of the pin, through
+       a reset synchronizer of ``pix_rst_n`` in the ``me_clk`` domain. No
+       word is taken at an ``me_clk`` edge ``t_R + 3.6`` ns or more after
+       the fall; a word taken at an earlier edge is lost.
+       ``vec_out_valid`` falls within 4 ``me_clk`` edges, and until then
+       outbound words already passed to the ``me_clk`` side may still be
+       delivered, whole and in order. The link closes, and the other words
+       in both FIFOs and a partial packet are lost
    * - ``me_rst_n`` during a transfer
-     - as above, without ``CONFIG_ERROR``; all ``pix_clk`` state is kept
+     - ``vec_in_ready`` and ``vec_out_valid`` fall at the port within
+       ``t_R`` of the pin, through the ``me_clk`` reset synchronizer. No
+       word is taken at an ``me_clk`` edge ``t_R + 3.6`` ns or more after
+       the fall; a word taken at an earlier edge is lost. A word on
+       ``vec_out_data`` is whole while ``vec_out_valid`` is high. Words in both
+       FIFOs and a partial packet are lost without ``CONFIG_ERROR``, and a
+       word already taken reaches the configuration decoder whole or not at
+       all. All ``pix_clk`` state is kept
    * - Access in the first cycle after a reset
      - ``vec_in_ready`` and ``vec_out_valid`` stay low until the link has
        reopened; video pairs are ignored for 3 clocks after

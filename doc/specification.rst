@@ -69,9 +69,10 @@ clocks to gather the source pixels that it keys over each interpolated pair.
 
 The RTL was frozen at commit 65e23f1, after the first pass through sign-off,
 and a later change to it needs a reason from a report, a review or a failing
-test. Release 1.1 changes it for the power goal (see Power), and every output
-stays as in release 1.0, clock for clock, which the bench's runs with release
-1.0's RTL in lockstep show.
+test. Release 1.1 changes it for the power goal (see Power), with every
+output as in release 1.0, clock for clock. Releases 1.2 and 1.3 add the OSD
+window and its hard key, and release 1.4 repairs four faults (see Repairs),
+each as patches to a copy of the frozen RTL.
 
 Wrappers hold every kit or special cell: ``txp_sram_sp`` and ``txp_sram_tp``
 for the macros, ``txp_clock_gate`` (sg13g2_slgcp_1 with its test enable on
@@ -108,6 +109,11 @@ Timing rules for the streams:
 - The line period is at least 1,000 clocks (1,040 in the panel timing).
 - Vertical blanking, from the last pair of the last active line to the next
   ``sof``, is at least 2,000 clocks.
+- A new-pair frame runs to its last active line. If the next ``sof`` comes
+  earlier, no pick is made, and the next frame may gather the rows that the
+  short frame updated with the vectors of the candidate set before the last
+  pick. The next complete new-pair frame leaves every row consistent with
+  its candidate sets again.
 - The previous stream's ``valid``, ``sof`` and ``sol`` must equal the next
   stream's on every clock. A mismatch sets the sticky ``ALIGN_ERROR`` status
   bit and changes nothing else.
@@ -228,8 +234,8 @@ Each block keeps one history byte:
      - density average, 0 to 7
 
 A byte is *locked* when ``class != 0``, ``count >= LOCK_COUNT`` and
-``avg >= DENS_T``. A block is *text-like* when its row has been written since
-reset and ``avg >= DENS_T``.
+``avg >= DENS_T``. A block is *text-like* when its row is marked written
+(see History addressing) and ``avg >= DENS_T``.
 
 The class names a candidate slot, not a vector. The classes written in a
 frame are computed against the statistics candidate set of that frame
@@ -240,7 +246,7 @@ Update of one block
 
 On the last line of row ``r`` of a frame that is a new source pair, once the
 block's statistics are complete, the block's byte is updated from its
-statistics, its old byte (zero if row ``r`` has not been written since reset),
+statistics, its old byte (zero if row ``r`` is not marked written),
 and the new bytes of its left and upper neighbours. Let ``n0 = 16 L`` and, for
 slot ``k``, ``w[k]`` the number of pixels ``x`` of the block column with
 ``0 <= x - v[k] <= 1919``.
@@ -262,8 +268,11 @@ slot ``k``, ``w[k]`` the number of pixels ``x`` of the block column with
      3) has not changed its vector since the last update: ``class' = match``,
      ``count' = min(7, count + 1)``.
    - ``match != 0`` otherwise: ``class' = match``, ``count' = 1``.
-   - ``match == 0``: ``count' = count >> 1``, and ``class' = 0`` if
-     ``count'`` is 0, else ``class``.
+   - ``match == 0``, ``class`` is 2 or 3, and its slot is invalid or has
+     changed its vector since the last update: ``class' = 0``,
+     ``count' = 0``.
+   - ``match == 0`` otherwise: ``count' = count >> 1``, and ``class' = 0``
+     if ``count'`` is 0, else ``class``.
 
 6. Neighbour spread, the only step in the loop with the left neighbour. Let
    ``left`` be the final new byte of block ``c - 1`` of the same row (zero
@@ -272,10 +281,22 @@ slot ``k``, ``w[k]`` the number of pixels ``x`` of the block column with
    an unwritten row). If ``class' != 0``, ``avg' >= 1``, the new byte is not
    locked, and either neighbour is locked with ``class`` equal to
    ``class'``, then ``count' = max(count', LOCK_COUNT)`` and
-   ``avg' = max(avg', DENS_T)``.
+   ``avg' = max(avg', DENS_T)``. Both neighbours were updated in this frame
+   against the same statistics set, so the spread never lifts a byte to a
+   slot that the byte did not match.
 7. The final byte is written to history and the row is marked written.
 
 A frame that repeats its source pair (see Source cadence) updates nothing.
+
+A class of 2 or 3 never outlives a change of its slot's vector since the
+block's own last update. A row that is updated in the frame after a pick
+sees the change through the slot's *changed* flag in step 5. A row that a
+new-pair frame does not update, because it lies beyond the frame's last
+block row, would miss it. So when the last row of a new-pair frame is
+written and a slot of the statistics set is changed, every row beyond that
+last row is marked unwritten in the clock in which the last row's final
+word is written. It then reads as an all-zero
+word until it is written again, as after reset (see History addressing).
 
 Locked vectors
 --------------
@@ -283,8 +304,11 @@ Locked vectors
 After each block's final decision in a new-pair frame, a locked block sends a
 locked-vector word on the outbound link (format in the interface note), in
 the order of the decisions. Its vector is 0 for class 1 and the slot's vector
-for class 2 or 3. The classifier cannot stall, so a locked vector that meets
-a full outbound FIFO, or a closed link, is dropped and counted in ``DROPS``.
+in the statistics set for class 2 or 3. A final class of 2 or 3 always names
+a valid slot whose vector the block matched in this frame or has kept since
+(step 5), so the word carries the vector that the block moves with. The
+classifier cannot stall, so a locked vector that meets a full outbound FIFO,
+or a closed link, is dropped and counted in ``DROPS``.
 
 Timing of the update
 --------------------
@@ -333,7 +357,8 @@ History word ``a = 15 r + c / 8`` (0 to 1,019) holds blocks ``8 (c / 8)`` to
 to 3, at address ``a[7:0]``.
 
 A 68-bit register, cleared by ``pix_rst_n``, marks the rows written since
-reset. History contents are undefined after power-up and after scan, and an
+reset. A row's mark is also cleared when a changed slot could leave it with
+a stale class (see Update of one block). History contents are undefined after power-up and after scan, and an
 unwritten row reads as an all-zero word (unprotected, zero count, zero
 average).
 
@@ -461,7 +486,11 @@ Blend
 The blend uses the class rows of the current frame, the blend candidate set,
 and the frame's ``PHASE`` and ``ENABLE``. A block is *protected* when its
 history byte is locked and, for class 2 or 3, its slot is valid in the blend
-set. With ``ENABLE = 0`` nothing is protected.
+set. With ``ENABLE = 0`` nothing is protected. The blend set is the
+statistics set that the last new-pair frame's classes were computed
+against, and a row that this frame did not update holds no class 2 or 3
+whose slot has changed since (see Update of one block). A protected block
+of class 2 or 3 is therefore gathered with the vector that it matched.
 
 A protected block's class comes from the previous new source pair, because a
 block row's statistics are complete only after its last line, after its
@@ -683,6 +712,34 @@ through after an alignment error) still pass through, so only ramp pixels
 of window blocks change. Two registers and a few gates are added, so the
 change is made as a metal-only ECO from spare cells (see Metal-only ECO).
 
+Repairs (release 1.4)
+=====================
+
+Release 1.4 repairs four faults of release 1.3, as patches applied after
+release 1.3's to a copy of the frozen RTL, and both outlines are laid out
+again from the repaired RTL. Its outputs differ from release 1.3's only
+where a fault was:
+
+- A class of 2 or 3 whose slot has changed its vector, or become invalid,
+  since the block's last update is dropped (see Update of one block). The
+  history bytes, locked-vector words and keyed pixels of such blocks
+  differ, and so may the histogram and the picks, since a row marked
+  unwritten holds no text-like block.
+- ``vec_in_ready`` falls within ``t_R`` of ``pix_rst_n`` as well as of
+  ``me_rst_n`` (see Resets).
+- A word crosses each link FIFO two clocks of its writing side later, and a
+  word pushed at or after the clock at which a reset pin falls never
+  crosses. The 8-word FIFOs then hide less of the round trip, so traffic
+  offered on every clock no longer passes at one word a clock.
+  ``vec_in_ready`` falls, and locked vectors meet a full FIFO, where release
+  1.3 kept up.
+  ``me_rst_n`` no longer clears ``vec_out_data``, which is valid only while
+  ``vec_out_valid`` is high.
+- Every gate whose registers have an asynchronous reset also opens in reset
+  (see Power), which changes no output in silicon or in a four-state
+  simulator, and makes a two-state simulation from a random start state
+  take every reset value.
+
 Clocks, resets and modes
 ========================
 
@@ -731,8 +788,42 @@ cleared in this order when either reset is asserted:
 3. The link opens again when both sides are no longer closed, and each side
    sees the other side open.
 
-The FIFO pointers have no asynchronous reset for this reason. Logic that is
-not part of the link is reset asynchronously by its own domain's reset only.
+The FIFO pointers and the FIFO words have no asynchronous reset for this
+reason, and a word's clock gate opens only for a push at the storage pointer
+(below), never in reset. Nor has any register from which a pointer, a word's
+clock gate or a stored word takes its value: the inbound port register, the
+push and its word from the classifier, the configuration decoder's pop and
+the copy of ``vec_out_valid`` that pops the outbound FIFO. ``vec_out_data``
+has none either, so that a word offered as the reset falls is whole. These
+registers change only at their clock's edges. Their control bits (the
+inbound port's valid, the push, the pop and the copy of ``vec_out_valid``)
+are on the free clock and take their idle values from the clock while their
+domain is in reset. Their data registers keep their values. Other logic is
+reset asynchronously by its own domain's reset only, but for
+``vec_in_ready`` (below).
+
+Each FIFO's writing side keeps a storage pointer, which selects the word
+to be written and counts toward the FIFO's room, and a write pointer, which
+the other side reads through its synchronizer. A word is pushed when
+``vec_in`` takes it or when the classifier pushes it. It is written one
+clock after it is pushed, and the write pointer passes it two clocks later,
+unless the writing side's close request has risen by then. A close request rises at
+most three clocks after a reset pin falls, so a word pushed at the first
+edge after a pin falls, or later, never reaches the other side, whole or in
+part.
+A word pushed earlier is delivered whole or lost.
+
+``vec_in_ready`` is also cleared asynchronously, by ``me_rst_n`` through the
+``me_clk`` reset synchronizer and by ``pix_rst_n`` through a reset
+synchronizer of that pin in the ``me_clk`` domain. It falls at the port
+within ``t_R`` of either pin's fall, where ``t_R`` is the delay of that path
+(integration notes, section Clocks, resets and test). No word is taken at an
+``me_clk`` edge that comes ``t_R`` plus the link's output budget of 3.6 ns
+or more after the fall. A word offered at an earlier edge may be taken, and
+is then lost. ``vec_out_valid`` falls the same way with ``me_rst_n``. With
+``pix_rst_n`` it falls within 4 ``me_clk`` edges, and until then the words
+that the outbound FIFO already passed may still be delivered, whole and in
+order.
 
 The link is closed on both sides within 4 ``me_clk`` edges after either reset
 pin falls, and it is open again within 64 ``me_clk`` cycles after the later
@@ -749,7 +840,8 @@ would for a full FIFO, and locked vectors are dropped and counted.
    * - ``pix_rst_n``
      - all ``pix_clk`` logic: stream timing, statistics, row-written
        flags, both candidate sets, histogram (cleared in the 64 clocks after
-       release), configuration (to defaults), status fields, blend pipeline
+       release), configuration (to defaults), status fields, blend pipeline;
+       on the ``me_clk`` side only ``vec_in_ready``, asynchronously
      - history and statistics memory contents (unread until rewritten)
      - pairs in the pipeline, both FIFOs' words, a partial packet
    * - ``me_rst_n``
@@ -757,7 +849,9 @@ would for a full FIFO, and locked vectors are dropped and counted.
      - all ``pix_clk`` state (configuration, history, candidates, status)
      - both FIFOs' words and a partial packet (dropped without an error)
 
-No port accepts a transfer while the logic behind it is in reset. During
+No port accepts a transfer while the logic behind it is in reset, but for a
+word that ``vec_in`` takes in the first nanoseconds after a reset pin falls,
+as above, which is then lost. During
 ``pix_rst_n`` and for 3 clocks after its release, video inputs are ignored and
 ``out_valid`` is low. From then on the output follows the interpolated
 stream, unprotected until rows are written or an OSD window is set. The stream timing starts at the
@@ -997,15 +1091,15 @@ and every gated register is part of a chain as before. A gated register
 keeps its asynchronous reset. The gate's enable comes from registers through
 at most a few levels of logic, because the gate sits at the root of its
 group and its enable must meet setup against the clock at the gate, which
-arrives earlier than at the registers. Where a gate's registers must take
-their reset values in simulation, the enable also holds while the unit is
-in reset, since a two-state simulator applies an asynchronous reset that
-starts low only on a clock edge. A group shares one enable and holds 8
-registers or more, since a gate costs about the clock power of two
-registers. A gate never holds a valid or marker bit that must clear: such
-bits stay on the free clock, or their gate opens on the clock that clears
-them, and a data stage is clocked by the valid of the stage before it.
-Every output stays as in release 1.0, clock for clock.
+arrives earlier than at the registers. Every gate whose registers have an
+asynchronous reset also opens while its unit is in reset. A two-state
+simulator that starts with the reset already low applies it only on a clock
+edge, so a register behind a shut gate would keep a random start value. A
+group shares one enable and holds 8 registers or more, since a gate costs
+about the clock power of two registers. A gate never holds a valid or marker
+bit that must clear: such bits stay on the free clock, or their gate opens
+on the clock that clears them, and a data stage is clocked by the valid of
+the stage before it. Gating changes no output.
 
 .. list-table:: Gated register groups
    :header-rows: 1
@@ -1038,8 +1132,8 @@ Every output stays as in release 1.0, clock for clock.
    * - link
      - each word of the inbound (``me_clk``) and outbound (``pix_clk``)
        FIFOs
-     - a push is accepted while the side is open and the write pointer is
-       at the word
+     - a push is accepted while the side is open and the storage pointer
+       is at the word
      - 0.1% or less
    * - link
      - ``vec_out_data``
