@@ -74,13 +74,14 @@ $(eval $(call stage,3_1_place_gp_skip_io,,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_RO
 $(eval $(call stage,3_3_place_gp,outline.tcl scan.tcl $(notdir $(POST_GLOBAL_PLACE_TCL)),TXP_SCAN_CHAINS))
 $(eval $(call stage,3_4_place_resized,,CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stage,3_5_place_dp,placed.tcl,))
-$(eval $(call stage,4_1_cts,reset_tree.tcl clock_tree.tcl clock_repair.tcl modes.tcl,\
+$(eval $(call stage,4_1_cts,reset_tree.tcl clock_tree.tcl clock_repair.tcl sram_clock_pins.tcl modes.tcl,\
   CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-  TNS_END_PERCENT MATCH_CELL_FOOTPRINT TXP_KEEP_LOGIC))
+  TNS_END_PERCENT MATCH_CELL_FOOTPRINT TXP_KEEP_LOGIC TXP_SRAM_CLOCK_PINS_EARLY))
 $(eval $(call stage,5_1_grt,route_layers.tcl global_routed.tcl modes.tcl $(filter-out global_routed.tcl,$(notdir $(POST_GLOBAL_ROUTE_TCL))),\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
   CAP_MARGIN SLEW_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TXP_KEEP_LOGIC))
-$(eval $(call stage,5_2_route,$(notdir $(POST_DETAIL_ROUTE_TCL)),DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED))
+$(eval $(call stage,5_2_route,$(notdir $(POST_DETAIL_ROUTE_TCL)) sram_clock_pins.tcl modes.tcl extraction.tcl,\
+  DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED TXP_ROUTED_SETUP_MARGIN))
 $(eval $(call stage,5_3_fillcell,,FILL_CELLS))
 
 .PHONY: stage-inputs
@@ -319,7 +320,7 @@ $(HANDOFF_DIR)/txp.v: $(BUILD)/final.v
 	test -s $@
 
 # Abstract and parasitics
-$(HANDOFF_DIR)/txp.lef $(HANDOFF_SPEFS) &: $(BUILD)/final.odb handoff.tcl
+$(HANDOFF_DIR)/txp.lef $(HANDOFF_SPEFS) &: $(BUILD)/final.odb handoff.tcl extraction.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_DESIGN=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \

@@ -22,9 +22,12 @@ proc txp::port_registers { macro port } {
         }
       }
     } else {
+      # The placement repair can split a long input net with a pair of
+      # inverters, so the walk back to the launching register passes
+      # inverters as well as buffers.
       while { 1 } {
         set driver [net_driver $net]
-        if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+        if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
           break
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -107,9 +110,7 @@ foreach entry $::txp_sram_clocks {
     }
   }
   if { $best eq "" } {
-    utl::warn FLW 940 "[$macro getName]/${port}_CLK finds no register leaf, so it joins its old net."
-    $pin connect $root
-    continue
+    utl::error FLW 940 "[$macro getName]/${port}_CLK finds no register leaf; on its old net it would take the clock port's slew."
   }
   set levels 0
   set inverted [regexp {^sg13g2_inv_} [[$best getMaster] getName]]
@@ -143,6 +144,16 @@ foreach entry $::txp_sram_clocks {
   incr copies
   puts [format "%-48s %s_CLK beside %s%s %s" [$macro getName] $port [$best getName] \
     [expr { $levels > 0 ? " ($levels level(s) up)" : "" }] $copy_master]
+}
+
+# SRAM CLOCK PINS
+# In the base outline a copy far from its SRAM gets its pin-side buffer
+# here, before any repair, so that hold is padded against the clock that the
+# macro will have. Added only after routing, it came after the global-route
+# repair had padded the gather read enables by 6 ns against a late clock on
+# the long wire, which then missed setup by 1.5 ns.
+if { $::env(TXP_SRAM_CLOCK_PINS_EARLY) } {
+  source [file join [file dirname [info script]] sram_clock_pins.tcl]
 }
 detailed_placement
 

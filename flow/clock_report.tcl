@@ -18,6 +18,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(CLOCK_DEF)
+source [file join [file dirname [info script]] extraction.tcl]
+txp::set_signoff_cuts
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(CLOCK_RCX_RULES)
 set spef [file join $::env(CLOCK_REPORT_DIR) txp.spef]

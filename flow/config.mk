@@ -82,8 +82,18 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TXP_FUNC_SDC = $(abspath $(FLOW_DIR)/../constraints/txp_func.sdc)
 export TXP_SHIFT_SDC = $(abspath $(FLOW_DIR)/../constraints/txp_shift.sdc)
-export SETUP_SLACK_MARGIN = 0
+# The estimates before routing read the long nets across SRAM rows better
+# than their routes turn out, so the repairs after the tree and on the global
+# routes keep 0.4 ns of setup in hand; with none, the base's read of the
+# delay line into the slot registers left the repair on the routed wires
+# with more than it could mend. Far SRAM clock copies get their pin-side
+# buffer before the tree's repair (flow/sram_clock_pins.tcl).
+export SETUP_SLACK_MARGIN = 0.4
+export TXP_SRAM_CLOCK_PINS_EARLY = 1
 export HOLD_SLACK_MARGIN = 0.1
+# Setup margin of the repairs on the routed wires, which are timed as
+# sign-off times them
+export TXP_ROUTED_SETUP_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE

@@ -171,7 +171,10 @@ check_written [file join $out txp.lef]
 # PARASITICS
 # The kit's rules hold one nominal model. The slow corner takes 12% more
 # capacitance and the fast one 12% less, the spread that sign-off puts on
-# these rules for max and min RC. Resistance stays nominal at every corner.
+# these rules for max and min RC. Resistance stays nominal at every corner,
+# with the cut layers at sign-off's resistances.
+source [file join [file dirname [info script]] extraction.tcl]
+txp::set_signoff_cuts
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
 set nominal [file join $work txp_nominal.spef]

@@ -4,24 +4,77 @@
 # Slew and capacitance are repaired once more on the extracted wires, with
 # the test inputs free as in the global-route repair, then setup and hold,
 # and only the nets that the repairs touch are routed again.
-# Extraction reaches timing only through a SPEF that is read back.
-proc txp_extract { name } {
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+# Extraction as sign-off reads it, each scene from its own scaled copy
+source [file join [file dirname [info script]] extraction.tcl]
+proc txp_extract { name scenes } {
+  txp::extract_as_signoff [file join $::env(RESULTS_DIR) $name.spef] $scenes
 }
 
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
-txp_extract 5_2_route_extracted
+txp_extract 5_2_route_extracted {slow fast}
 report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+
+# Place and master of every cell, to find what a repair changed
+proc txp_places { } {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
 }
+
+# Every net of a new, moved or resized cell, and every net that the last
+# route left with a violation, loses its wires and is routed again.
+proc txp_route_again { places drc_in drc_out } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $places $name] && [dict get $places $name] eq \
+           [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set faulty 0
+  if { $drc_in ne "" && [file exists $drc_in] } {
+    set stream [open $drc_in]
+    foreach line [split [read $stream] "\n"] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $nets $name] } {
+          dict set nets $name $net
+          incr faulty
+        }
+      }
+    }
+    close $stream
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Nets routed again: [dict size $nets], $faulty of them for a violation"
+  global_route -end_incremental
+
+  set eco_args [list -output_drc $drc_out -verbose 1]
+  if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne "" } {
+    lappend eco_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$eco_args
+}
+
+set places [txp_places]
 
 # SRAM OUTPUTS
 # A buffer that a repair puts on an SRAM output can be legalized on the far
@@ -56,49 +109,7 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCK PINS
-# A clock copy that stands far from its SRAM drives a long wire to the pin,
-# which in the reduced outline detoured round an SRAM row to 0.88 ns of slew.
-# Such a copy gets a second strong buffer at the pin.
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach pin_name {A_CLK B_CLK} {
-    set iterm [$inst findITerm $pin_name]
-    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-      continue
-    }
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        set driver [$other getInst]
-      }
-    }
-    if { $driver eq "" } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set driver_box [$driver getBBox]
-    if { abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y) <= 600 * $micron } {
-      continue
-    }
-    set name "[$driver getName]_pin"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-    set pin_net [odb::dbNet_create $block "${name}_net"]
-    $pin_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $pin_net
-    $iterm connect $pin_net
-    set box [$inst getBBox]
-    set below [expr { abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) }]
-    set y [expr { $below ? [$box yMin] - 15 * $micron : [$box yMax] + 15 * $micron }]
-    $buffer setLocation $pin_x $y
-    $buffer setPlacementStatus PLACED
-    puts "$name buffers [$inst getName]/$pin_name at its pin"
-  }
-}
+source [file join [file dirname [info script]] sram_clock_pins.tcl]
 
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -108,46 +119,37 @@ set_case_analysis 0 $test_inputs
 # The tree's repair pads hold on placement estimates, and a clock-gate enable
 # that crosses an SRAM row is then both padded and detoured, so the reduced
 # outline missed setup by 0.6 ns at sign-off on two gate enables. Both modes
-# are repaired once more on the extracted wires, keeping hold. The setup
-# margin covers sign-off's slow corner, whose wires carry 12% more
-# capacitance than this nominal extraction: the delay line's read into the
-# slot registers, at +0.29 ns here, missed by 0.07 ns there.
+# are repaired once more on the extracted wires, keeping hold. The
+# extraction is sign-off's, so the setup margin is small.
 source [file join [file dirname [info script]] modes.tcl]
-repair_timing -setup -setup_margin 0.5 -hold_margin 0.05 -repair_tns 100 -verbose
+txp::read_as_signoff [file join $::env(RESULTS_DIR) 5_2_route_extracted.spef] {shift_slow shift_fast}
+repair_timing -setup -setup_margin $::env(TXP_ROUTED_SETUP_MARGIN) -hold_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
-# Every net of a new, moved or resized cell loses its wires.
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $places $name] && [dict get $places $name] eq \
-         [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Nets routed again after the repair: [dict size $nets]"
-global_route -end_incremental
+txp_route_again $places "" $::env(REPORTS_DIR)/5_route_drc_repair.rpt
 
-set eco_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_repair.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne "" } {
-  lappend eco_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# Extraction refuses wires with shorts, so a first reroute that left some
+# is timed on global-route estimates for the second round.
+if { [catch { txp_extract 5_2_route_repaired {slow fast shift_slow shift_fast} } message] } {
+  puts "Timed on estimates: $message"
+  estimate_parasitics -global_routing
 }
-detailed_route {*}$eco_args
 
-txp_extract 5_2_route_repaired
+# SECOND ROUND
+# Hold cells, and the legalization that makes room for them, move cells of
+# late paths, and the reroute can leave such a path short again: the delay
+# line's read into the slot registers lost 0.65 ns there. A second round
+# repairs setup on the extracted wires, pads hold once more, and routes again what
+# changed, with every net that the first reroute left with a violation (42 at
+# the reduced outline's west pins).
+set places [txp_places]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TXP_ROUTED_SETUP_MARGIN) -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+txp_route_again $places $::env(REPORTS_DIR)/5_route_drc_repair.rpt $::env(REPORTS_DIR)/5_route_drc_second.rpt
+txp_extract 5_2_route_repaired {slow fast shift_slow shift_fast}
 set_mode func
 unset_case_analysis $test_inputs
 report_check_types -max_slew -max_capacitance -violators

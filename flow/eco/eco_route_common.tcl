@@ -21,11 +21,10 @@ proc eco::load_design { database } {
   source [file join $eco::flow_dir route_layers.tcl]
 }
 
-# Extraction reaches timing only through a SPEF that is read back.
+# Extraction as sign-off reads it, each scene from its own scaled copy
+source [file join $eco::flow_dir extraction.tcl]
 proc eco::extract { spef } {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  txp::extract_as_signoff $spef $eco::scenes
 }
 
 # TIMING

@@ -55,14 +55,14 @@ $(DIR)/1_placed.odb: $(SPARE_START_DB) $(BASE_DEF) spares_place.tcl $(ROOT)/flow
 	grep -E '^(Cells|Grid|Legalized|Spare|Placement)' $(DIR)/1_placed.log
 
 # TIMING BEFORE THE SPARES
-$(DIR)/start_slacks.txt: $(SPARE_START_DB) spares_start.tcl $(ROOT)/flow/eco/eco_route_common.tcl \
+$(DIR)/start_slacks.txt: $(SPARE_START_DB) spares_start.tcl $(ROOT)/flow/eco/eco_route_common.tcl $(ROOT)/flow/extraction.tcl \
   $(ROOT)/flow/route_layers.tcl $(ROOT)/flow/modes.tcl
 	mkdir -p $(DIR)
 	$(ROUTE_TOOL) spares_start.tcl $(call session_log,start_slacks)
 
 # ROUTING AND FILL
 $(DIR)/final.odb $(DIR)/final.def $(DIR)/final.v &: $(DIR)/1_placed.odb $(DIR)/start_slacks.txt spares_route.tcl \
-  $(ROOT)/flow/eco/eco_route_common.tcl $(ROOT)/flow/eco/eco_place_common.tcl $(ROOT)/flow/route_layers.tcl \
+  $(ROOT)/flow/eco/eco_route_common.tcl $(ROOT)/flow/eco/eco_place_common.tcl $(ROOT)/flow/extraction.tcl $(ROOT)/flow/route_layers.tcl \
   $(ROOT)/flow/modes.tcl
 	rm -f $(DIR)/final.odb $(DIR)/final.def $(DIR)/final.v
 	$(ROUTE_TOOL) spares_route.tcl $(call session_log,final)
