@@ -65,9 +65,9 @@ $(eval $(call stamp,$(RESULTS)/$(1).odb,$(call hash,$(2),$(3)),$(RESULTS)/.$(1).
 endef
 $(eval $(call stage,2_1_floorplan,outline.tcl $(notdir $(PRE_FLOORPLAN_TCL)) tracks.tcl scan_swap.tcl pins.tcl $(TXP_BASE_DEF),\
   TXP_BASE_DIE_HEIGHT REMOVE_ABC_BUFFERS TXP_CORE_WIDTH TXP_CORE_HEIGHT TXP_UTILIZATION TXP_NOTCH_WIDTH TXP_NOTCH_HEIGHT TXP_CORE_MARGIN TXP_SOUTH_BAND \
-  TXP_PIN_FLOOR TXP_CHANNEL TXP_GAP TXP_EAST_STRIP TXP_MACRO_SPACING TXP_MACRO_HALO TXP_ROW_3_CEILING \
+  TXP_PIN_FLOOR TXP_CHANNEL TXP_GAP TXP_EAST_STRIP TXP_MACRO_SPACING TXP_MACRO_HALO TXP_ROW_3_CEILING TXP_WEST_PASSAGE \
   ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL))
-$(eval $(call stage,2_2_floorplan_macro,outline.tcl macros.tcl channels.tcl,MACRO_PLACE_HALO))
+$(eval $(call stage,2_2_floorplan_macro,outline.tcl macros.tcl channels.tcl,MACRO_PLACE_HALO TXP_WEST_PASSAGE))
 $(eval $(call stage,2_3_floorplan_tapcell,outline.tcl rows.tcl,))
 $(eval $(call stage,2_4_floorplan_pdn,outline.tcl pdn.tcl supply_pins.tcl,))
 $(eval $(call stage,3_1_place_gp_skip_io,,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN))
@@ -79,7 +79,7 @@ $(eval $(call stage,4_1_cts,reset_tree.tcl clock_tree.tcl clock_repair.tcl sram_
   TNS_END_PERCENT MATCH_CELL_FOOTPRINT TXP_KEEP_LOGIC TXP_SRAM_CLOCK_PINS_EARLY))
 $(eval $(call stage,5_1_grt,route_layers.tcl global_routed.tcl modes.tcl $(filter-out global_routed.tcl,$(notdir $(POST_GLOBAL_ROUTE_TCL))),\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
-  CAP_MARGIN SLEW_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TXP_KEEP_LOGIC))
+  CAP_MARGIN SLEW_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TXP_KEEP_LOGIC TXP_ROUTE_ADJUSTMENTS))
 $(eval $(call stage,5_2_route,$(notdir $(POST_DETAIL_ROUTE_TCL)) sram_clock_pins.tcl modes.tcl extraction.tcl,\
   DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED TXP_ROUTED_SETUP_MARGIN))
 $(eval $(call stage,5_3_fillcell,,FILL_CELLS))

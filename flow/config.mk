@@ -47,6 +47,7 @@ export TXP_EAST_STRIP = 70
 export TXP_MACRO_SPACING = 5
 export TXP_MACRO_HALO = 10
 export TXP_ROW_3_CEILING = 850
+export TXP_WEST_PASSAGE = 0
 
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -100,6 +101,7 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export TXP_ROUTE_ADJUSTMENTS = 0.65 0.5 0.15 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_routed.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -17,8 +17,9 @@ namespace eval txp {}
 set txp::cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set txp::corner_scales {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
 
-proc txp::extract_as_signoff { spef scenes } {
-  txp::extract_signoff_spef $spef
+# Options after the scenes go to the extraction.
+proc txp::extract_as_signoff { spef scenes args } {
+  txp::extract_signoff_spef $spef {*}$args
   txp::read_as_signoff $spef $scenes
 }
 
@@ -37,10 +38,10 @@ proc txp::set_signoff_cuts { } {
   return $kept
 }
 
-proc txp::extract_signoff_spef { spef } {
+proc txp::extract_signoff_spef { spef args } {
   set tech [ord::get_db_tech]
   set kept [txp::set_signoff_cuts]
-  set failed [catch { extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules } message]
+  set failed [catch { extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args } message]
   dict for {name value} $kept {
     [$tech findLayer $name] setResistance $value
   }

@@ -155,7 +155,13 @@ proc txp::macro_plan { } {
     if { $side ne "west" } {
       continue
     }
+    # Rows 2 and 3 stand beside the west pins of the source streams, whose
+    # wires leave past the rows' west ends; TXP_WEST_PASSAGE keeps that much
+    # room there.
     set x $core_x0
+    if { $row == 2 || $row == 3 } {
+      set x [snap [expr { $core_x0 + [env_number TXP_WEST_PASSAGE] }] $site_width up]
+    }
     foreach wrapper $wrappers {
       set x [place_in_plan plan $wrapper $x $bottom($row) $row_tall($row) $facing $site_width]
       set x [expr { $x + $spacing }]

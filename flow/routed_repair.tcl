@@ -6,13 +6,16 @@
 # and only the nets that the repairs touch are routed again.
 # Extraction as sign-off reads it, each scene from its own scaled copy
 source [file join [file dirname [info script]] extraction.tcl]
-proc txp_extract { name scenes } {
-  txp::extract_as_signoff [file join $::env(RESULTS_DIR) $name.spef] $scenes
+proc txp_extract { name scenes args } {
+  txp::extract_as_signoff [file join $::env(RESULTS_DIR) $name.spef] $scenes {*}$args
 }
 
+# The detailed route can leave a few shorts where wires crowd round an SRAM
+# row's end; their nets are routed again in the first round below, so the
+# first extraction keeps its result despite them.
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
-txp_extract 5_2_route_extracted {slow fast}
+txp_extract 5_2_route_extracted {slow fast} -allow_connection_faults
 report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
@@ -127,7 +130,7 @@ repair_timing -setup -setup_margin $::env(TXP_ROUTED_SETUP_MARGIN) -hold_margin 
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
-txp_route_again $places "" $::env(REPORTS_DIR)/5_route_drc_repair.rpt
+txp_route_again $places $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_repair.rpt
 
 # Extraction refuses wires with shorts, so a first reroute that left some
 # is timed on global-route estimates for the second round.

@@ -29,3 +29,17 @@ export TXP_KEEP_LOGIC = 1
 # The first reduced layout met setup in the flow and missed it by 10 ps once
 # extracted at sign-off, so repair after the tree keeps 50 ps in hand.
 export SETUP_SLACK_MARGIN = 0.05
+export TXP_SRAM_CLOCK_PINS_EARLY = 0
+
+# The channel between the rows of gather SRAMs is narrower than the base's
+# share of the logic needs: at the stock adjustments the global router found
+# up to 202% of the free tracks used there. The detailed router takes under a
+# minute here, so the global router may plan on more of Metal2 and Metal3.
+export TXP_ROUTE_ADJUSTMENTS = 0.5 0.25 0.15 0.1
+
+# The reduced outline's wires between the window's channel and the logic
+# north of row 3 cross the row past its west end, beside the west pins of
+# the source streams, where the core margin alone left 10 um: the detailed
+# router ended with up to 92 shorts and spacing faults there. Rows 2 and 3
+# start 40 um further east.
+export TXP_WEST_PASSAGE = 40
