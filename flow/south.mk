@@ -29,6 +29,10 @@ export TXP_KEEP_LOGIC = 1
 # The first reduced layout met setup in the flow and missed it by 10 ps once
 # extracted at sign-off, so repair after the tree keeps 50 ps in hand.
 export SETUP_SLACK_MARGIN = 0.05
+
+# Far SRAM clock copies get their pin-side buffer on the routed wires, as in
+# the layouts of release 1.3; the reduced layout of the repaired RTL closed
+# so (R34).
 export TXP_SRAM_CLOCK_PINS_EARLY = 0
 
 # The channel between the rows of gather SRAMs is narrower than the base's

@@ -84,7 +84,7 @@ reason = "scan shift bypasses the reset synchronizers and takes the resets from 
 
 [[crossing]]
 scheme = "other"
-from = ["u_me_reset.stage_2"]
+from = ["u_me_pix_reset.stage_2"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the scan chain that holds the me_clk flops ends on this flop; scan_out carries data only in shift, where one tester clock drives both clock ports, and is cut from timing in func"
