@@ -28,9 +28,18 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
   $bterm setSpecial
   set pins 0
   set extended 0
+  set channel_straps 0
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if { [$sbox isVia] || [$sbox getTechLayer] ne $layer || [$sbox yMax] <= $floor } {
+        continue
+      }
+      # The grid also lays short straps in a channel between an SRAM row
+      # and the core's edge, such as the reduced outline's west passage;
+      # they end below the notch and stay wiring, so that the pins stay
+      # those of the full straps.
+      if { [$sbox yMax] < $notch_ceiling } {
+        incr channel_straps
         continue
       }
       set top [expr { [$sbox xMax] <= $notch_x ? $ceiling : $notch_ceiling }]
@@ -47,5 +56,5 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
       incr pins
     }
   }
-  puts "Supply pins of $net_name on TopMetal1: $pins, straps carried down to the floor: $extended"
+  puts "Supply pins of $net_name on TopMetal1: $pins, straps carried down to the floor: $extended, channel straps left as wiring: $channel_straps"
 }
