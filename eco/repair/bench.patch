@@ -446,7 +446,26 @@
          settings.height = 24;
          settings.lock_count = 2;
          settings.density_threshold = 1;
-@@ -1747,10 +1934,29 @@
+@@ -1662,6 +1849,9 @@
+       // blocks 4 to 7 of row 0 and blocks 0 to 3 of row 7 in the first frame. One or two noise lines under
+       // them make blocks 0 to 7 of rows 1 and 8 match with an average of 1, so that only a locked upper
+       // neighbour, or a left one that took its lock from above, locks them.
++      // Dense noise also locks block 31 of row 0, and two noise lines make blocks 23 and 24 of row 1 match
++      // with an average of 1 under unlocked blocks. Block 23 ends its history word, so the upper word of
++      // blocks 24 to 31 is taken over while block 23 is decided, and neither block may lock.
+       "tall": begin
+         frames = 1;
+         settings.height = 136;
+@@ -1672,6 +1862,8 @@
+         scene.add(scene.noise_patch(0, 20, 128, 2, 0, 102));
+         scene.add(scene.noise_patch(0, 112, 64, 16, 0, 103));
+         scene.add(scene.noise_patch(0, 130, 128, 1, 0, 104));
++        scene.add(scene.noise_patch(496, 0, 16, 16, 0, 105));
++        scene.add(scene.noise_patch(368, 20, 32, 2, 0, 106));
+       end
+ 
+       // History memory 3 holds words 768 and up, that is row 51 from block column 24 on and rows 52 to 67,
+@@ -1747,10 +1939,29 @@
          layer = scene.text_band(0, 0, 1280, 16, 0, 91);
          scene.add(layer);
          if (test == "reset_alone") begin
@@ -477,7 +496,7 @@
            // me_rst_n alone in the burst, which turns ENABLE off
            add_action(ACTION_IDEMPOTENT, 3, 14000, .count(24));
            add_action(ACTION_RESET, 3, 15420, .me(1), .length_ns(260.0));
-@@ -1759,6 +1965,10 @@
+@@ -1759,6 +1970,10 @@
            add_action(ACTION_READY_LOW, 4, 15000);
            add_action(ACTION_IDEMPOTENT, 4, 16600, .count(20));
            add_action(ACTION_RESET, 4, 15959 + STALE_AGE + 100, .me(1), .length_ns(200.0));
@@ -488,7 +507,7 @@
          end else begin
            frames = 8;
            // me_rst_n alone k me_clk cycles into outbound and inbound transfers, k from 0 to 7
-@@ -1853,6 +2063,14 @@
+@@ -1853,6 +2068,14 @@
            ticker_speed = vector_speed;
            update_ticker_scene();
          end
@@ -503,7 +522,7 @@
          // the crawls take turns at the head of the histogram
          count = (next_frame % 2 == 0) ? 120 : 110;
          ticker_vectors(0, 0, count - 1, vector_speed[0]);
-@@ -1885,7 +2103,7 @@
+@@ -1885,7 +2108,7 @@
        "config": begin
          if (next_frame == 1) begin
            // malformed packets, then a truncated packet followed by the ticker's vectors
@@ -512,7 +531,7 @@
            foreach (malformed[i])
              if (malformed[i] != END_OF_WORDS)
                send(malformed[i]);
-@@ -2008,17 +2226,117 @@
+@@ -2008,17 +2231,117 @@
    // CHECKS OF THE RUN ITSELF
    function automatic void require(bit condition, string what);
      if (!condition)
@@ -631,7 +650,7 @@
        "config": begin
          if (done == 1)
            require(model.status_config_error() == 1, "malformed and truncated packets set CONFIG_ERROR");
-@@ -2040,6 +2358,7 @@
+@@ -2040,6 +2363,7 @@
          if (done == 2)
            require(model.statistics_slot_valid(2) && model.statistics_slot_vector(2) == ticker_speed[0],
                    "the crawl at -3 holds slot 2");
@@ -639,7 +658,7 @@
        end
        "deep": begin
          if (done == 0) begin
-@@ -2152,8 +2471,6 @@
+@@ -2152,8 +2476,6 @@
          require(keyed_in(4, 0) > 0 && keyed_in(4, 1) > 0, "both crawls keyed in frame 4");
          for (int k = 7; k < 10; k++)
            require(keyed_in(k, 0) > 0 && keyed_in(k, 1) > 0, $sformatf("tickers at +100 and -127 keyed in frame %0d", k));
@@ -648,7 +667,7 @@
        end
        "backpressure": begin
          require(drops_inferred > 0, "locked vectors were dropped");
-@@ -2167,6 +2484,7 @@
+@@ -2167,6 +2489,7 @@
          require(keyed_in(3, 0) > 0, "blocks lock again after pix_rst_n");
          require(keyed_frame(4) == 0, "the first packet after me_rst_n arrived");
          require(keyed_in(5, 0) > 0, "locks kept over me_rst_n");
@@ -656,7 +675,19 @@
        end
        "reset_min": require(locked_received > locked_before_last, "locked words flow after the resets");
        "tall": begin
-@@ -2223,62 +2541,115 @@
+@@ -2176,6 +2499,11 @@
+           require(model.is_locked(model.history_byte(8, c), model.active_config()),
+                   $sformatf("block %0d of row 8 locked from above or from the left", c));
+         end
++        require(model.is_locked(model.history_byte(0, 31), model.active_config()), "block 31 of row 0 locked");
++        for (int c = 23; c <= 24; c++)
++          require(model.history_byte(1, c)[7:6] == 1 && model.history_byte(1, c)[2:0] == 1 &&
++                  !model.is_locked(model.history_byte(1, c), model.active_config()),
++                  $sformatf("block %0d of row 1 matched with an average of 1 and not locked", c));
+       end
+       default: ;
+     endcase
+@@ -2223,62 +2551,115 @@
      reset_busy--;
    endtask
  
@@ -810,7 +841,7 @@
    // END OF RUN
    // Wait for the last outbound words, then judge what was never received
    task automatic drain();
-@@ -2334,6 +2705,8 @@
+@@ -2334,6 +2715,8 @@
      if (!$value$plusargs("scroll_candidates=%d", scroll_candidates))
        scroll_candidates = 2;
      verbose = $test$plusargs("verbose");
@@ -819,7 +850,7 @@
  
      foreach (random_state[i])
        random_state[i] = 32'h1234567 + 32'h9E3779B9 * (seed * STREAM_COUNT + i + 1);
-@@ -2358,6 +2731,19 @@
+@@ -2358,6 +2741,19 @@
      opening_me_edges = -1;
      opening_late = 0;
      settings_lost = 1;
@@ -839,7 +870,7 @@
      settings = default_settings();
      send_idle_percent = 10;
      offer_taken = 0;
-@@ -2423,7 +2809,9 @@
+@@ -2423,7 +2819,9 @@
          end
        end
      join_none
