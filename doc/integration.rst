@@ -108,9 +108,10 @@ Clocks, resets and test
 - In ``shift`` both clock ports take the same 25 MHz tester clock, and
   ``test_mode`` and ``scan_en`` are 1. In capture, ``pix_clk`` and
   ``me_clk`` are pulsed in separate cycles, and ATPG defines them as two
-  clocks. There are 8 scan chains,
-  ``scan_in[7:0]`` to ``scan_out[7:0]``, of 793 or 794 flops. Chain 0 ends
-  with the ``me_clk`` flops behind a lockup latch.
+  clocks. There are 8 scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+  In release 1.4 each chain holds 809 or 810 flops, in ``txp`` and
+  ``txp_south`` alike. Chain 0 ends with the ``me_clk`` flops behind a
+  lockup latch.
 
 Fill and density
 ================
@@ -159,6 +160,31 @@ metal-own-checks`` and ``make south-metal-own-checks``) write them to
 ``build/handoff_metal`` and ``build/handoff_south_metal``, with the same
 files and notes as below, the reduced outline's held to the base's and the
 pin order of both to release 1.0's tables.
+
+Release 1.4
+===========
+
+Release 1.4 repairs four faults of release 1.3 (specification, section
+Repairs (release 1.4)), and both outlines are laid out again from the
+repaired RTL, with spare cells in their base layers as in release 1.3.
+Every mask layer is new: no layout of release 1.1 to 1.3 and no ECO of
+release 1.2 or 1.3 applies to these layouts. Ports, pins, pin order,
+outline and supply pins stay as in release 1.0, and the register map as in
+release 1.3. For integration:
+
+- ``vec_in_ready`` falls within ``t_R`` of either reset pin, and a word
+  offered at the ``me_clk`` edge at which a reset pin falls is not taken
+  (interface note).
+- A word crosses each link FIFO two clocks of its writing side later, so
+  traffic offered on every clock no longer passes at one word a clock:
+  ``vec_in_ready`` falls, and locked vectors meet a full FIFO, where
+  release 1.3 kept up.
+- ``me_rst_n`` no longer clears ``vec_out_data``, which is valid only while
+  ``vec_out_valid`` is high.
+
+The views come from ``txp`` and ``txp_south`` as under Hand-off views; the
+own checks of both levels write them to ``build/handoff`` and
+``build/handoff_south``.
 
 Hand-off views
 ==============

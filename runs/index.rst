@@ -338,3 +338,25 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0
      - 657,256 (reduced 669,381)
+   * - R33 release run of 1.3
+     - b59a429
+     - SIGNOFF PASS at the release bars for all six levels; the own checks
+       of the three reduced-outline levels were cut off from outside and
+       passed when run again in the same clone
+     - +0.511 (reduced +0.073)
+     - 0
+     - +0.083 (reduced +0.090)
+     - 0
+     - 0
+     - 657,256 (reduced 669,381), metal levels
+   * - R34 layouts of the repaired RTL
+     - b3a8d46
+     - SIGNOFF PASS txp and txp_south (whole runs, recorded); the reduced
+       outline's hand-off check failed on 20 channel straps made pins, and
+       mutant 90 survived
+     - +0.132 (reduced +0.349)
+     - 0
+     - +0.102 (reduced +0.085)
+     - 0
+     - 0
+     - 669,006 (reduced 656,022)
