@@ -360,3 +360,24 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0
      - 669,006 (reduced 656,022)
+   * - R35 release attempt of 1.4
+     - d9b9253
+     - layouts as in the working checkout; the reduced outline failed IR
+       (3.65% in the west passage, channel straps no longer joined);
+       stopped
+     - +0.132 (reduced +0.308)
+     - 0
+     - +0.102 (reduced +0.084)
+     - 0
+     - 0
+     - 669,006
+   * - R36 release run of 1.4
+     - af6f39c
+     - SIGNOFF PASS txp and txp_south at the release bars, every own check
+       passed, layouts byte for byte those of the working checkout
+     - +0.132 (reduced +0.370)
+     - 0
+     - +0.102 (reduced +0.085)
+     - 0
+     - 0
+     - 669,006 (reduced 655,673)
