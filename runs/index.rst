@@ -381,3 +381,12 @@ holds the figures of the last recorded whole run of each outline.
      - 0
      - 0
      - 669,006 (reduced 655,673)
+   * - R37 CI on a clean clone
+     - e35a775
+     - every part of ``make ci`` passed in 302 s, empty ``HOME``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
