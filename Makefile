@@ -186,13 +186,13 @@ own-checks: spares-base
 	$(MAKE) -f tools/sim.mk reset-x
 	$(SPARE_LAYOUT) checks report OUTLINE=base
 	$(call SPARE_REPORTS,base) clock-report measure lu-windows handoff gated-registers
-	$(call SPARE_REPORTS,base) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff/parasitics
+	$(call SPARE_REPORTS,base) test-nets worst-paths reset-delay unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff/parasitics
 	$(call SPARE_REPORTS,base) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff
 
 south-own-checks: spares-south spares-base
 	$(SPARE_LAYOUT) checks report OUTLINE=south
 	$(call SPARE_REPORTS,south) clock-report measure lu-windows handoff gated-registers
-	$(call SPARE_REPORTS,south) test-nets worst-paths unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south/parasitics
+	$(call SPARE_REPORTS,south) test-nets worst-paths reset-delay unit-picture REPORT_SPEF_DIR=$(abspath $(BUILD))/signoff_south/parasitics
 	$(call SPARE_REPORTS,south) power-groups POWER_SIGNOFF_DIR=$(abspath $(BUILD))/signoff_south
 
 # HAND-OFF VIEWS

@@ -148,7 +148,7 @@ measure:
 # folder of its own. A report session runs on 4 threads. Where REPORT_SPEF_DIR
 # names sign-off's parasitics folder of the same layout, its SPEF of each
 # corner is read, else the session extracts the wires with the kit's rules.
-.PHONY: test-nets gated-registers worst-paths unit-picture power-groups
+.PHONY: test-nets gated-registers worst-paths reset-delay unit-picture power-groups
 REPORT_TOOL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4
 REPORT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 REPORT_SPEF_DIR ?=
@@ -193,6 +193,24 @@ worst-paths:
 	$(foreach run,$(WORST_RUNS),$(call worst_run,$(run));)
 	cat $(foreach run,$(WORST_RUNS),$(WORST_DIR)/$(subst :,_,$(run)).txt) > $(WORST_DIR)/worst_paths.txt
 	cat $(WORST_DIR)/worst_paths.txt
+
+# Delay t_R from each reset pin to vec_in_ready and from me_rst_n to
+# vec_out_valid at slow, through the registers' clears, and the me_clk edges
+# after a fall that can still take a word. The output budget is the link's
+# output delay in txp_me_ports.sdc; the integration notes (Clocks, resets and
+# test) state that one edge can.
+RESET_DELAY_DEF ?= $(BUILD)/final.def
+RESET_DELAY_DIR ?= $(BUILD)/reset_delay
+RESET_DELAY_BUDGET ?= 3.6
+RESET_DELAY_EDGES ?= 1
+reset-delay:
+	mkdir -p $(RESET_DELAY_DIR)
+	rm -f $(RESET_DELAY_DIR)/reset_delay.txt
+	RESET_DELAY_DEF=$(RESET_DELAY_DEF) RESET_DELAY_DIR=$(RESET_DELAY_DIR) RESET_DELAY_SPEF_DIR=$(REPORT_SPEF_DIR) \
+	  RESET_DELAY_SDC=$(ROOT)/constraints/txp_func.sdc RESET_DELAY_RCX_RULES=$(REPORT_RCX_RULES) \
+	  RESET_DELAY_BUDGET=$(RESET_DELAY_BUDGET) RESET_DELAY_EDGES=$(RESET_DELAY_EDGES) \
+	  $(REPORT_TOOL) reset_delay.tcl > $(RESET_DELAY_DIR)/reset_delay.log 2>&1 || { tail -30 $(RESET_DELAY_DIR)/reset_delay.log; exit 1; }
+	cat $(RESET_DELAY_DIR)/reset_delay.txt
 
 # Sign-off's per-instance power of the workload, by kind, unit and register
 # group, with the share of clock edges that reach each group and the enable
