@@ -390,3 +390,14 @@ holds the figures of the last recorded whole run of each outline.
      - \-
      - \-
      - \-
+   * - R38 reset pins' delay on release 1.4's layouts
+     - 836a402
+     - ``t_R`` at most 2.828 ns (base) and 3.069 ns (reduced outline) at
+       slow on R36's layouts and SPEF; one ``me_clk`` edge after a fall can
+       take a word
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
