@@ -820,7 +820,9 @@ resets low before the first clock edge.
      - The specification states the rule with the path's delay ``t_R`` and
        the port's 3.6 ns budget, and the integration notes give ``t_R``
        from the layout.
-     - the measurement in the integration notes
+     - ``make -C flow reset-delay``, part of the own checks, which fails
+       if a path is missing or more than one ``me_clk`` edge can take a
+       word (R38); the integration notes give its figures
    * - V7
      - The reset table and the port table said that ``pix_rst_n`` resets
        only ``pix_clk`` logic.

@@ -105,6 +105,18 @@ Clocks, resets and test
 - ``pix_rst_n`` and ``me_rst_n`` are asserted asynchronously and released
   through a synchronizer in each domain. Each must be held low for at least
   16 ``me_clk`` cycles, with both clocks running.
+- ``t_R``, the delay from a reset pin's fall to the fall of
+  ``vec_in_ready``, and from ``me_rst_n``'s fall to that of
+  ``vec_out_valid`` (specification, section Resets), is at most 2.83 ns in
+  ``txp`` and 3.07 ns in ``txp_south`` at slow_1p08V_125C, with the port
+  driver, 20 fF load and late derating of the functional constraints (run
+  R38). ``pix_rst_n`` to
+  ``vec_in_ready`` is the longest path in both outlines; ``me_rst_n`` to
+  ``vec_in_ready`` takes 2.07 and 2.32 ns, and to ``vec_out_valid`` 2.04
+  and 2.29 ns. So only the first ``me_clk`` edge after a reset pin falls can
+  still take a word. These paths run through the registers' asynchronous
+  clears, which the hand-off timing models leave out; ``make -C flow
+  reset-delay`` times them on a layout.
 - In ``shift`` both clock ports take the same 25 MHz tester clock, and
   ``test_mode`` and ``scan_en`` are 1. In capture, ``pix_clk`` and
   ``me_clk`` are pulsed in separate cycles, and ATPG defines them as two
@@ -173,8 +185,8 @@ outline and supply pins stay as in release 1.0, and the register map as in
 release 1.3. For integration:
 
 - ``vec_in_ready`` falls within ``t_R`` of either reset pin, and a word
-  offered at the ``me_clk`` edge at which a reset pin falls is not taken
-  (interface note).
+  taken at an ``me_clk`` edge less than ``t_R`` + 3.6 ns after a reset pin
+  falls is lost (interface note).
 - A word crosses each link FIFO two clocks of its writing side later, so
   traffic offered on every clock no longer passes at one word a clock:
   ``vec_in_ready`` falls, and locked vectors meet a full FIFO, where
