@@ -401,3 +401,12 @@ holds the figures of the last recorded whole run of each outline.
      - \-
      - \-
      - \-
+   * - R39 CI on a clean clone
+     - b05c648
+     - every part of ``make ci`` passed in 293 s, empty ``HOME``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
